@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it. A second round of cases was worked
+through the plan later. Each case below held for the plan as first
+written. The specification (``plan.rst`` and ``interface.rst``) carries the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A divider register, a buffer and the test multiplexer ahead of the
+       divided trees put ``clk_half`` at about 413 ps against the 420 ps
+       limit, and left the core tree a 17 ps window for its own 350 ps
+       limit and the 80 ps cross-domain skew.
+     - serious
+     - The divided clocks are gated branches of the core tree: one kit ICG
+       per sink group, enabled from the phase counter, with generated
+       clocks on the ICG outputs (``-edges {1 2 5}`` and ``{1 2 9}``).
+     - skew and insertion script on the routed database at SS and FF
+       (not built yet)
+   * - R2
+     - Tower A (40) beside tower B (6): both formed the pair sum 46 and one
+       electron became two candidates.
+     - serious
+     - A pair sum counts only with neighbors that the tower is at least
+       equal to. Superseded by C1.
+     - testbench run ``border``
+   * - R3
+     - ``rst_n`` falling while ``clk_quarter`` was high stopped the divided
+       clocks, and the result and border ports held a valid first word
+       through the reset.
+     - serious
+     - The output ports are gated by their domain's asynchronously
+       asserted reset after the port registers, and data-path clock gates
+       are open in reset.
+     - testbench run ``reset`` (every output in every reset cycle) and the
+       four-state simulation
+   * - R4
+     - A strobe at count 14 held the counter 15 cycles, damaged three
+       crossings and flagged one. The first strobe after reset moved the
+       phase unflagged, and a lone stray strobe caused two holds.
+     - serious
+     - Each crossing carries an error bit to its result words, a
+       realignment sets it on every crossing inside the block, a
+       realignment needs two agreeing strobes 28 cycles apart, and after
+       reset nothing is accepted before the first strobe has set the
+       phase.
+     - testbench run ``strobe`` (stray and moved strobe, error bit of each
+       crossing in flight)
+   * - R5
+     - The kit's macro model wipes the array on an unknown address with
+       ``ce_in`` high and ORs writes into the old word, so the first read
+       window after reset made every table unknown and rewrites could not
+       clear bits.
+     - serious
+     - ``ce_in`` only for reads of accepted crossings and for writes, never
+       with an unknown address. The project's own macro model overwrites,
+       and is named in the sign-off configuration. Table entries are
+       defined only after a write.
+     - testbench run ``config`` (rewrites of one entry) and gate-level runs
+       from random starts
+   * - R6
+     - One flipped control/data bit in a data frame left the code clean,
+       so two towers reached the configuration decoder as packet data.
+     - serious
+     - Packets are four consecutive control frames of one link with a
+       start code, a length and a CRC-8. A failing packet and a lone
+       control frame are dropped and counted, and the frame's towers are
+       zero.
+     - testbench run ``errors``
+   * - R7
+     - Two single-port rank tables read 8 times each made the rank step 9
+       cycles, and result words cannot leave on odd cycles, so the planned
+       latency grew from 53 to 58 cycles at N = 8 and 66 at N = 4.
+     - moderate
+     - Sweep order 1, 2, 3, 0, 4, 5, 6, 7, southern rank reads during the
+       northern sweep, result launches at fixed counter phases: 48 cycles
+       at N = 8 and 56 at N = 4.
+     - latency figure of every testbench run
+   * - R8
+     - A skew-4 run has no zero-skew link, so a testbench that measured
+       from the last word seen read a different latency on a correct
+       design.
+     - moderate
+     - The latency origin is a fixed counter phase: the half edge that
+       samples word 12 of a zero-skew link.
+     - testbench runs ``skew0``, ``skew4`` and ``skewmix``
+   * - R9
+     - A best-two keeper that replaced only on a larger sum kept two row-2
+       towers of 30 and dropped the row-0 tower of 30 that the tie rule
+       wants, because row 0 is swept last.
+     - moderate
+     - Keeper and sort compare one key, ``{value, inverted region,
+       inverted tower index}``.
+     - testbench run ``border`` (equal sums in rows 0 and 2)
+   * - R10
+     - A marker at 5 words of skew read the previous crossing's word 12
+       from the deskew buffer and passed stale towers uncounted.
+     - moderate
+     - Each receiver checks that its marker is in slots 0 to 4, and
+       otherwise zeroes its towers, counts a marker error and sets the
+       crossing's error bit.
+     - testbench run ``errors`` (skew 5 and a lost marker)
+   * - R11
+     - With 2 um row halos an 8 um channel between macros leaves 4 um
+       rows, and the stock 5.4 um M5 strap pitch misses about one channel
+       in three.
+     - minor
+     - An M5 VDD and VSS pair on each channel's centerline.
+     - grid check of the placed database in CI (``signoff --early`` and
+       the floorplan check)
+   * - R12
+     - 230 x 115 um gives 55.7% utilization, about 56.3% with taps.
+     - minor
+     - The core is sized from the formula, taps included.
+     - floorplan check in CI
+   * - R13
+     - The second grid buffer (about 1,000 cells) served no function,
+       because a crossing's last grid read always precedes the next
+       crossing's first grid write.
+     - minor
+     - Single-buffered grid, with the ordering stated as a rule.
+     - assertion in the tower grid and the back-to-back ``workload`` run
+   * - C1
+     - One electron of 30 and 20 in two towers gave two candidates (50 and
+       20), because the second tower is at least equal to its empty
+       neighbors. A 25/25 split gave two of 50. A second real electron in
+       the region was lost.
+     - serious
+     - A tower is a candidate only when it is a local maximum: greater
+       than its north and east neighbors and at least equal to its south
+       and west neighbors. The rule holds across slice borders.
+     - testbench run ``border`` (30/20 and 25/25 inside a region, across a
+       region edge and across both slice borders)
+   * - C2
+     - The core edge marked by the strobe was not defined, so the
+       block's divided clocks could rise one core cycle after the
+       sender's, leaving 191 ps of a 1,132 ps input budget while timing
+       signed off clean.
+     - serious
+     - The edge that samples the strobe high is the boundary, on which
+       both divided clocks rise. The word, border and result slots are
+       given as counts from it.
+     - testbench runs (the bench drives and samples on the stated counts)
+       and the integration notes
+   * - C3
+     - A realignment stopped the divided clocks with a valid result word
+       on the port, so the global sort on its own clock took it about
+       three times.
+     - serious
+     - The divided clocks keep the old phase to the next quarter edge,
+       which launches zero words and rows, then stop until a new-phase
+       edge at least one quarter period later.
+     - testbench run ``strobe`` (single sampling on the new phase)
+   * - C4
+     - A configuration write could change the crossing that carried it
+       (packet ending in frame 1) or the next one (frame 8), and
+       thresholds changed in the middle of a sweep.
+     - moderate
+     - A write carried by crossing n takes effect from n + 1 whatever its
+       frame. Tables and map are written after the crossing's last read,
+       and thresholds and status settings through shadows copied after
+       the crossing's last use.
+     - testbench run ``config``
+   * - C5
+     - Packets finishing on two links in one half cycle had no defined
+       order, and capacity was open, so packets with a good CRC could be
+       lost uncounted.
+     - moderate
+     - Fixed four-frame packets, one record per link per crossing,
+       committed in ascending link order; a second packet on one link in
+       one crossing is dropped and counted.
+     - testbench run ``config``
