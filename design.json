@@ -24,24 +24,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rct_slice_tb",
-    "files": ["tb/rct_slice_tb.sv"],
+    "files": [
+      "tb/rct_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=skew0",
+      "+test=skew4",
+      "+test=skewmix",
+      "+test=errors",
+      "+test=config",
+      "+test=map",
+      "+test=border",
+      "+test=reset",
+      "+test=strobe",
+      "+test=phase",
+      "+test=overflow"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rct_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rct_slice/setup.tcl", "sdc": ["constraints/rct_slice_func.sdc"]},
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["CMS Calorimeter Level 1 Regional Trigger Conceptual Design"]}
+  "flow": {
+    "config": "flow/rct_slice/setup.tcl",
+    "sdc": [
+      "constraints/rct_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "CMS Calorimeter Level 1 Regional Trigger Conceptual Design"
+    ]
+  }
 }

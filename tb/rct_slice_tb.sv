@@ -1,0 +1,502 @@
+`timescale 1ps/1ps
+
+module rct_slice_tb;
+
+  localparam int MAX_CYCLES  = 16384;
+  localparam int MAX_LINK    = 8192;
+  localparam int MAX_BORDER  = 2048;
+  localparam int MAX_RECORDS = 640;
+  localparam int SPAN        = MAX_CYCLES + 256;
+  localparam int DRIVE_PS    = 100;
+  localparam int SAMPLE_PS   = 20;
+  localparam int MAX_ERRORS  = 10;
+
+  localparam logic [1:0] WORDS_EXACT   = 2'd0;
+  localparam logic [1:0] WORDS_FRAMING = 2'd1;
+  localparam logic [1:0] WORDS_NONE    = 2'd3;
+
+  // ports
+  logic         clk_core        = 1'b0;
+  logic         clk_scan        = 1'b0;
+  logic         rst_n           = 1'b1;
+  logic         crossing_strobe = 1'b0;
+  logic [159:0] link_data       = '0;
+  logic [9:0]   link_marker     = '0;
+  logic [79:0]  north_in        = '0;
+  logic [79:0]  south_in        = '0;
+  logic         test_mode       = 1'b0;
+  logic         scan_en         = 1'b0;
+  logic [15:0]  scan_in         = '0;
+  wire  [79:0]  north_out;
+  wire  [79:0]  south_out;
+  wire  [63:0]  result_data;
+  wire          result_valid;
+  wire          result_first;
+  wire  [15:0]  scan_out;
+
+  rct_slice dut (
+    .clk_core        (clk_core),
+    .clk_scan        (clk_scan),
+    .rst_n           (rst_n),
+    .crossing_strobe (crossing_strobe),
+    .link_data       (link_data),
+    .link_marker     (link_marker),
+    .north_in        (north_in),
+    .south_in        (south_in),
+    .north_out       (north_out),
+    .south_out       (south_out),
+    .result_data     (result_data),
+    .result_valid    (result_valid),
+    .result_first    (result_first),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // run data
+  logic [3:0]   ctl    [MAX_CYCLES];
+  logic [171:0] links  [MAX_LINK];
+  logic [159:0] border [MAX_BORDER];
+  logic [375:0] record [MAX_RECORDS + 1];
+
+  string test;
+  real   period_ns;
+  int    period_ps = 0;
+  int    high_ps;
+  int    low_ps;
+
+  int ncycles;
+  int nrecords;
+  int nlinks;
+  int nborder;
+  bit workload = 1'b0;
+  bit moved    = 1'b0;
+  int moved_strobe;
+  int realign_edge;
+  int stop_edge;
+  int restart_edge;
+  int half_stop_edge;
+
+  // expected port schedule, indexed by core cycle
+  int result_record [SPAN];
+  int result_word   [SPAN];
+  int south_record  [SPAN];
+  int north_record  [SPAN];
+
+  int errors          = 0;
+  int launch_offset        = -1;
+  int first_record    = 0;
+  int last_reset      = -1;
+  int latency         = -1;
+  int word0_count     = 0;
+  int word0_first     = -1;
+  int word0_last      = -1;
+
+  logic [63:0] slot_word     = '0;
+  logic [63:0] last_result   = '0;
+  logic        last_valid    = 1'b0;
+  logic        last_first    = 1'b0;
+  logic [79:0] last_south    = '0;
+  logic [79:0] last_north    = '0;
+
+  // Around a realignment a triple must match the model or carry the error
+  // bit, as seen by a receiver on the new-phase quarter edges.
+  int          move_queue [$];
+  int          sample_start  = 0;
+  int          sample_end    = 0;
+  int          triple_count  = 0;
+  logic [63:0] triple [3];
+  logic [64:0] last_sample   = '0;
+
+  function automatic int boundary_of(int i);
+    return int'(record[i][375:356]);
+  endfunction
+
+  function automatic logic [1:0] mode_of(int i);
+    return record[i][353:352];
+  endfunction
+
+  function automatic bit rows_any(int i);
+    return record[i][354];
+  endfunction
+
+  function automatic logic [63:0] word_of(int i, int k);
+    case (k)
+      0:       return record[i][351:288];
+      1:       return record[i][287:224];
+      default: return record[i][223:160];
+    endcase
+  endfunction
+
+  function automatic logic [79:0] south_of(int i);
+    return record[i][159:80];
+  endfunction
+
+  function automatic logic [79:0] north_of(int i);
+    return record[i][79:0];
+  endfunction
+
+  function automatic int modulo(int value, int base);
+    return ((value % base) + base) % base;
+  endfunction
+
+  function automatic bit inside_move(int i);
+    if (!moved)
+      return 1'b0;
+    return boundary_of(i) < realign_edge && boundary_of(i) + launch_offset + 8 >= moved_strobe;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("%s: %s", test, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("%s: stopping after %0d errors", test, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // result schedule, once the launch offset of word 0 is known
+  task automatic place_results();
+    for (int i = 1; i <= nrecords; i++) begin
+      if (mode_of(i) == WORDS_NONE)
+        continue;
+      for (int k = 0; k < 3; k++)
+        for (int j = 0; j < 4; j++) begin
+          int c = boundary_of(i) + launch_offset + 4 * k + j;
+          if (c < SPAN) begin
+            result_record[c] = i;
+            result_word[c] = k;
+          end
+        end
+    end
+    if (moved) begin
+      for (int i = 1; i <= nrecords; i++)
+        if (mode_of(i) != WORDS_NONE && inside_move(i))
+          move_queue.push_back(i);
+      if (move_queue.size() > 0)
+        sample_start = boundary_of(move_queue[0]) + launch_offset;
+      sample_end = realign_edge + 28 + launch_offset;
+    end
+  endtask
+
+  task automatic judge_triple(int c);
+    int i;
+    string text;
+    if (triple[2][63:49] != '0)
+      fail($sformatf("cycle %0d: word 2 bits 63:49 not zero (%h)", c, triple[2]));
+    if (move_queue.size() == 0) begin
+      fail($sformatf("cycle %0d: a triple around the realignment that no crossing accounts for", c));
+      return;
+    end
+    i = move_queue.pop_front();
+    if (triple[2][48])
+      return;
+    if (mode_of(i) != WORDS_EXACT)
+      return;
+    for (int k = 0; k < 3; k++)
+      if (triple[k] !== word_of(i, k)) begin
+        text = $sformatf("cycle %0d: crossing at %0d sent with error bit 0, word %0d is %h, model %h",
+                         c, boundary_of(i), k, triple[k], word_of(i, k));
+        fail(text);
+      end
+  endtask
+
+  task automatic sample_new_phase(int c);
+    logic [64:0] now;
+    if (!moved || launch_offset < 0 || c < sample_start || c >= sample_end)
+      return;
+    if (modulo(c - realign_edge, 4) != 3)
+      return;
+    now = {result_first, result_data};
+    if (result_valid) begin
+      if (now == last_sample)
+        fail($sformatf("cycle %0d: result word %h seen twice on the new phase", c, result_data));
+      if (result_first) begin
+        if (triple_count != 0)
+          fail($sformatf("cycle %0d: word 0 after %0d words of a triple", c, triple_count));
+        triple[0] = result_data;
+        triple_count = 1;
+      end else if (triple_count == 0) begin
+        fail($sformatf("cycle %0d: word without word 0 on the new phase", c));
+      end else begin
+        triple[triple_count] = result_data;
+        triple_count++;
+        if (triple_count == 3) begin
+          judge_triple(c);
+          triple_count = 0;
+        end
+      end
+      last_sample = now;
+    end else begin
+      last_sample = '0;
+    end
+  endtask
+
+  task automatic check_results(int c);
+    int i;
+    int k;
+    bit window;
+    i = result_record[c];
+    k = result_word[c];
+    window = moved && c >= sample_start && c < sample_end;
+
+    if (i != 0 && boundary_of(i) <= last_reset)
+      i = 0;
+
+    if (window && c >= stop_edge) begin
+      if (c < restart_edge) begin
+        if (result_valid || result_first || result_data != '0)
+          fail($sformatf("cycle %0d: result port not zero while the divided clocks are stopped", c));
+      end else if (modulo(c - realign_edge, 4) != 0 &&
+                   {result_valid, result_first, result_data} != {last_valid, last_first, last_result}) begin
+        fail($sformatf("cycle %0d: result port changed off the new-phase quarter edges", c));
+      end
+      return;
+    end
+
+    if (i == 0) begin
+      if (result_valid || result_first || result_data != '0)
+        fail($sformatf("cycle %0d: result port not zero (valid %b first %b data %h)",
+                       c, result_valid, result_first, result_data));
+      return;
+    end
+
+    if (result_valid !== 1'b1 || result_first !== (k == 0)) begin
+      fail($sformatf("cycle %0d: crossing at %0d word %0d expected, valid %b first %b",
+                     c, boundary_of(i), k, result_valid, result_first));
+      return;
+    end
+
+    if (c == boundary_of(i) + launch_offset + 4 * k)
+      slot_word = result_data;
+    else if (result_data !== slot_word)
+      fail($sformatf("cycle %0d: crossing at %0d word %0d changed inside its slot", c, boundary_of(i), k));
+
+    // Crossings that read table entries not yet written, during the setup of
+    // a run, are checked for framing only. The model marks them.
+    if (mode_of(i) == WORDS_EXACT && !inside_move(i) && result_data !== word_of(i, k))
+      fail($sformatf("cycle %0d: crossing at %0d word %0d is %h, model %h",
+                     c, boundary_of(i), k, result_data, word_of(i, k)));
+
+    if (!inside_move(i) && k == 2 && c == boundary_of(i) + launch_offset + 8) begin
+      int measured = c - (boundary_of(i) + 24);
+      if (latency < 0)
+        latency = measured;
+      else if (measured != latency)
+        fail($sformatf("cycle %0d: latency %0d, earlier %0d", c, measured, latency));
+    end
+
+    if (k == 0 && c == boundary_of(i) + launch_offset) begin
+      if (word0_first < 0)
+        word0_first = c;
+      word0_last = c;
+      word0_count++;
+    end
+  endtask
+
+  task automatic check_row(int c, string name, logic [79:0] value, logic [79:0] previous,
+                           int i, logic [79:0] expected);
+    if (moved && c >= half_stop_edge && c < realign_edge + 28 + 40) begin
+      if (c < restart_edge) begin
+        if (value != '0)
+          fail($sformatf("cycle %0d: %s not zero while the divided clocks are stopped", c, name));
+      end else if (modulo(c - realign_edge, 2) != 0 && value != previous) begin
+        fail($sformatf("cycle %0d: %s changed off the new-phase half edges", c, name));
+      end
+      return;
+    end
+    if (i != 0 && boundary_of(i) <= last_reset)
+      i = 0;
+    if (i == 0) begin
+      if (value != '0)
+        fail($sformatf("cycle %0d: %s not zero outside its slot (%h)", c, name, value));
+      return;
+    end
+    if (!rows_any(i) && value !== expected)
+      fail($sformatf("cycle %0d: %s of crossing at %0d is %h, model %h",
+                     c, name, boundary_of(i), value, expected));
+  endtask
+
+  task automatic check_cycle(int c);
+    if (!rst_n) begin
+      if (result_valid || result_first || result_data != '0 || north_out != '0 || south_out != '0)
+        fail($sformatf("cycle %0d: outputs not zero during reset", c));
+      last_reset = c;
+    end else begin
+      if (launch_offset < 0 && (result_valid || result_first || result_data != '0)) begin
+        if (first_record != 0 && result_valid && result_first &&
+            (c == boundary_of(first_record) + 64 || c == boundary_of(first_record) + 72)) begin
+          launch_offset = c - boundary_of(first_record);
+          place_results();
+        end else begin
+          fail($sformatf("cycle %0d: result port not zero before the first accepted crossing", c));
+        end
+      end
+      if (launch_offset < 0 && first_record != 0 && c >= boundary_of(first_record) + 72) begin
+        $display("%s: cycle %0d: no word 0 of the first accepted crossing at t = 64 or 72", test, c);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (launch_offset >= 0) begin
+        check_results(c);
+        sample_new_phase(c);
+      end
+      check_row(c, "south_out", south_out, last_south, south_record[c],
+                south_record[c] != 0 ? south_of(south_record[c]) : '0);
+      check_row(c, "north_out", north_out, last_north, north_record[c],
+                north_record[c] != 0 ? north_of(north_record[c]) : '0);
+    end
+    last_result = result_data;
+    last_valid = result_valid;
+    last_first = result_first;
+    last_south = south_out;
+    last_north = north_out;
+  endtask
+
+  // stimulus
+  int link_index = 0;
+  int border_index = 0;
+
+  task automatic drive(int c);
+    if (c >= ncycles)
+      return;
+    rst_n = ctl[c][0];
+    crossing_strobe = ctl[c][1];
+    if (ctl[c][2]) begin
+      if (link_index >= nlinks)
+        fail("link words exhausted");
+      else
+        {link_marker, link_data} = links[link_index][169:0];
+      link_index++;
+    end
+    if (ctl[c][3]) begin
+      if (border_index >= nborder)
+        fail("border rows exhausted");
+      else
+        {north_in, south_in} = border[border_index];
+      border_index++;
+    end
+  endtask
+
+  initial begin
+    logic [375:0] head;
+    head = '0;
+
+    for (int c = 0; c < SPAN; c++) begin
+      result_record[c] = 0;
+      result_word[c] = 0;
+      south_record[c] = 0;
+      north_record[c] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns * 1000.0 < 4 * DRIVE_PS) begin
+      $display("%s: no usable +period_ns", test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+
+    for (int i = 0; i <= MAX_RECORDS; i++)
+      record[i] = '0;
+    $readmemh({"tests/cases/", test, ".ctl"}, ctl);
+    $readmemh({"tests/cases/", test, ".lnk"}, links);
+    $readmemh({"tests/cases/", test, ".brd"}, border);
+    $readmemh({"tests/cases/", test, ".exp"}, record);
+
+    head = record[0];
+    ncycles = int'(head[19:0]);
+    nrecords = int'(head[39:20]);
+    nlinks = int'(head[59:40]);
+    nborder = int'(head[79:60]);
+    moved_strobe = int'(head[99:80]);
+    realign_edge = int'(head[119:100]);
+    stop_edge = int'(head[139:120]);
+    restart_edge = int'(head[159:140]);
+    workload = head[160];
+    moved = head[161];
+    if (ncycles < 100 || ncycles > MAX_CYCLES || nrecords < 1 || nrecords > MAX_RECORDS ||
+        nlinks > MAX_LINK || nborder > MAX_BORDER) begin
+      $display("%s: run files missing or out of range (%0d cycles, %0d crossings)",
+               test, ncycles, nrecords);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (moved)
+      half_stop_edge = (modulo(realign_edge + 2 - stop_edge, 2) == 0) ? realign_edge + 2 : realign_edge + 3;
+
+    for (int i = 1; i <= nrecords; i++) begin
+      int b;
+      b = boundary_of(i);
+      if (first_record == 0 && mode_of(i) != WORDS_NONE)
+        first_record = i;
+      for (int j = 0; j < 2; j++) begin
+        if (b + 40 + j < SPAN)
+          south_record[b + 40 + j] = i;
+        if (b + 42 + j < SPAN)
+          north_record[b + 42 + j] = i;
+      end
+    end
+
+    fork
+      begin
+        #(64'(ncycles + 200) * 64'(period_ps));
+        $display("%s: watchdog expired", test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    rst_n = 1'b1;
+    #50;
+    drive(0);
+    for (int c = 0; c < ncycles; c++) begin
+      @(posedge clk_core);
+      #(DRIVE_PS);
+      drive(c + 1);
+      // outputs are judged as the next edge would capture them
+      #(period_ps - DRIVE_PS - SAMPLE_PS);
+      // the first two cycles come before the reset has acted
+      if (c >= 2)
+        check_cycle(c);
+    end
+
+    if (launch_offset < 0)
+      fail("no result word seen");
+    if (moved && (move_queue.size() != 0 || triple_count != 0))
+      fail($sformatf("%0d crossings inside the block at the realignment were not sent",
+                     move_queue.size()));
+    if (latency >= 0)
+      $display("FIGURE latency_cycles %0d", latency);
+    if (workload) begin
+      if (word0_count > 1)
+        $display("FIGURE crossing_cycles %0d", (word0_last - word0_first) / (word0_count - 1));
+      $display("FIGURE cycles %0d", ncycles);
+    end
+    if (errors == 0) begin
+      $display("%s: %0d cycles, %0d crossings", test, ncycles, nrecords);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    wait (period_ps > 0);
+    forever begin
+      #(low_ps) clk_core = 1'b1;
+      #(high_ps) clk_core = 1'b0;
+    end
+  end
+
+endmodule
