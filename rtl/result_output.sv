@@ -1,0 +1,113 @@
+module result_output #(
+  parameter int TOWERS_PER_CYCLE = 8
+) (
+  input  logic                  clock,
+  input  logic                  quarter_clock,
+  input  logic                  reset_n,
+  input  logic                  quarter_reset_n,
+  input  logic [4:0]            phase,
+  input  logic [2:0]            crossing_valid,
+  input  logic                  stage_error,
+  input  logic                  crossing_boundary,
+  input  logic                  realign,
+  input  logic                  quarter_enable,
+  input  logic                  launch_open_next,
+  input  logic [1:0][3:0][11:0] sorted,
+  input  logic [3:0][11:0]      region_fields,
+  input  logic [31:0]           status,
+  output logic [63:0]           result_data,
+  output logic                  result_valid,
+  output logic                  result_first
+);
+
+  // word 0 is staged one cycle before the first quarter edge of the crossing's launch
+  localparam int STAGE_TIME = (TOWERS_PER_CYCLE == 4) ? 71 : 63;
+
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        last;
+    logic [63:0] data;
+  } word_t;
+
+  word_t [2:0] queue;
+  word_t [2:0] queue_next;
+  logic        words_staged;
+  logic        stage_now;
+  logic        launch_open;
+  logic        advance;
+  logic        crossing_error_now;
+  logic [63:0] port_data;
+  logic [31:0] word_status;
+  logic [3:0][11:0] word_regions;
+  logic        port_valid;
+  logic        port_first;
+
+  function automatic logic at_time(input logic [4:0] phase_now, input logic [2:0] valid, input int t);
+    at_time = phase_now == 5'(t % 28) && valid[t / 28];
+  endfunction
+
+  // at N = 4 the status sample and region sums of the next crossing land before word 0 is staged, so both are held from t = 63
+  if (TOWERS_PER_CYCLE == 4) begin : gen_held
+    logic [31:0]      held_status;
+    logic [3:0][11:0] held_regions;
+
+    always_ff @(posedge clock) begin
+      if (at_time(phase, crossing_valid, 62)) begin
+        held_status <= status;
+        held_regions <= region_fields;
+      end
+    end
+
+    assign word_status = held_status;
+    assign word_regions = held_regions;
+  end else begin : gen_direct
+    assign word_status = status;
+    assign word_regions = region_fields;
+  end
+
+  // each crossing is staged once, even when a realignment repeats its phase
+  assign stage_now = at_time(phase, crossing_valid, STAGE_TIME - 1) && !words_staged;
+  assign advance = quarter_enable && launch_open;
+  assign crossing_error_now = stage_error || realign;
+
+  always_comb begin
+    if (stage_now) begin
+      queue_next[0] = {1'b1, 1'b1, 1'b0, word_status[15:0], sorted[0]};
+      queue_next[1] = {1'b1, 1'b0, 1'b0, word_status[31:16], sorted[1]};
+      queue_next[2] = {1'b1, 1'b0, 1'b1, 15'd0, crossing_error_now, word_regions};
+    end else if (advance) begin
+      queue_next = {word_t'(0), queue[2], queue[1]};
+    end else begin
+      queue_next = queue;
+    end
+    // words still waiting at a realignment belong to a crossing inside the block
+    for (int index = 0; index < 3; index++) begin
+      queue_next[index].data[48] = queue_next[index].data[48] || (realign && queue_next[index].last);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      queue <= '0;
+      words_staged <= 1'b0;
+      launch_open <= 1'b0;
+    end else begin
+      queue <= queue_next;
+      words_staged <= !crossing_boundary && (words_staged || stage_now);
+      launch_open <= launch_open_next;
+    end
+  end
+
+  // result port registers on the quarter clock
+  always_ff @(posedge quarter_clock) begin
+    port_data <= queue[0].data & {64{launch_open}};
+    port_valid <= queue[0].valid && launch_open;
+    port_first <= queue[0].first && launch_open;
+  end
+
+  assign result_data = port_data & {64{quarter_reset_n}};
+  assign result_valid = port_valid && quarter_reset_n;
+  assign result_first = port_first && quarter_reset_n;
+
+endmodule
