@@ -30,18 +30,18 @@ module result_output #(
     logic [63:0] data;
   } word_t;
 
-  word_t [2:0] queue;
-  word_t [2:0] queue_next;
-  logic        words_staged;
-  logic        stage_now;
-  logic        launch_open;
-  logic        advance;
-  logic        crossing_error_now;
-  logic [63:0] port_data;
-  logic [31:0] word_status;
+  word_t [2:0]      queue;
+  word_t [2:0]      queue_next;
+  logic             words_staged;
+  logic             stage_now;
+  logic             launch_open;
+  logic             advance;
+  logic             crossing_error_now;
+  logic [31:0]      word_status;
   logic [3:0][11:0] word_regions;
-  logic        port_valid;
-  logic        port_first;
+  logic [63:0]      port_data;
+  logic             port_valid;
+  logic             port_first;
 
   function automatic logic at_time(input logic [4:0] phase_now, input logic [2:0] valid, input int t);
     at_time = phase_now == 5'(t % 28) && valid[t / 28];

@@ -140,7 +140,9 @@ module tower_grid #(
     for (genvar cell_index = 0; cell_index < 4; cell_index++) begin : gen_cell
       for (genvar offset = 0; offset < 3; offset++) begin : gen_offset
         for (genvar ring = 0; ring < 3; ring++) begin : gen_ring
-          assign windows[cell_index][3 * offset + ring] = upper_half ? window_rows[0][offset][8 * (cell_index + ring + 4) +: 8] : window_rows[0][offset][8 * (cell_index + ring) +: 8];
+          assign windows[cell_index][3 * offset + ring] = upper_half
+                                                          ? window_rows[0][offset][8 * (cell_index + ring + 4) +: 8]
+                                                          : window_rows[0][offset][8 * (cell_index + ring) +: 8];
         end
       end
     end
