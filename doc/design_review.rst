@@ -40,8 +40,9 @@ fixes.
        through the reset.
      - serious
      - The output ports are gated by their domain's asynchronously
-       asserted reset after the port registers, and data-path clock gates
-       are open in reset.
+       asserted reset after the port registers. The clock gates of the
+       crossbar map, the only gated registers with a reset value, are open
+       in reset.
      - testbench run ``reset`` (every output in every reset cycle) and the
        four-state simulation
    * - R4

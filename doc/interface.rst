@@ -155,7 +155,8 @@ Phase tracking
 ~~~~~~~~~~~~~~
 
 A strobe sampled at ``t = 0`` of the running phase agrees with the counter
-and has no effect. A strobe sampled at any other phase disagrees and
+and has no effect. Once the phase is set, a crossing is accepted at every
+boundary of the counter, whether or not a strobe arrives. A strobe sampled at any other phase disagrees and
 increments the phase error counter. When two successive disagreeing strobes
 are exactly 28 cycles apart, the second one realigns the block. A lone
 disagreeing strobe changes nothing else.
@@ -174,10 +175,13 @@ A realignment sampled at edge ``S`` proceeds as follows.
    border rows. A receiver sampling on the new phase sees each valid word
    launched before the realignment once.
 4. Every crossing that is inside the block at ``S`` (its results not yet
-   all sent) keeps flowing and its words carry the error bit. Its word
-   contents are not defined. The crossing whose boundary is ``S`` is
-   dropped, and the first crossing accepted after the realignment is the
-   one at ``S + 28``.
+   all sent) keeps flowing, sends its three words once, and those words
+   carry the error bit. Their contents are not defined. The crossing
+   whose boundary is ``S`` is received in part and is treated the same
+   way. Link events of these crossings after ``S`` are not counted, and
+   their configuration writes not yet committed at ``S`` are dropped. The
+   first crossing received wholly in the new phase is the one at
+   ``S + 28``, and its results are exact.
 
 Reset
 -----
@@ -461,9 +465,12 @@ Status
 
 The four error counters are 16 bits, start at zero after reset, and stop
 at ``0xFFFF``. The status in crossing ``n``'s words shows the counters
-with every event of crossings up to and including ``n``, and, for
-select 2, the table word as it will be read by crossing ``n + 1``.
-Read-back covers tables 0 to 19; tables 20 and 21 read back as zero.
+with every event of crossings up to and including ``n``. A phase error
+belongs to the crossing in whose 28 cycles its strobe is sampled. A link
+with a marker error decodes no frames, so it adds no Hamming or packet
+errors. With select 2 the status shows the table word as it will be read
+by crossing ``n + 1``. Read-back covers tables 0 to 19, and tables 20 and
+21 read back as zero.
 
 Configuration packets
 ---------------------

@@ -117,6 +117,8 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
      - ``south_in`` sampled
    * - 45
      - grid row 0 loaded from ``south_in``
+   * - 44
+     - keepers cleared
    * - 44 to 51
      - sweep first stage, rows 1, 2, 3, 0, 4, 5, 6, 7
    * - 49
@@ -124,8 +126,9 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
    * - 50 to 53
      - southern rank reads (address registers)
    * - 50 to 59
-     - link ``l`` writes its record at ``50 + l`` (tables 0 to 19, map,
-       threshold and status shadows)
+     - link ``l`` loads the table address and data registers for its record
+       at ``50 + l`` (tables 0 to 19, written at ``51 + l``); map, threshold
+       and status shadows are written at ``51 + l``
    * - 53
      - northern keepers final
    * - 54 to 57
@@ -146,12 +149,18 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
      - status registers copied from their shadow
    * - 64 to 73
      - rank table writes, link ``l`` at ``64 + l``
-   * - 37
-     - status counters sampled for crossing ``n``
+   * - 29
+     - phase error counter sampled for crossing ``n`` (strobes up to
+       ``t = 27``)
+   * - 41
+     - link error counters sampled for crossing ``n`` (each event reaches
+       its counter two half cycles after its frame)
 
 At N = 4 the sweep takes 16 cycles (44 to 59) and everything from the
 southern keepers on moves by 4 cycles (southern) and 8 cycles (northern),
-so the words leave at 72, 76 and 80. At N = 16 the sweep takes 4 cycles
+so the words leave at 72, 76 and 80. The rank table writes then move to
+``66 + l``, after the northern rank reads, and the status and region
+fields are held from 63. At N = 16 the sweep takes 4 cycles
 from 46 and the words leave as at N = 8. Each sweep group is evaluated
 only once the three rows it reads are in the grid.
 
