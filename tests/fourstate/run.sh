@@ -22,7 +22,7 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
 # struct assignment patterns), so yosys-slang elaborates it to plain Verilog
 # first. The kit cells and the RAM stay black boxes. Note that proc turns each
 # if into a multiplexer, which spreads X further than the source would.
-yosys -q -m slang -l "$out/elaborate.log" -p "
+yosys -q -l "$out/elaborate.log" -p "
   read_liberty -lib $platform/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz
   read_liberty -lib $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
   read_verilog -lib sim/fakeram7_256x32.sv

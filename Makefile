@@ -1,0 +1,100 @@
+DESIGN ?= rct_slice
+THREADS ?= 8
+BUILD ?= build/$(DESIGN)
+
+export FLOW_THREADS := $(THREADS)
+export DESIGN_CONFIG := flow/$(DESIGN)/setup.tcl
+export BLOCK_DIR := flow/$(DESIGN)
+export BUILD_DIR := $(BUILD)
+export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+RUN := python3 flow/lib/run_stage.py
+LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
+DB = $(BUILD)/$(1)/$(DESIGN).odb
+
+.PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
+	reports facts check-floorplan check-floorplan-bad ci-flow early clean
+
+all: reports
+
+synth:
+	$(RUN) $(BUILD)/synth --inputs design.json $(RTL_FILES) flow/lib/synth.tcl $(DESIGN_CONFIG) \
+	  --outputs $(BUILD)/synth/$(DESIGN).v -- yosys -c flow/lib/synth.tcl
+
+floorplan: synth
+	$(RUN) $(BUILD)/floorplan --inputs $(BUILD)/synth/$(DESIGN).v $(FLOW_SDC) $(LIB) flow/lib/floorplan.tcl \
+	  $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl \
+	  --outputs $(call DB,floorplan) -- $(OPENROAD) flow/lib/floorplan.tcl
+
+scan_replace: floorplan
+	$(RUN) $(BUILD)/scan_replace --inputs $(call DB,floorplan) $(FLOW_SDC) $(LIB) flow/lib/scan_replace.tcl \
+	  --outputs $(call DB,scan_replace) -- $(OPENROAD) flow/lib/scan_replace.tcl
+
+global_place: scan_replace
+	$(RUN) $(BUILD)/global_place --inputs $(call DB,scan_replace) $(FLOW_SDC) $(LIB) flow/lib/global_place.tcl \
+	  flow/lib/scan_enable_tree.tcl \
+	  --outputs $(call DB,global_place) -- $(OPENROAD) flow/lib/global_place.tcl
+
+scan_stitch: global_place
+	$(RUN) $(BUILD)/scan_stitch --inputs $(call DB,global_place) $(FLOW_SDC) $(LIB) flow/lib/scan_stitch.tcl \
+	  --outputs $(call DB,scan_stitch) -- $(OPENROAD) flow/lib/scan_stitch.tcl
+
+detail_place: scan_stitch
+	$(RUN) $(BUILD)/detail_place --inputs $(call DB,scan_stitch) $(FLOW_SDC) $(LIB) flow/lib/detail_place.tcl \
+	  --outputs $(call DB,detail_place) -- $(OPENROAD) flow/lib/detail_place.tcl
+
+place: detail_place
+	$(RUN) $(BUILD)/place --inputs $(call DB,detail_place) $(FLOW_SDC) $(LIB) flow/lib/repair_place.tcl \
+	  --outputs $(call DB,place) -- $(OPENROAD) flow/lib/repair_place.tcl
+
+reports: place
+	$(RUN) $(BUILD)/reports --inputs $(call DB,place) $(FLOW_SDC) $(LIB) flow/lib/report.tcl \
+	  --outputs $(BUILD)/reports/excerpt.txt -- $(OPENROAD) flow/lib/report.tcl
+	IMAGE_STAGE=place $(RUN) $(BUILD)/image --inputs $(call DB,place) $(LIB) flow/lib/image.tcl flow/lib/image.py \
+	  --outputs $(BUILD)/reports/$(DESIGN)_place.png -- $(OPENROAD) flow/lib/image.tcl
+
+# floorplan and scan targets: utilization after scan replacement, the rest once stitched
+facts: scan_stitch
+	FACTS_STAGE=scan_replace FACTS_FILE=$(BUILD)/facts_floorplan/floorplan.facts \
+	  $(RUN) $(BUILD)/facts_floorplan --inputs $(call DB,scan_replace) $(LIB) flow/lib/facts.tcl \
+	  --outputs $(BUILD)/facts_floorplan/floorplan.facts -- $(OPENROAD) flow/lib/facts.tcl
+	FACTS_STAGE=scan_stitch FACTS_FILE=$(BUILD)/facts_placed/placed.facts \
+	  $(RUN) $(BUILD)/facts_placed --inputs $(call DB,scan_stitch) $(LIB) flow/lib/facts.tcl \
+	  --outputs $(BUILD)/facts_placed/placed.facts -- $(OPENROAD) flow/lib/facts.tcl
+
+check-floorplan: facts
+	python3 scripts/check_floorplan.py $(BUILD)/facts_floorplan/floorplan.facts $(BUILD)/facts_placed/placed.facts
+
+# the check must fail on a facts file whose result_valid sits on the north edge,
+# and for that reason alone
+check-floorplan-bad:
+	@mkdir -p $(BUILD); python3 scripts/check_floorplan.py tests/cases/floorplan_pin_wrong_edge.facts > $(BUILD)/check_floorplan_bad.txt; \
+	  status=$$?; cat $(BUILD)/check_floorplan_bad.txt; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  pin sides: result_valid on the north edge" $(BUILD)/check_floorplan_bad.txt \
+	    && [ $$(grep -c "^FAIL" $(BUILD)/check_floorplan_bad.txt) -eq 1 ]; then \
+	    echo "check_floorplan.py failed on the bad input, as it must"; \
+	  else \
+	    echo "check_floorplan.py did not fail on the misplaced pin alone (exit $$status)"; exit 1; \
+	  fi
+
+ci-flow: check-floorplan-bad check-floorplan
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(call DB,place) --out build/flow/early
+
+clean:
+	rm -rf $(BUILD)
+
+# continuous integration: function checks, four-state simulation, the flow
+# through global placement with the floorplan check, and the early sign-off run
+ci:
+	bash scripts/ci.sh
+
+cases:
+	python3 model/make_cases.py
+
+fourstate:
+	bash tests/fourstate/run.sh

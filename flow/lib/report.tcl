@@ -1,0 +1,160 @@
+source [file dirname [info script]]/common.tcl
+set out_dir $build_dir/reports
+file mkdir $out_dir
+
+# timing is read at SS alone, with the sign-off SDC of functional mode
+read_corners slow
+read_db [stage_db place]
+read_sdc $::env(FLOW_SDC)
+set_layer_parasitics
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+set excerpt [open $out_dir/excerpt.txt w]
+proc line {args} {
+  puts $::excerpt [join $args]
+  puts [join $args]
+}
+
+# cells
+set counts [dict create total 0 standard 0 flops 0 scan 0 buffers 0 inverters 0 clock_gates 0 taps 0 macros 0 slvt 0]
+set areas [dict create standard 0.0 taps 0.0 macros 0.0 slvt 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [master_area $master]
+  dict incr counts total
+  if {[$master isBlock]} {
+    dict incr counts macros
+    dict set areas macros [expr {[dict get $areas macros] + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts taps
+    dict set areas taps [expr {[dict get $areas taps] + $area}]
+    continue
+  }
+  dict incr counts standard
+  dict set areas standard [expr {[dict get $areas standard] + $area}]
+  if {[string match *_SL $name]} {
+    dict incr counts slvt
+    dict set areas slvt [expr {[dict get $areas slvt] + $area}]
+  }
+  if {[string match ICG* $name]} {
+    dict incr counts clock_gates
+  } elseif {[$master isSequential]} {
+    dict incr counts flops
+    if {[string match SDF* $name]} {
+      dict incr counts scan
+    }
+  } elseif {[is_buffer $master]} {
+    dict incr counts buffers
+  } elseif {[is_inverter $master]} {
+    dict incr counts inverters
+  }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used [expr {[dict get $areas standard] + [dict get $areas taps] + [dict get $areas macros]}]
+
+line "rct_slice after placement and timing repair"
+line ""
+line [format "instances        %6d" [dict get $counts total]]
+line [format "standard cells   %6d  (%.0f um2), taps %d (%.0f um2) not included" [dict get $counts standard] \
+  [dict get $areas standard] [dict get $counts taps] [dict get $areas taps]]
+line [format "flops            %6d  (%d scan, %d without scan)" [dict get $counts flops] [dict get $counts scan] \
+  [expr {[dict get $counts flops] - [dict get $counts scan]}]]
+line [format "buffers          %6d  inverters %d, clock gates %d" [dict get $counts buffers] \
+  [dict get $counts inverters] [dict get $counts clock_gates]]
+line [format "macros           %6d  (%.0f um2)" [dict get $counts macros] [dict get $areas macros]]
+line [format "die              %.3f x %.3f um, core %.3f x %.3f um, die aspect %.3f" [um [$die dx]] [um [$die dy]] \
+  [um [$core dx]] [um [$core dy]] [expr {double([$die dx]) / [$die dy]}]]
+line [format "utilization      %.1f%% (cells, taps and macros over the core)" [expr {100 * $used / $core_area}]]
+line [format "SLVT share       %.1f%% of standard cells, %.1f%% of their area (limit 35%%)" \
+  [expr {100.0 * [dict get $counts slvt] / [dict get $counts standard]}] \
+  [expr {100 * [dict get $areas slvt] / [dict get $areas standard]}]]
+line ""
+
+# timing
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+line [format "setup at SS, placement parasitics, ideal clocks: worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps" \
+  $setup_slack [expr {min(0.0, $setup_slack)}] $tns]
+line [format "hold at SS, ideal clocks: worst slack %.1f ps (repaired after the clock tree)" $hold_slack]
+line ""
+
+# worst path of a class; startpoint and endpoint kinds narrow the search
+# where -from and -to can only name clocks
+proc path_summary {label start_kind end_kind args} {
+  set found ""
+  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 {*}$args] {
+    if {[pin_kind [get_property $end startpoint]] in $start_kind && [pin_kind [get_property $end endpoint]] in $end_kind} {
+      set found $end
+      break
+    }
+  }
+  if {$found eq ""} {
+    line [format "%-28s no path" $label]
+    return
+  }
+  set cells {}
+  foreach point [get_property $found points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {[string first / $pin] >= 0} {
+      lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+  }
+  set depth [expr {max(0, [llength [lsort -unique $cells]] - 2)}]
+  line [format "%-28s slack %7.1f ps, %2d cells, %s -> %s" $label [get_property $found slack] $depth \
+    [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1 \
+    -from [get_property $found startpoint] -to [get_property $found endpoint] >> $::out_dir/timing_paths.rpt
+}
+
+proc pin_kind {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return port
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "fakeram7_256x32"} {
+    return macro
+  }
+  return register
+}
+
+file delete $out_dir/timing_paths.rpt
+set macro_cells [get_cells -filter "ref_name == fakeram7_256x32" *]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set clocks {clk_core clk_half clk_quarter}
+
+line "worst path by class (setup, SS)"
+path_summary "input to register" port register -from [all_inputs] -to [all_registers -data_pins]
+foreach launch $clocks {
+  foreach capture $clocks {
+    path_summary "$launch to $capture" register register -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+path_summary "register to output" register port -to [all_outputs]
+path_summary "register to macro" register macro -to $macro_inputs
+path_summary "macro to register" macro register -from $macro_cells
+path_summary "macro to output" macro port -from $macro_cells -to [all_outputs]
+
+line ""
+set times {}
+foreach stage {synth floorplan scan_replace global_place scan_stitch detail_place place} {
+  if {[file exists $build_dir/$stage/runtime.txt]} {
+    set channel [open $build_dir/$stage/runtime.txt]
+    lappend times [string trim [read $channel]]
+    close $channel
+  }
+}
+line "run times: [join $times {, }]"
+
+close $excerpt
+report_checks -path_delay max -group_path_count 20 -format end > $out_dir/timing_endpoints.rpt
+report_tns > $out_dir/timing_summary.rpt
+report_wns >> $out_dir/timing_summary.rpt
