@@ -53,7 +53,7 @@ place: detail_place
 reports: place
 	$(RUN) $(BUILD)/reports --inputs $(call DB,place) $(FLOW_SDC) $(LIB) flow/lib/report.tcl \
 	  --outputs $(BUILD)/reports/excerpt.txt -- $(OPENROAD) flow/lib/report.tcl
-	IMAGE_STAGE=place $(RUN) $(BUILD)/image --inputs $(call DB,place) $(LIB) flow/lib/image.tcl flow/lib/image.py \
+	IMAGE_STAGE=place $(RUN) $(BUILD)/image --inputs $(call DB,place) $(LIB) flow/lib/image.tcl flow/lib/image.py flow/lib/image_units.py \
 	  --outputs $(BUILD)/reports/$(DESIGN)_place.png -- $(OPENROAD) flow/lib/image.tcl
 
 # floorplan and scan targets: utilization after scan replacement, the rest once stitched

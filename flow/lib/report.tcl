@@ -86,15 +86,20 @@ line [format "setup at SS, placement parasitics, ideal clocks: worst slack %.1f 
 line [format "hold at SS, ideal clocks: worst slack %.1f ps (repaired after the clock tree)" $hold_slack]
 line ""
 
-# worst path of a class; startpoint and endpoint kinds narrow the search
-# where -from and -to can only name clocks
-proc path_summary {label start_kind end_kind args} {
+# worst path of a class, picked from path ends sorted by slack; the full
+# reports come last, since report_checks frees the path ends
+proc path_summary {label ends start_kind end_kind {launch ""} {capture ""}} {
   set found ""
-  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1 {*}$args] {
-    if {[pin_kind [get_property $end startpoint]] in $start_kind && [pin_kind [get_property $end endpoint]] in $end_kind} {
-      set found $end
-      break
+  foreach end $ends {
+    if {[pin_kind [get_property $end startpoint]] ni $start_kind || [pin_kind [get_property $end endpoint]] ni $end_kind} {
+      continue
     }
+    if {$launch ne "" && ([clock_name [get_property $end startpoint_clock]] ne $launch
+                          || [clock_name [get_property $end endpoint_clock]] ne $capture)} {
+      continue
+    }
+    set found $end
+    break
   }
   if {$found eq ""} {
     line [format "%-28s no path" $label]
@@ -110,8 +115,15 @@ proc path_summary {label start_kind end_kind args} {
   set depth [expr {max(0, [llength [lsort -unique $cells]] - 2)}]
   line [format "%-28s slack %7.1f ps, %2d cells, %s -> %s" $label [get_property $found slack] $depth \
     [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]
-  report_checks -path_delay max -fields {fanout cap slew} -digits 1 \
-    -from [get_property $found startpoint] -to [get_property $found endpoint] >> $::out_dir/timing_paths.rpt
+  lappend ::reported [list [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]
+}
+
+proc clock_name {clock} {
+  return [expr {$clock eq "NULL" || $clock eq "" ? "" : [get_property $clock full_name]}]
+}
+
+proc worst_ends {args} {
+  return [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 -endpoint_path_count 1 {*}$args]
 }
 
 proc pin_kind {pin} {
@@ -127,21 +139,30 @@ proc pin_kind {pin} {
 }
 
 file delete $out_dir/timing_paths.rpt
+set reported {}
 set macro_cells [get_cells -filter "ref_name == fakeram7_256x32" *]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
 set clocks {clk_core clk_half clk_quarter}
 
 line "worst path by class (setup, SS)"
-path_summary "input to register" port register -from [all_inputs] -to [all_registers -data_pins]
+path_summary "input to register" [worst_ends -from [all_inputs] -to [all_registers -data_pins]] port register
+set register_ends [worst_ends -from [all_registers -clock_pins] -to [all_registers -data_pins]]
 foreach launch $clocks {
   foreach capture $clocks {
-    path_summary "$launch to $capture" register register -from [get_clocks $launch] -to [get_clocks $capture]
+    path_summary "$launch to $capture" $register_ends register register $launch $capture
   }
 }
-path_summary "register to output" register port -to [all_outputs]
-path_summary "register to macro" register macro -to $macro_inputs
-path_summary "macro to register" macro register -from $macro_cells
-path_summary "macro to output" macro port -from $macro_cells -to [all_outputs]
+path_summary "register to output" [worst_ends -to [all_outputs]] register port
+path_summary "register to macro" [worst_ends -to $macro_inputs] register macro
+path_summary "macro to register" [worst_ends -from $macro_cells] macro register
+path_summary "macro to output" [worst_ends -from $macro_cells -to [all_outputs]] macro port
+foreach pair $reported {
+  lassign $pair from to
+  set from_object [expr {[string first / $from] < 0 ? [get_ports $from] : [get_pins $from]}]
+  set to_object [expr {[string first / $to] < 0 ? [get_ports $to] : [get_pins $to]}]
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1 -from $from_object -to $to_object \
+    >> $out_dir/timing_paths.rpt
+}
 
 line ""
 set times {}

@@ -1,9 +1,5 @@
-# scan enable tree, built by location after global placement
-#
-# the resizer's rebuffering of the 10,000-pin scan enable net took most of an
-# hour inside timing-driven placement, so that net is held out of placement
-# repair and gets this two-level tree instead: one leaf buffer per 20 um bin,
-# the leaves driven from the port buffer's net
+# scan enable tree by location, built once global placement is done: one leaf
+# buffer per bin, the leaves driven from the port buffer's net
 
 proc scan_enable_net {block} {
   foreach inst [$block getInsts] {

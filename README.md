@@ -17,30 +17,51 @@ tower grid, isolation, selection and sort beside the two rank tables at the
 east edge.
 
 **Status: not signed off.** The block has been taken through placement.
-Clock tree, routing, the GDS and a full `signoff` run are not done yet, so
-the figures below that need them are not measured. What is open stands in
-`signoff/pending`.
+The clock tree, routing, the GDS and a whole `signoff` run are not done
+yet, so the figures below that need them are not measured. What is open
+stands in `signoff/pending`. `make ci` took 31 minutes on this machine
+(the aim is 20), most of it in synthesis and global placement.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload` |
-| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in all 12 runs, link skews 0 to 4 | bench (RTL) |
-| Core clock | 941.176 ps at SS, 5% OCV, 30 ps setup uncertainty | placement: see `runs/place_2.rst` | `place_2` |
-| Setup slack at placement | not worse than -47 ps | see `runs/place_2.rst` | `place_2` |
-| Starting utilization | 54% | see `runs/place_2.rst` | `place_2` |
-| Die aspect ratio | 1.8 to 2.2 | see `runs/place_2.rst` | `place_2` |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `place_1`, `place_2` |
-| SLVT share | at most 35% of cells | see `runs/place_2.rst` | `place_2` |
-| Placed instances | about 50,000 | 96,161 (`place_1`); see `runs/place_2.rst` | `place_1`, `place_2` |
-| Hold | met at FF, 8 ps uncertainty | not measured (no clock tree) | |
-| Skew within a domain | 80 ps | not measured (no clock tree) | |
-| Skew between domains | 80 ps at exchanging register pairs | not measured (no clock tree) | |
-| Insertion delay | 350 ps core, 420 ps divided | not measured (no clock tree) | |
+| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in all 12 runs, link skews 0 to 4 | bench on the RTL |
+| Setup at placement, SS, 5% OCV, 30 ps uncertainty | not worse than -47 ps | worst slack +1.9 ps, TNS 0 (ideal clocks) | `place_2` |
+| Starting utilization | 54% | 53.5% | `place_2` |
+| Outline | about 2:1, west to east | core 260.9 x 124.2 um, die 269.5 x 132.8 um (2.03) | `place_2` |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `place_2` |
+| SLVT share | at most 35% of cells | 9.1% | `place_2` |
+| Placed instances | about 50,000 | 66,921 (65,114 synthesized) | `place_2` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff --only coverage` on the RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | `make ci` |
+| Hold | met at FF, 8 ps uncertainty | not measured, no clock tree | |
+| Skew within a domain | 80 ps | not measured, no clock tree | |
+| Skew between domains | 80 ps at register pairs that exchange data | not measured, no clock tree | |
+| Insertion delay | 350 ps core, 420 ps divided | not measured, no clock tree | |
 | Static IR drop | 3% per rail at 2 mW per SRAM | not measured | |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` |
+| Latency on the routed netlist | as on the RTL | not measured, not routed | |
+
+The first placement (`place_1`) had 96,161 instances. The crossbar was
+then rebuilt as a one-hot AND-OR select, which gave `place_2`. At the
+same synthesis settings N = 4 comes about 1,400 cells nearer 50,000 than
+N = 8, for 8 more cycles of latency. The block is still built at N = 8,
+and that change is open.
+
+## Known weaknesses
+
+- Two mutants survive the testbench: a stuck-at-0 on one one-hot source
+  select of the crossbar (`gen_table[10].source_hot[145]`), which only a map
+  that points that table at that source would show, and the tower grid's
+  first sweep stage valid stuck at 1, which no output shows in the runs.
+- The testbench leaves a few cases open because the specification does not
+  settle them: packets in a crossing cut by a reset, two markers within
+  slots 0 to 4, and read-back of targets above 21.
+- The clock gates of the data path are not forced open in reset. Only the
+  crossbar map's registers have a reset value, and their gates are open in
+  reset.
+- Scan chains are stitched, but no scan shift simulation has been run yet.
 
 ## Layout of the repository
 
