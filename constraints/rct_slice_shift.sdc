@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# test_mode high selects clk_scan at the root multiplexer, opens the divider gates and holds the reset synchronizers inactive
+# test_mode high selects clk_scan at the root multiplexer, opens the divider
+# gates and holds the reset synchronizers inactive
 set_case_analysis 1 [get_ports test_mode]
 # every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]

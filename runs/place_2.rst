@@ -22,6 +22,7 @@ Figures
    SLVT share              9.1% of standard cells, 6.5% of their area (limit 35%)
    setup at SS            worst slack 1.9 ps, WNS 0, TNS 0 (placement parasitics, ideal clocks)
    hold at SS             worst slack 21.4 ps (ideal clocks)
+   hold, slow and fast    worst slack -9.1 ps with both corners loaded (ideal clocks, not repaired)
 
    run times: synth 369 s, floorplan 76 s, scan_replace 7 s, global_place 814 s,
               scan_stitch 4 s, detail_place 95 s, place 230 s

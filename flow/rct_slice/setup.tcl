@@ -85,7 +85,6 @@ set cell_padding 0
 
 # timing repair
 set setup_margin 0
-set hold_margin 10
 set slew_margin 10
 set cap_margin 10
 set tns_end_percent 100
