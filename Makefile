@@ -16,7 +16,8 @@ LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	reports facts check-floorplan check-floorplan-bad ci-flow early clean
+	cts cts_repair global_route detail_route final route-reports check-slvt-bad reports facts check-floorplan \
+	check-floorplan-bad ci-flow early signoff clean
 
 all: reports
 
@@ -50,11 +51,49 @@ place: detail_place
 	$(RUN) $(BUILD)/place --inputs $(call DB,detail_place) $(FLOW_SDC) $(LIB) flow/lib/repair_place.tcl \
 	  --outputs $(call DB,place) -- $(OPENROAD) flow/lib/repair_place.tcl
 
+cts: place
+	$(RUN) $(BUILD)/cts --inputs $(call DB,place) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl flow/lib/cts.tcl \
+	  --outputs $(call DB,cts) -- $(OPENROAD) flow/lib/cts.tcl
+
+cts_repair: cts
+	$(RUN) $(BUILD)/cts_repair --inputs $(call DB,cts) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl flow/lib/cts_repair.tcl \
+	  --outputs $(call DB,cts_repair) -- $(OPENROAD) flow/lib/cts_repair.tcl
+
+global_route: cts_repair
+	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
+	  flow/lib/global_route.tcl \
+	  --outputs $(call DB,global_route) -- $(OPENROAD) flow/lib/global_route.tcl
+
+detail_route: global_route
+	$(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) flow/lib/detail_route.tcl \
+	  --outputs $(call DB,detail_route) -- $(OPENROAD) flow/lib/detail_route.tcl
+
+final: detail_route
+	$(RUN) $(BUILD)/final --inputs $(call DB,detail_route) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
+	  --outputs $(call DB,final) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
+	  -- $(OPENROAD) flow/lib/finish.tcl
+
 reports: place
 	$(RUN) $(BUILD)/reports --inputs $(call DB,place) $(FLOW_SDC) $(LIB) flow/lib/report.tcl \
-	  --outputs $(BUILD)/reports/excerpt.txt -- $(OPENROAD) flow/lib/report.tcl
+	  --outputs $(BUILD)/reports/place/excerpt.txt -- $(OPENROAD) flow/lib/report.tcl
 	IMAGE_STAGE=place $(RUN) $(BUILD)/image --inputs $(call DB,place) $(LIB) flow/lib/image.tcl flow/lib/image.py flow/lib/image_units.py \
 	  --outputs $(BUILD)/reports/$(DESIGN)_place.png -- $(OPENROAD) flow/lib/image.tcl
+
+route-reports: final
+	REPORT_STAGE=final $(RUN) $(BUILD)/report_final --inputs $(call DB,final) $(FLOW_SDC) $(LIB) flow/lib/report.tcl \
+	  --outputs $(BUILD)/reports/final/excerpt.txt -- $(OPENROAD) flow/lib/report.tcl
+	IMAGE_STAGE=final $(RUN) $(BUILD)/image_final --inputs $(call DB,final) $(LIB) flow/lib/image.tcl flow/lib/image.py \
+	  flow/lib/image_units.py --outputs $(BUILD)/reports/$(DESIGN)_final.png -- $(OPENROAD) flow/lib/image.tcl
+
+# the SLVT limit must fail the report when set below the block's share
+check-slvt-bad: final
+	@mkdir -p $(BUILD)/slvt_bad; REPORT_STAGE=final SLVT_LIMIT_PCT=1 REPORT_DIR=$(BUILD)/slvt_bad \
+	  $(OPENROAD) flow/lib/report.tcl > $(BUILD)/slvt_bad/report.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL SLVT share" $(BUILD)/slvt_bad/report.log; then \
+	    echo "the final report failed on a 1% SLVT limit, as it must"; \
+	  else \
+	    echo "the final report did not fail on a 1% SLVT limit (exit $$status)"; exit 1; \
+	  fi
 
 # floorplan and scan targets: utilization after scan replacement, the rest once stitched
 facts: scan_stitch
@@ -87,6 +126,9 @@ early: place
 
 clean:
 	rm -rf $(BUILD)
+
+signoff:
+	bash scripts/signoff.sh
 
 # continuous integration: function checks, four-state simulation, the flow
 # through global placement with the floorplan check, and the early sign-off run

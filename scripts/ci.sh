@@ -26,13 +26,13 @@ step() {
 
 # the function checks run beside the flow, on the cores that it leaves
 mkdir -p build/ci
-signoff run signoff/rct_slice.toml --only lock,design,bench,mutants -j "$function_jobs" \
+signoff run signoff/rct_slice.toml --only lock,design,bench,coverage,mutants -j "$function_jobs" \
   --out build/ci/function > build/ci/function.log 2>&1 &
 function_pid=$!
 
 step fourstate bash tests/fourstate/run.sh
-step flow make ci-flow place THREADS="$threads"
-step early signoff run signoff/rct_slice.toml --early build/rct_slice/place/rct_slice.odb -j "$threads" --out build/ci/early
+step flow make ci-flow detail_place THREADS="$threads"
+step early signoff run signoff/rct_slice.toml --early build/rct_slice/detail_place/rct_slice.odb -j "$threads" --out build/ci/early
 
 wait "$function_pid"
 function_status=$?

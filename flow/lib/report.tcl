@@ -1,14 +1,33 @@
 source [file dirname [info script]]/common.tcl
-set out_dir $build_dir/reports
+set out_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
 file mkdir $out_dir
+
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
+set slvt_limit [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 35.0}]
 
 # timing is read at SS alone, with the sign-off SDC of functional mode
 read_corners slow
-read_db [stage_db place]
-read_sdc $::env(FLOW_SDC)
-set_layer_parasitics
-estimate_parasitics -placement
+read_db [stage_db $stage]
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/${design}_$stage.spef
+  read_spef $out_dir/${design}_$stage.spef
+  set parasitics "extracted parasitics, propagated clocks"
+  set title "rct_slice after routing and fill"
+} else {
+  read_sdc $::env(FLOW_SDC)
+  set_layer_parasitics
+  estimate_parasitics -placement
+  set parasitics "placement parasitics, ideal clocks"
+  set title "rct_slice after placement and timing repair"
+}
 set block [ord::get_db_block]
+set out_dir $out_dir/$stage
+file mkdir $out_dir
 
 set excerpt [open $out_dir/excerpt.txt w]
 proc line {args} {
@@ -23,6 +42,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [master_area $master]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   dict incr counts total
   if {[$master isBlock]} {
     dict incr counts macros
@@ -59,7 +81,7 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {[dict get $areas standard] + [dict get $areas taps] + [dict get $areas macros]}]
 
-line "rct_slice after placement and timing repair"
+line $title
 line ""
 line [format "instances        %6d" [dict get $counts total]]
 line [format "standard cells   %6d  (%.0f um2), taps %d (%.0f um2) not included" [dict get $counts standard] \
@@ -72,18 +94,18 @@ line [format "macros           %6d  (%.0f um2)" [dict get $counts macros] [dict 
 line [format "die              %.3f x %.3f um, core %.3f x %.3f um, die aspect %.3f" [um [$die dx]] [um [$die dy]] \
   [um [$core dx]] [um [$core dy]] [expr {double([$die dx]) / [$die dy]}]]
 line [format "utilization      %.1f%% (cells, taps and macros over the core)" [expr {100 * $used / $core_area}]]
-line [format "SLVT share       %.1f%% of standard cells, %.1f%% of their area (limit 35%%)" \
-  [expr {100.0 * [dict get $counts slvt] / [dict get $counts standard]}] \
-  [expr {100 * [dict get $areas slvt] / [dict get $areas standard]}]]
+set slvt_share [expr {100.0 * [dict get $counts slvt] / [dict get $counts standard]}]
+line [format "SLVT share       %.1f%% of standard cells, %.1f%% of their area (limit %.0f%%)" $slvt_share \
+  [expr {100 * [dict get $areas slvt] / [dict get $areas standard]}] $slvt_limit]
 line ""
 
 # timing
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-line [format "setup at SS, placement parasitics, ideal clocks: worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps" \
-  $setup_slack [expr {min(0.0, $setup_slack)}] $tns]
-line [format "hold at SS, ideal clocks: worst slack %.1f ps (repaired after the clock tree)" $hold_slack]
+line [format "setup at SS, %s: worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps" \
+  $parasitics $setup_slack [expr {min(0.0, $setup_slack)}] $tns]
+line [format "hold at SS, %s: worst slack %.1f ps" $parasitics $hold_slack]
 line ""
 
 # worst path of a class, picked from path ends sorted by slack; the full
@@ -166,9 +188,10 @@ foreach pair $reported {
 
 line ""
 set times {}
-foreach stage {synth floorplan scan_replace global_place scan_stitch detail_place place} {
-  if {[file exists $build_dir/$stage/runtime.txt]} {
-    set channel [open $build_dir/$stage/runtime.txt]
+foreach done {synth floorplan scan_replace global_place scan_stitch detail_place place cts cts_repair global_route
+              detail_route final} {
+  if {[file exists $build_dir/$done/runtime.txt]} {
+    set channel [open $build_dir/$done/runtime.txt]
     lappend times [string trim [read $channel]]
     close $channel
   }
@@ -179,3 +202,8 @@ close $excerpt
 report_checks -path_delay max -group_path_count 20 -format end > $out_dir/timing_endpoints.rpt
 report_tns > $out_dir/timing_summary.rpt
 report_wns >> $out_dir/timing_summary.rpt
+
+if {$slvt_share > $slvt_limit} {
+  puts [format "FAIL SLVT share %.1f%% is over the %.0f%% limit" $slvt_share $slvt_limit]
+  exit 1
+}

@@ -10,3 +10,21 @@ set clock_sink_clustering 20
 # targets
 set clock_insertion_limit {clk_core 350 clk_half 420 clk_quarter 420}
 set clock_skew_limit 80
+set macro_clock_pin clk
+
+# repair after the tree, both corners loaded
+set hold_margin 10
+set clock_macro_buffer BUFx8_ASAP7_75t_$primary_vt
+
+# clock path cells fixed in the RTL, resized ahead of the tree: the root
+# multiplexer and the divided-clock gates drive whole subtrees, and every
+# other gate moves to the clock buffers' flavour
+set clock_cell_sizes {
+  *u_root_mux.u_cell         AO22x2_ASAP7_75t_L
+  *u_half_*_gate.u_icg       ICGx4_ASAP7_75t_L
+  *u_quarter_gate.u_icg      ICGx4_ASAP7_75t_L
+  *                          ICGx1_ASAP7_75t_L
+}
+
+# one root buffer driving the next one, from the tree's own delay chains
+set clock_delay_step 16.8

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# make signoff: the block from a clean checkout to GDS, the whole sign-off
+# run and the project's own scripts; the closing line counts the steps
+set -u
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+final=build/rct_slice/final
+out=build/signoff/rct_slice
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step flow make final route-reports THREADS="$threads"
+step signoff signoff run signoff/rct_slice.toml -j "$threads" --out "$out"
+step scan_shift bash tests/scan_shift/run.sh "$final/rct_slice.v"
+step scan_shift_broken bash tests/scan_shift/run.sh --broken "$final/rct_slice.v"
+step fourstate bash tests/fourstate/run.sh
+step clock_report bash scripts/clock_report.sh "$final/rct_slice.odb"
+step slvt_bad make check-slvt-bad THREADS="$threads"
+
+for name in "${failures[@]}"; do
+  echo "failed step: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
