@@ -16,7 +16,7 @@ LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	cts cts_repair global_route detail_route final route-reports check-slvt-bad reports facts check-floorplan \
+	cts cts_repair global_route detail_route final route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
 	check-floorplan-bad ci-flow early signoff clean
 
 all: reports
@@ -57,12 +57,16 @@ cts: place
 
 cts_repair: cts
 	$(RUN) $(BUILD)/cts_repair --inputs $(call DB,cts) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl flow/lib/cts_repair.tcl \
-	  --outputs $(call DB,cts_repair) -- $(OPENROAD) flow/lib/cts_repair.tcl
+	  --outputs $(call DB,cts_repair) -- bash -c "mkdir -p $(BUILD)/cts_slow \
+	  && REPAIR_CORNER=slow REPAIR_FROM=cts REPAIR_TO=cts_slow $(OPENROAD) flow/lib/cts_repair.tcl \
+	  && REPAIR_CORNER=fast REPAIR_FROM=cts_slow REPAIR_TO=cts_repair $(OPENROAD) flow/lib/cts_repair.tcl"
 
 global_route: cts_repair
 	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
 	  flow/lib/global_route.tcl \
-	  --outputs $(call DB,global_route) -- $(OPENROAD) flow/lib/global_route.tcl
+	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_slow \
+	  && REPAIR_CORNER=slow REPAIR_FROM=cts_repair REPAIR_TO=global_route_slow $(OPENROAD) flow/lib/global_route.tcl \
+	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
 detail_route: global_route
 	$(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) flow/lib/detail_route.tcl \
@@ -93,6 +97,17 @@ check-slvt-bad: final
 	    echo "the final report failed on a 1% SLVT limit, as it must"; \
 	  else \
 	    echo "the final report did not fail on a 1% SLVT limit (exit $$status)"; exit 1; \
+	  fi
+
+# the clock report must fail when one clk_half register that takes data from
+# clk_core is clocked 150 ps late, and on the rows that name it
+check-clock-report-bad: final
+	@bash scripts/clock_report.sh --case tests/cases/clock_late_register.case $(call DB,final) \
+	  > $(BUILD)/clock_report_bad.txt 2>&1; status=$$?; cat $(BUILD)/clock_report_bad.txt; \
+	  if [ $$status -ne 0 ] && grep -q "skew clk_core / clk_half .*FAIL" $(BUILD)/clock_report_bad.txt; then \
+	    echo "the clock report failed on the late register, as it must"; \
+	  else \
+	    echo "the clock report did not fail on the late register (exit $$status)"; exit 1; \
 	  fi
 
 # floorplan and scan targets: utilization after scan replacement, the rest once stitched

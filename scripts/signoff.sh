@@ -32,6 +32,7 @@ step scan_shift bash tests/scan_shift/run.sh "$final/rct_slice.v"
 step scan_shift_broken bash tests/scan_shift/run.sh --broken "$final/rct_slice.v"
 step fourstate bash tests/fourstate/run.sh
 step clock_report bash scripts/clock_report.sh "$final/rct_slice.odb"
+step clock_report_bad make check-clock-report-bad THREADS="$threads"
 step slvt_bad make check-slvt-bad THREADS="$threads"
 
 for name in "${failures[@]}"; do
