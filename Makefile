@@ -63,7 +63,7 @@ cts_repair: cts
 
 global_route: cts_repair
 	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
-	  flow/lib/global_route.tcl \
+	  $(BLOCK_DIR)/route.tcl flow/lib/global_route.tcl \
 	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_slow \
 	  && REPAIR_CORNER=slow REPAIR_FROM=cts_repair REPAIR_TO=global_route_slow $(OPENROAD) flow/lib/global_route.tcl \
 	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"

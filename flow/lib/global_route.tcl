@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source $::env(BLOCK_DIR)/clock.tcl
+source $::env(BLOCK_DIR)/route.tcl
 
 # one corner a session, as after the tree
 set corner $::env(REPAIR_CORNER)
@@ -7,11 +8,18 @@ set stage $::env(REPAIR_TO)
 set ::clock_tree_built 1
 open_stage $::env(REPAIR_FROM) $stage $corner
 set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 set congestion $build_dir/$stage/congestion
 
+# The tree builder gives clock nets double spacing; with it the router kept
+# a few gcells one track over through 50 rounds, and without it none.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 if {$corner eq "slow"} {
-  pin_access
   global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
   estimate_parasitics -global_routing
   puts "\nat global route, $corner corner"
@@ -30,14 +38,13 @@ if {$corner eq "slow"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
 } else {
-  # routes are not kept in the database, so hold is judged on placement
-  # parasitics and the block is routed again afterwards
+  # hold is judged on placement parasitics and the block is routed again
+  # afterwards, which takes less than a minute
   estimate_parasitics -placement
   puts "\nbefore hold repair, $corner corner"
   report_worst_slack -min
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
   detailed_placement
-  pin_access
   global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
 }
 
