@@ -42,6 +42,14 @@ aligned by the same strobe.
      - ``B + 64``, ``B + 68``, ``B + 72``
      - clk_quarter
 
+The block's tree starts at the ``clk_core`` pin, passes the test-mode
+multiplexer and reaches the table clock pins, the divided-clock gates and
+every register. Its insertion delay at global route, with placement
+parasitics (run ``route_1``), is about 520 ps at SS and 330 ps at FF for
+all three clocks, against targets of 350 ps for clk_core and 420 ps for
+the divided clocks. These are estimates until the routed block is
+extracted, and the chip's tree must allow for them.
+
 The strobe must stay at the same phase. A lone strobe at another phase is
 counted and ignored. Two successive strobes 28 cycles apart at a new phase
 realign the block, as ``interface.rst`` describes, and every crossing in

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Every run is at the SS corner, 941.176 ps, 5% OCV and 30 ps setup
-uncertainty, with ideal clocks and placement parasitics (no clock tree or
-routing yet), at N = 8 and 8 threads.
+Every run is at N = 8 and 8 threads, timed at 941.176 ps with 5% OCV and
+30 ps setup uncertainty. Setup is read at SS and hold at SS and FF, one
+corner a session. The first two runs stop at placement and have ideal
+clocks and placement parasitics. From ``cts_1`` on the clocks are
+propagated through the built tree, and ``route_1`` is read with
+global-route parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +41,23 @@ routing yet), at N = 8 and 8 threads.
      - 66,921
      - 9,418
      - ``place_2.rst``
+   * - cts_1
+     - clock tree, before repair
+     - -402.7 (first tree), -74.8 (second)
+     - -27,310 (first), -1,998 (second)
+     - -872.5 with both corners loaded (first); SS -85.7, FF -30.9 (second)
+     - not routed
+     - not routed
+     - about 67,000
+     - not read
+     - ``cts_1.rst``
+   * - route_1
+     - detailed routing, iteration 1 (unfinished)
+     - 0 (worst slack +8.1 at global route)
+     - 0
+     - SS +10.2, FF -4.2 at global route
+     - 0
+     - 88,669 router violations after iteration 0
+     - 82,019
+     - 10,828
+     - ``route_1.rst``

@@ -2,9 +2,14 @@ include = "signoff/rct_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# stage = "global_route" reads the same netlist before detailed routing, for
+# the logic checks while the router runs
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rct_slice/synth/rct_slice.v"
-odb = "build/rct_slice/final/rct_slice.odb"
+odb = "build/rct_slice/$stage/rct_slice.odb"
 gds = "build/rct_slice/final/rct_slice.gds"
 
 [[macro]]

@@ -5,6 +5,7 @@ file mkdir $out_dir
 read_db [stage_db $stage]
 
 # openroad's save_image needs a display, so KLayout draws the picture from a DEF
+file mkdir $build_dir/image
 set def $build_dir/image/${design}_$stage.def
 write_def $def
 set ::env(IMAGE_DEF) $def

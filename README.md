@@ -9,18 +9,32 @@ words per crossing. It accepts one crossing every 28 cycles of `clk_core`
 (1.0625 GHz) and is built as one flat block with 22 `fakeram7_256x32`
 macros, in two modes (functional and scan shift).
 
-![placed rct_slice](runs/rct_slice_place.png)
+![rct_slice at global route](runs/rct_slice_global_route.png)
 
-The picture is the placed block of run `place_2`: the link receivers and
-staging at the west edge, the crossbar, the wall of twenty tables, then the
-tower grid, isolation, selection and sort beside the two rank tables at the
-east edge.
+The picture is the block of run `route_1` at global routing, with its
+clock tree and hold buffers: the link receivers and staging at the west
+edge, the crossbar, the wall of twenty tables, then the tower grid,
+isolation, selection and sort beside the two rank tables at the east edge.
 
-**Status: not signed off.** The block has been taken through placement.
-The clock tree, routing, the GDS and a whole `signoff` run are not done
-yet, so the figures below that need them are not measured. What is open
-stands in `signoff/pending`. `make ci` took 31 minutes on this machine
-(the aim is 20), most of it in synthesis and global placement.
+**Status: not signed off.** The flow runs from the RTL through the clock
+tree and global routing with no overflow. Detailed routing of run
+`route_1` started with 88,669 violations and did not finish, so there is
+no final database, GDS or whole `signoff` run yet, and the figures that
+need them are not measured. The logic checks (gate-level testbench,
+equivalence, RTL match, structure, crossings) pass on the netlist before
+detailed routing, which routing does not change. What is open stands in
+`signoff/pending`, the project's own scripts under keys without a colon.
+`make ci` took 23 minutes on a fresh clone at 4 threads, beside a routing
+run (the aim is 20).
+
+**RTL freeze.** The RTL is frozen at commit `fa8e3e8` (N = 8). Placement
+met setup at that netlist and the tree's repair closed the one failing
+path (`commit_link` to the table addresses, -74.8 ps after the tree,
++1.6 ps after repair), so no report called for a further RTL change. At
+the specification's 54% starting utilization the frozen netlist gives a
+core of 260.874 x 124.200 um and a die of 269.514 x 132.840 um
+(35,802 um2, aspect 2.029). Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
@@ -28,26 +42,35 @@ stands in `signoff/pending`. `make ci` took 31 minutes on this machine
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload` |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in all 12 runs, link skews 0 to 4 | bench on the RTL |
-| Setup at placement, SS, 5% OCV, 30 ps uncertainty | not worse than -47 ps | worst slack +1.9 ps, TNS 0 (ideal clocks) | `place_2` |
-| Starting utilization | 54% | 53.5% | `place_2` |
-| Outline | about 2:1, west to east | core 260.9 x 124.2 um, die 269.5 x 132.8 um (2.03) | `place_2` |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `place_2` |
-| SLVT share | at most 35% of cells | 9.1% | `place_2` |
-| Placed instances | about 50,000 | 66,921 (65,114 synthesized) | `place_2` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff --only coverage` on the RTL |
+| Latency on the routed netlist | as on the RTL | 48 in every run and start, on the netlist before detailed routing; not run on a final netlist | `route_1` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | +8.1 ps, TNS 0, global-route parasitics, propagated clocks | `route_1` |
+| Hold, 8 ps uncertainty | met at SS and FF | SS +10.2 ps, FF -4.2 ps at global route | `route_1` |
+| Insertion delay | 350 ps core, 420 ps divided | SS 522, 513, 502 ps mean (core, half, quarter); FF 326, 328, 314 ps; placement parasitics | `route_1` |
+| Skew within a domain | 80 ps | SS 102.7 (core), 97.8 (half), 10.6 (quarter); FF 86.6, 89.7, 8.3 | `route_1` |
+| Skew between domains | 80 ps at register pairs that exchange data | SS 76.8 (core and half), 44.4 (core and quarter); FF 71.1, 42.6 | `route_1` |
+| Starting utilization | 54% | 53.5% after placement, 57.8% at global route | `route_1` |
+| Outline | about 2:1, west to east | core 260.9 x 124.2 um, die 269.5 x 132.8 um (2.03) | `route_1` |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_1` |
+| SLVT share | at most 35% of cells | 7.4% | `route_1` |
+| Placed instances | about 50,000 | 66,921 after placement, 82,019 at global route | `route_1` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make ci` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | `make ci` |
-| Hold | met at FF, 8 ps uncertainty | not measured, no clock tree | |
-| Skew within a domain | 80 ps | not measured, no clock tree | |
-| Skew between domains | 80 ps at register pairs that exchange data | not measured, no clock tree | |
-| Insertion delay | 350 ps core, 420 ps divided | not measured, no clock tree | |
-| Static IR drop | 3% per rail at 2 mW per SRAM | not measured | |
-| Latency on the routed netlist | as on the RTL | not measured, not routed | |
+| Global routing overflow | none | 0 | `route_1` |
+| Detailed routing, DRC, LVS, antennas | clean | not finished: 88,669 router violations after iteration 0 | `route_1` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | not measured, no final database | |
+
+The clock figures come from `scripts/clock_report.sh` on the global-route
+database with placement parasitics, and the timing figures from the
+flow's own repair reports. Both are estimates until the routed block is
+extracted. The tables' timing rests on the SRAM's typical-only view with a
+10% derate.
 
 The first placement (`place_1`) had 96,161 instances. The crossbar was
 then rebuilt as a one-hot AND-OR select, which gave `place_2`. At the
-same synthesis settings N = 4 comes about 1,400 cells nearer 50,000 than
-N = 8, for 8 more cycles of latency. The block is still built at N = 8,
-and that change is open.
+same synthesis settings N = 4 comes about 1,400 cells (2%) nearer 50,000
+than N = 8, for 8 more cycles of latency; the block stays at N = 8, since
+neither is near 50,000 and the difference is smaller than what the clock
+tree and hold repair add (15,000 instances).
 
 ## Known weaknesses
 
@@ -58,10 +81,23 @@ and that change is open.
 - The testbench leaves a few cases open because the specification does not
   settle them: packets in a crossing cut by a reset, two markers within
   slots 0 to 4, and read-back of targets above 21.
+- The clock tree misses its insertion targets at SS by 80 to 170 ps and
+  its skew target inside clk_core and clk_half by up to 23 ps. The tables'
+  clock pins arrive about 70 ps after the registers, and two gates in
+  series (a divided clock, then a data-path gate) set the floor on
+  insertion.
+- About 13,100 hold buffers went in after the tree, most on scan inputs
+  of chain neighbours that hang on different clock leaves.
+- Detailed routing has not converged (run `route_1`), so no GDS exists.
+- The scan shift simulation derives the expected chains from the netlist
+  itself, so two chains wired consistently but swapped would pass. Its
+  cells have no real timing, and it checks shift, not capture.
+- The clock report judges insertion on the mean of early and late
+  latency, and finds exchanging pairs by tracing logic, which cannot rule
+  out a path dead by logic state.
 - The clock gates of the data path are not forced open in reset. Only the
   crossbar map's registers have a reset value, and their gates are open in
   reset.
-- Scan chains are stitched, but no scan shift simulation has been run yet.
 
 ## Layout of the repository
 
@@ -71,10 +107,10 @@ and that change is open.
 | `sim/` | simulation model of the SRAM macro with plain overwrite |
 | `tb/` | self-checking testbench, 12 runs selected by `+test=NAME` |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | generated run cases, the four-state simulation and the floorplan check's bad input |
+| `tests/` | generated run cases, the four-state and scan shift simulations, and the bad inputs of the project's checks |
 | `constraints/` | SDC for the functional and the shift mode |
-| `flow/` | Tcl flow library (`flow/lib/`) and the block's setup, floorplan, power grid and clock files (`flow/rct_slice/`) |
-| `scripts/` | floorplan and scan target check, CI steps |
+| `flow/` | Tcl flow library (`flow/lib/`) and the block's setup, floorplan, power grid, clock, routing and finish settings (`flow/rct_slice/`) |
+| `scripts/` | floorplan and scan target check, clock tree report, CI and sign-off steps |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
@@ -90,11 +126,16 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (`signoff --only lock,design,bench,mutants`), the four-state simulation, the flow through global placement with the floorplan and scan check, and `signoff --early` on the placed database |
+| `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
+| `make signoff` | the block from a clean checkout to GDS, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken chain), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture |
+| `make final` | clock tree, repair after the tree, global routing, detailed routing, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
+| `bash tests/scan_shift/run.sh [--broken] NETLIST` | the scan shift simulation through all 16 chains (Icarus, about 3 minutes) |
+| `bash scripts/clock_report.sh [DATABASE]` | insertion delay and skew by clock and between clocks, at SS and FF, each corner in its own session |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state simulation alone |
 
 Each flow stage is rerun only when the content of its inputs changes.
-`build/` may be a link to a cache folder.
+`build/` may be a link to a cache folder. The flow runs at a fixed 8
+threads (`THREADS`), since results repeat only at one thread count.
