@@ -4,8 +4,8 @@ Run route_1: clock tree to detailed routing, at N = 8
 The frozen RTL was taken from a clean checkout through ``make final`` at 8
 threads: synthesis to placement as in ``place_2``, the clock tree of
 ``cts_1`` (second version), repair one corner a session, global routing
-and detailed routing. Detailed routing did not finish in the session, so
-there is no final database, GDS or whole sign-off run from this run.
+and detailed routing. Detailed routing was stopped in its second iteration,
+so there is no final database, GDS or whole sign-off run from this run.
 
 Figures
 -------
@@ -29,7 +29,7 @@ Figures
    overflow               0 (26% of tracks used, 887,583 um of wire)
 
    detailed route         iteration 0: 88,669 violations in 45 min (8 threads, 25 GB)
-                          iteration 1: 20% done after 13 min, stopped with the session
+                          iteration 1: 59,054 at 80% done after 51 min, then stopped
 
    run times: synth 245 s, floorplan 54 s, global_place 502 s, detail_place 68 s,
               place 201 s, cts 124 s, cts_repair 466 s, global_route 589 s

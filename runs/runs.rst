@@ -52,12 +52,12 @@ global-route parasitics.
      - not read
      - ``cts_1.rst``
    * - route_1
-     - detailed routing, iteration 1 (unfinished)
+     - detailed routing, stopped at 80% of iteration 1
      - 0 (worst slack +8.1 at global route)
      - 0
      - SS +10.2, FF -4.2 at global route
      - 0
-     - 88,669 router violations after iteration 0
+     - 88,669 router violations after iteration 0, 59,054 at 80% of iteration 1
      - 82,019
      - 10,828
      - ``route_1.rst``

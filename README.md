@@ -18,7 +18,8 @@ isolation, selection and sort beside the two rank tables at the east edge.
 
 **Status: not signed off.** The flow runs from the RTL through the clock
 tree and global routing with no overflow. Detailed routing of run
-`route_1` started with 88,669 violations and did not finish, so there is
+`route_1` started with 88,669 violations, was down to 59,054 at 80% of its
+second iteration after almost two hours, and was stopped, so there is
 no final database, GDS or whole `signoff` run yet, and the figures that
 need them are not measured. The logic checks (gate-level testbench,
 equivalence, RTL match, structure, crossings) pass on the netlist before
@@ -56,7 +57,7 @@ a review or a failing test.
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make ci` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | `make ci` |
 | Global routing overflow | none | 0 | `route_1` |
-| Detailed routing, DRC, LVS, antennas | clean | not finished: 88,669 router violations after iteration 0 | `route_1` |
+| Detailed routing, DRC, LVS, antennas | clean | not finished: 88,669 router violations after iteration 0, 59,054 at 80% of iteration 1 | `route_1` |
 | Static IR drop | 3% per rail at 2 mW per SRAM | not measured, no final database | |
 
 The clock figures come from `scripts/clock_report.sh` on the global-route
