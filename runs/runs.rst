@@ -61,3 +61,13 @@ global-route parasitics.
      - 82,019
      - 10,828
      - ``route_1.rst``
+   * - route_2
+     - detailed routing, first pass only (placement density 0.58)
+     - 0 (worst slack +8.7 at global route)
+     - 0
+     - SS +11.7, FF -1.9 at global route
+     - 0
+     - 77,268 router violations after iteration 0
+     - not read
+     - not read
+     - ``route_2.rst``
