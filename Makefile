@@ -1,5 +1,7 @@
 DESIGN ?= rct_slice
 THREADS ?= 8
+# the detailed router alone scales to most of the machine
+ROUTE_THREADS ?= 14
 BUILD ?= build/$(DESIGN)
 
 export FLOW_THREADS := $(THREADS)
@@ -69,8 +71,9 @@ global_route: cts_repair
 	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
 detail_route: global_route
-	$(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) flow/lib/detail_route.tcl \
-	  --outputs $(call DB,detail_route) -- $(OPENROAD) flow/lib/detail_route.tcl
+	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) \
+	  flow/lib/detail_route.tcl --outputs $(call DB,detail_route) \
+	  -- openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/lib/detail_route.tcl
 
 final: detail_route
 	$(RUN) $(BUILD)/final --inputs $(call DB,detail_route) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \

@@ -21,7 +21,9 @@ if {$corner eq "slow"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
 }
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+set_dont_use $hold_cells
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

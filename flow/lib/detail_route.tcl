@@ -3,7 +3,8 @@ source [file dirname [info script]]/common.tcl
 read_db [stage_db global_route]
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
-detailed_route -output_drc $build_dir/detail_route/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/detail_route/route_drc.rpt -drc_report_iter_step 4 \
+  -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/detail_route/antenna.rpt
 
 if {![design_is_routed]} {

@@ -8,7 +8,9 @@ set stage $::env(REPAIR_TO)
 set ::clock_tree_built 1
 open_stage $::env(REPAIR_FROM) $stage $corner
 set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion $build_dir/$stage/congestion
 
 # The tree builder gives clock nets double spacing; with it the router kept
@@ -33,7 +35,9 @@ if {$corner eq "slow"} {
   global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
@@ -43,7 +47,9 @@ if {$corner eq "slow"} {
   estimate_parasitics -placement
   puts "\nbefore hold repair, $corner corner"
   report_worst_slack -min
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  set_dont_use $hold_cells
   detailed_placement
   global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
 }

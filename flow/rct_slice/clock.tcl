@@ -14,6 +14,9 @@ set macro_clock_pin clk
 
 # repair after the tree, both corners loaded
 set hold_margin 10
+# hold repair may use the delay cells that the dont-use list bars with every
+# other *xp* cell, since HB4xp67 gives about three times a BUFx2's delay
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set clock_macro_buffer BUFx8_ASAP7_75t_$primary_vt
 
 # clock path cells fixed in the RTL, resized ahead of the tree: the root

@@ -1,4 +1,4 @@
 # global routing
-# The stock 25% adjustment left 40 gcells one or two tracks over, with 27% of
-# the tracks used; 20% gives those spots the track or two.
-set route_layer_adjustment 0.20
+# M2 carries the pin access and the rail vias, so its guides are kept sparse
+# and longer wires go up
+set route_layer_adjustments {M2 0.60 M3 0.45 M4 0.20 M5 0.15 M6 0.15 M7 0.15}

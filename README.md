@@ -139,4 +139,5 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 
 Each flow stage is rerun only when the content of its inputs changes.
 `build/` may be a link to a cache folder. The flow runs at a fixed 8
-threads (`THREADS`), since results repeat only at one thread count.
+threads (`THREADS`) and the detailed router at 14 (`ROUTE_THREADS`), since
+results repeat only at one thread count.
