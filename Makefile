@@ -13,12 +13,13 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 RUN := python3 flow/lib/run_stage.py
 LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	cts cts_repair global_route detail_route final route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
+	cts cts_repair global_route detail_route eco final route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
 	check-floorplan-bad ci-flow early signoff clean
 
 all: reports
@@ -73,10 +74,17 @@ global_route: cts_repair
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) \
 	  flow/lib/detail_route.tcl --outputs $(call DB,detail_route) \
-	  -- openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/lib/detail_route.tcl
+	  -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
 
-final: detail_route
-	$(RUN) $(BUILD)/final --inputs $(call DB,detail_route) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
+eco: detail_route
+	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/eco --inputs $(call DB,detail_route) $(FLOW_SDC) $(LIB) \
+	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/eco.tcl \
+	  --outputs $(call DB,eco) -- bash -c "mkdir -p $(BUILD)/eco_slow \
+	  && REPAIR_CORNER=slow REPAIR_FROM=detail_route REPAIR_TO=eco_slow $(ROUTE_OPENROAD) flow/lib/eco.tcl \
+	  && REPAIR_CORNER=fast REPAIR_FROM=eco_slow REPAIR_TO=eco $(ROUTE_OPENROAD) flow/lib/eco.tcl"
+
+final: eco
+	$(RUN) $(BUILD)/final --inputs $(call DB,eco) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
 	  --outputs $(call DB,final) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
 	  -- $(OPENROAD) flow/lib/finish.tcl
 

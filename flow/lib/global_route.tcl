@@ -21,38 +21,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-if {$corner eq "slow"} {
-  global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
-  estimate_parasitics -global_routing
-  puts "\nat global route, $corner corner"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
+global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "\nat global route, $corner corner"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 
+if {$corner eq "slow"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-  set_dont_use $hold_cells
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
-} else {
-  # hold is judged on placement parasitics and the block is routed again
-  # afterwards, which takes less than a minute
-  estimate_parasitics -placement
-  puts "\nbefore hold repair, $corner corner"
-  report_worst_slack -min
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-  set_dont_use $hold_cells
-  detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
 }
+
+# the fast session routes anew, which moves clock leaf wires, so hold is
+# repaired on its own routes
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing
