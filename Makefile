@@ -76,6 +76,8 @@ detail_route: global_route
 	  flow/lib/detail_route.tcl --outputs $(call DB,detail_route) \
 	  -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
 
+# ECO on the routed database, not yet in the chain to final: its detailed
+# routing in a new session routes every net again over the old wires
 eco: detail_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/eco --inputs $(call DB,detail_route) $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/eco.tcl \
@@ -83,8 +85,8 @@ eco: detail_route
 	  && REPAIR_CORNER=slow REPAIR_FROM=detail_route REPAIR_TO=eco_slow $(ROUTE_OPENROAD) flow/lib/eco.tcl \
 	  && REPAIR_CORNER=fast REPAIR_FROM=eco_slow REPAIR_TO=eco $(ROUTE_OPENROAD) flow/lib/eco.tcl"
 
-final: eco
-	$(RUN) $(BUILD)/final --inputs $(call DB,eco) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
+final: detail_route
+	$(RUN) $(BUILD)/final --inputs $(call DB,detail_route) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
 	  --outputs $(call DB,final) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
 	  -- $(OPENROAD) flow/lib/finish.tcl
 

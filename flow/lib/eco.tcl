@@ -13,9 +13,14 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 set block [ord::get_db_block]
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
+# the timer reads extracted parasitics only from SPEF; nets that repair
+# changes then fall back to wire load models (EST-0027) until the end
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::build_dir/$::stage/${::design}_$name.spef
+  write_spef $spef
+  read_spef $spef
 }
 
 proc report_stage {title} {
@@ -47,7 +52,7 @@ proc net_pins {} {
   return $pins
 }
 
-extract
+extract routed
 report_stage "after detailed routing"
 set before [cell_states]
 set pins_before [net_pins]
@@ -110,7 +115,7 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-extract
+extract repaired
 report_stage "after repair"
 report_design_area
 save_stage $stage
