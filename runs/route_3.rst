@@ -85,7 +85,77 @@ read:
    tns max -4588.77
    worst slack min -1.26
 
-The new ECO stage repairs these on the routed database, one corner a
-session, on parasitics extracted by OpenRCX. Its first session found 152
-slew misses (107 buffers) and 93 setup endpoints (200 cells resized, 157
-of them to a faster flavour), and routed 671 nets again.
+The new ECO stage was to repair these on the routed database, one corner
+a session, on parasitics extracted by OpenRCX and read back as SPEF (the
+timer does not take ``extract_parasitics`` alone; a first try timed the
+block with no wires at all). Its slow session found 152 slew misses (107
+buffers) and 93 setup endpoints (200 cells resized, 157 of them to a
+faster flavour) and marked 671 nets to route again. Its detailed routing,
+in a new session, then routed every net again over the kept wires and
+had 1,652,034 violations halfway through its first pass, so it was
+stopped and the final stage reads the routed database directly.
+
+Sign-off
+--------
+
+The finish stage placed 395,704 fillers and wrote the GDS in 38 s. The
+whole ``signoff run`` took 30 minutes at ``-j 10``. Every check that
+fails is on the pending list, and the ones that judge the layout pass
+except three:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 826 pins over; worst place7217/A 0.5604 ns (at most 0.32)
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/SS: -0.19299 ns (at least 0), u_ring_crossbar.gen_table[9].tower_hot[11]/QN
+              to u_lut_bank.gen_table[9].address_q[6]/D; 106 of 21368 endpoints miss, by 4.589 ns in all
+         fail hold/func/FF: -0.004697 ns (at least 0), staging[686]/QN to staging[1127]/SI;
+              9 of 21368 endpoints miss
+   OPEN  clocks       12 of 16 items passed
+         fail port_skew/func/SS/clk_half: 0.10908 ns (at most 0.094118), u_clock_control.u_half_reset.stages[1]/CLK
+         fail slew/func/TT: 367.7 ps (at most 60), staging[1146]/CLK; 1209 of 10235 pins over
+
+Gate-level simulation, equivalence, RTL match, structure, crossings,
+placement, macros, grid, routing, antennas, power, IR drop, DRC (on 76 of
+378 windows that the command drew), LVS, corners and parasitics pass. The
+project's own scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift simulation, final netlist
+     - 16 chains pass; the broken copy fails chain 5 alone, as it must
+   * - four-state simulation
+     - 4 passed, 0 failed
+   * - final report, SLVT share
+     - 8.1% of standard cells (limit 35%)
+   * - clock tree report, extracted, SS and FF
+     - FAIL, 14 of 22 figures (insertion, skew in clk_core and clk_half,
+       skew between clk_core and clk_half)
+
+Final report excerpt (``make route-reports``)::
+
+   instances         75360
+   standard cells    69325  (10548 um2), taps 6013 (175 um2) not included
+   buffers           13412  inverters 5602, clock gates 291
+   utilization      56.9% (cells, taps and macros over the core)
+   SLVT share       8.1% of standard cells, 5.9% of their area (limit 35%)
+   setup at SS, extracted parasitics, propagated clocks: worst slack -193.0 ps, TNS -4588.8 ps
+   clk_core to clk_core  slack -193.0 ps, 8 cells,
+       u_ring_crossbar.gen_table[9].tower_hot[11]/QN -> u_lut_bank.gen_table[9].address_q[6]/D
+
+Diagnosis
+---------
+
+The delay cells halved the hold cells and the sparse M2 and M3 guides
+took the router from a pass that did not converge to a clean result in
+about two hours. What is left is timing. The setup and slew misses sit on
+one net family, the crossbar's one-hot selects driving the table address
+logic 50 to 80 um away, whose wires the fast session's fresh global
+routing made longer after the slow session's repair. The next run should
+keep one set of global routes for both repair sessions (or repair slew
+and setup again after the fast session, on the slow corner), and the ECO
+stage needs a detailed routing step that keeps the unchanged wires.

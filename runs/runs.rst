@@ -1,12 +1,17 @@
 Runs
 ====
 
-Every run is at N = 8 and 8 threads, timed at 941.176 ps with 5% OCV and
-30 ps setup uncertainty. Setup is read at SS and hold at SS and FF, one
+Every run is at N = 8 and 8 threads (the detailed router of ``route_3``
+at 14), timed at 941.176 ps with 5% OCV and 30 ps setup uncertainty. Setup is read at SS and hold at SS and FF, one
 corner a session. The first two runs stop at placement and have ideal
 clocks and placement parasitics. From ``cts_1`` on the clocks are
-propagated through the built tree, and ``route_1`` is read with
-global-route parasitics.
+propagated through the built tree, and ``route_1`` and ``route_2`` are read with
+global-route parasitics. ``route_3`` is read by the whole ``signoff run``
+on parasitics extracted from the routing.
+
+``signoff.csv`` holds the main figures of the whole sign-off run of
+``route_3``, written by ``signoff run signoff/rct_slice.toml --record``;
+later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +76,13 @@ global-route parasitics.
      - not read
      - not read
      - ``route_2.rst``
+   * - route_3
+     - GDS and the whole ``signoff run`` (SIGNOFF OPEN)
+     - -193.0
+     - -4,589
+     - SS met, FF -4.7
+     - 0
+     - 0 router violations, 0 antenna violations; DRC and LVS pass
+     - 75,360
+     - 10,548
+     - ``route_3.rst``

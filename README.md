@@ -9,24 +9,28 @@ words per crossing. It accepts one crossing every 28 cycles of `clk_core`
 (1.0625 GHz) and is built as one flat block with 22 `fakeram7_256x32`
 macros, in two modes (functional and scan shift).
 
-![rct_slice at global route](runs/rct_slice_global_route.png)
+![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_1` at global routing, with its
-clock tree and hold buffers: the link receivers and staging at the west
-edge, the crossbar, the wall of twenty tables, then the tower grid,
-isolation, selection and sort beside the two rank tables at the east edge.
+The picture is the block of run `route_3` after detailed routing and
+fill: the link receivers and staging at the west edge, the crossbar, the
+wall of twenty tables, then the tower grid, isolation, selection and sort
+beside the two rank tables at the east edge.
 
-**Status: not signed off.** The flow runs from the RTL through the clock
-tree and global routing with no overflow. Detailed routing of run
-`route_1` started with 88,669 violations, was down to 59,054 at 80% of its
-second iteration after almost two hours, and was stopped, so there is
-no final database, GDS or whole `signoff` run yet, and the figures that
-need them are not measured. The logic checks (gate-level testbench,
-equivalence, RTL match, structure, crossings) pass on the netlist before
-detailed routing, which routing does not change. What is open stands in
-`signoff/pending`, the project's own scripts under keys without a colon.
-`make ci` took 23 minutes on a fresh clone at 4 threads, beside a routing
-run (the aim is 20).
+**Status: not signed off.** The flow runs from the RTL to a GDS. Run
+`route_3` routed with no violations and no antenna violations, and the
+whole `signoff run` on it ends in SIGNOFF OPEN with three open checks:
+setup at SS (-193.0 ps on 106 endpoints, all from the crossbar to the
+table addresses across the wall), FF hold (-4.7 ps on 9 scan inputs) and
+signal slew (826 pins over 320 ps at SS), plus clock slew and one clk_half
+port register in `clocks`. Every other check passes, among them the
+gate-level testbench on the routed netlist, equivalence, DRC, LVS, IR drop
+and power. The slack and slew misses came from the fast session of global
+routing, whose fresh routes lengthened the nets across the wall after the
+slow session had repaired them. The ECO stage that would repair them on
+the routed database does not yet route only what changed (see below).
+What is open stands in `signoff/pending`, the project's own scripts under
+keys without a colon. `make ci` took 29 minutes on a fresh clone at 2
+threads, beside a routing run at 14 (the aim is 20).
 
 **RTL freeze.** The RTL is frozen at commit `fa8e3e8` (N = 8). Placement
 met setup at that netlist and the tree's repair closed the one failing
@@ -43,28 +47,29 @@ a review or a failing test.
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload` |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in all 12 runs, link skews 0 to 4 | bench on the RTL |
-| Latency on the routed netlist | as on the RTL | 48 in every run and start, on the netlist before detailed routing; not run on a final netlist | `route_1` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | +8.1 ps, TNS 0, global-route parasitics, propagated clocks | `route_1` |
-| Hold, 8 ps uncertainty | met at SS and FF | SS +10.2 ps, FF -4.2 ps at global route | `route_1` |
-| Insertion delay | 350 ps core, 420 ps divided | SS 522, 513, 502 ps mean (core, half, quarter); FF 326, 328, 314 ps; placement parasitics | `route_1` |
-| Skew within a domain | 80 ps | SS 102.7 (core), 97.8 (half), 10.6 (quarter); FF 86.6, 89.7, 8.3 | `route_1` |
-| Skew between domains | 80 ps at register pairs that exchange data | SS 76.8 (core and half), 44.4 (core and quarter); FF 71.1, 42.6 | `route_1` |
-| Starting utilization | 54% | 53.5% after placement, 57.8% at global route | `route_1` |
-| Outline | about 2:1, west to east | core 260.9 x 124.2 um, die 269.5 x 132.8 um (2.03) | `route_1` |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_1` |
-| SLVT share | at most 35% of cells | 7.4% | `route_1` |
-| Placed instances | about 50,000 | 66,921 after placement, 82,019 at global route | `route_1` |
+| Latency on the routed netlist | as on the RTL | GATESIM_FIGURE | `route_3`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | -193.0 ps, TNS -4,589 ps, 106 of 21,368 endpoints | `route_3`, `signoff run` |
+| Hold, 8 ps uncertainty | met at SS and FF | SS met; FF -4.7 ps on 9 endpoints (12 in shift) | `route_3`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | SS 487.8, 478.0, 462.1 ps mean (core, half, quarter), latest 584.1, 587.1, 468.1; FF 289.5, 288.5, 273.7 mean, latest 375.9, 380.6, 278.0 | `route_3`, clock report |
+| Skew within a domain | 80 ps | SS 133.2 (core), 136.5 (half), 9.0 (quarter); FF 111.3, 116.4, 6.7 | `route_3`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | SS 124.6 (core and half), 18.4 (core and quarter); FF 102.8, 20.3 | `route_3`, clock report |
+| Starting utilization | 54% | 53.5% after placement, 56.9% after routing | `route_3` |
+| Outline | about 2:1, west to east | core 260.9 x 124.2 um, die 269.5 x 132.8 um (2.03) | `route_3` |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_3` |
+| SLVT share | at most 35% of cells | 8.1% of standard cells, 5.9% of their area | `route_3` |
+| Placed instances | about 50,000 | 66,921 after placement, 75,360 after routing (69,325 cells, 6,013 taps, 22 macros) | `route_3` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make ci` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | `make ci` |
-| Global routing overflow | none | 0 | `route_1` |
-| Detailed routing, DRC, LVS, antennas | clean | not finished: 88,669 router violations after iteration 0, 59,054 at 80% of iteration 1 | `route_1` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | not measured, no final database | |
+| Global routing overflow | none | 0 | `route_3` |
+| Detailed routing and antennas | clean | 0 router violations after 12 passes, 0 antenna violations | `route_3` |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 76 of 378 windows drawn by the command) | `route_3`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | pass | `route_3`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | data 826 pins over at SS, worst 560 ps; clock 1,209 pins over at TT, worst 367.7 ps | `route_3`, `signoff run` |
 
-The clock figures come from `scripts/clock_report.sh` on the global-route
-database with placement parasitics, and the timing figures from the
-flow's own repair reports. Both are estimates until the routed block is
-extracted. The tables' timing rests on the SRAM's typical-only view with a
-10% derate.
+The clock figures come from `scripts/clock_report.sh` on the routed
+database with parasitics extracted by OpenRCX, and the timing and slew
+figures from the whole `signoff run` on it. The tables' timing rests on
+the SRAM's typical-only view with a 10% derate.
 
 The first placement (`place_1`) had 96,161 instances. The crossbar was
 then rebuilt as a one-hot AND-OR select, which gave `place_2`. At the
@@ -82,19 +87,29 @@ tree and hold repair add (15,000 instances).
 - The testbench leaves a few cases open because the specification does not
   settle them: packets in a crossing cut by a reset, two markers within
   slots 0 to 4, and read-back of targets above 21.
-- The clock tree misses its insertion targets at SS by 80 to 170 ps and
-  its skew target inside clk_core and clk_half by up to 23 ps. The tables'
-  clock pins arrive about 70 ps after the registers, and two gates in
-  series (a divided clock, then a data-path gate) set the floor on
-  insertion.
-- About 13,100 hold buffers went in after the tree, most on scan inputs
-  of chain neighbours that hang on different clock leaves.
-- Detailed routing has not converged (run `route_1`), so no GDS exists.
+- The clock tree misses its insertion targets at SS by 40 to 230 ps and
+  its skew targets inside clk_core and clk_half by up to 57 ps. The tables'
+  clock pins arrive about 70 ps after the registers, two gates in series
+  (a divided clock, then a data-path gate) set the floor on insertion, and
+  the tree builder made at least one leaf 90 um wide (the table 0 write
+  data and address registers of several tables), which is the latest
+  clk_core sink and gives the worst clock slew.
+- 6,323 HB4xp67 delay cells went in for hold after the tree (13,103 BUFx2
+  before the delay cells were allowed), most on scan inputs of chain
+  neighbours that hang on different clock leaves.
+- The two sessions of global routing each route the block anew, so the
+  slow session's repair is judged on routes that the fast session then
+  replaces. In run `route_3` that lengthened the nets from the crossbar to
+  the table addresses and left the setup and slew misses above.
+- The ECO stage (`make eco`) extracts the routed block and repairs it one
+  corner a session, but its detailed routing in a new session routes every
+  net again over the kept wires (1.65 million violations halfway through
+  the first pass), so it is not in the chain to `final` and was stopped.
 - The scan shift simulation derives the expected chains from the netlist
   itself, so two chains wired consistently but swapped would pass. Its
   cells have no real timing, and it checks shift, not capture.
 - The clock report judges insertion on the mean of early and late
-  latency, and finds exchanging pairs by tracing logic, which cannot rule
+  latency at each register, and finds exchanging pairs by tracing logic, which cannot rule
   out a path dead by logic state.
 - The clock gates of the data path are not forced open in reset. Only the
   crossbar map's registers have a reset value, and their gates are open in
@@ -131,6 +146,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff` | the block from a clean checkout to GDS, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken chain), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
 | `make final` | clock tree, repair after the tree, global routing, detailed routing, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make eco` | extraction, slew, setup and hold repair and routing again on the routed database, one corner a session (not in the chain to `final`, see the weaknesses) |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
 | `bash tests/scan_shift/run.sh [--broken] NETLIST` | the scan shift simulation through all 16 chains (Icarus, about 3 minutes) |
 | `bash scripts/clock_report.sh [DATABASE]` | insertion delay and skew by clock and between clocks, at SS and FF, each corner in its own session |
