@@ -44,11 +44,12 @@ aligned by the same strobe.
 
 The block's tree starts at the ``clk_core`` pin, passes the test-mode
 multiplexer and reaches the table clock pins, the divided-clock gates and
-every register. Its insertion delay at global route, with placement
-parasitics (run ``route_1``), is about 520 ps at SS and 330 ps at FF for
-all three clocks, against targets of 350 ps for clk_core and 420 ps for
-the divided clocks. These are estimates until the routed block is
-extracted, and the chip's tree must allow for them.
+every register. On the routed block with extracted parasitics (run
+``route_3``), its mean insertion delay is 488, 478 and 462 ps at SS and
+290, 289 and 274 ps at FF for clk_core, clk_half and clk_quarter, with
+registers from 451 to 587 ps at SS, against targets of 350 ps for
+clk_core and 420 ps for the divided clocks. The chip's tree must allow
+for these figures.
 
 The strobe must stay at the same phase. A lone strobe at another phase is
 counted and ignored. Two successive strobes 28 cycles apart at a new phase

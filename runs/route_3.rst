@@ -116,7 +116,9 @@ except three:
          fail port_skew/func/SS/clk_half: 0.10908 ns (at most 0.094118), u_clock_control.u_half_reset.stages[1]/CLK
          fail slew/func/TT: 367.7 ps (at most 60), staging[1146]/CLK; 1209 of 10235 pins over
 
-Gate-level simulation, equivalence, RTL match, structure, crossings,
+The gate-level testbench passes on the routed netlist in all 48 runs (12
+runs, each from all ones and from three random starts), each with a
+latency of 48 core cycles. Equivalence, RTL match, structure, crossings,
 placement, macros, grid, routing, antennas, power, IR drop, DRC (on 76 of
 378 windows that the command drew), LVS, corners and parasitics pass. The
 project's own scripts on the same database:

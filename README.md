@@ -47,7 +47,7 @@ a review or a failing test.
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload` |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in all 12 runs, link skews 0 to 4 | bench on the RTL |
-| Latency on the routed netlist | as on the RTL | GATESIM_FIGURE | `route_3`, `signoff run` |
+| Latency on the routed netlist | as on the RTL | 48 in all 48 runs (12 runs, each from all ones and three random starts), link skews 0, 4 and mixed, on the routed netlist | `route_3`, `signoff run` |
 | Setup, SS, 5% OCV, 30 ps uncertainty | met | -193.0 ps, TNS -4,589 ps, 106 of 21,368 endpoints | `route_3`, `signoff run` |
 | Hold, 8 ps uncertainty | met at SS and FF | SS met; FF -4.7 ps on 9 endpoints (12 in shift) | `route_3`, `signoff run` |
 | Insertion delay | 350 ps core, 420 ps divided | SS 487.8, 478.0, 462.1 ps mean (core, half, quarter), latest 584.1, 587.1, 468.1; FF 289.5, 288.5, 273.7 mean, latest 375.9, 380.6, 278.0 | `route_3`, clock report |
