@@ -99,9 +99,10 @@ Sign-off
 --------
 
 The finish stage placed 395,704 fillers and wrote the GDS in 38 s. The
-whole ``signoff run`` took 30 minutes at ``-j 10``. Every check that
-fails is on the pending list, and the ones that judge the layout pass
-except three:
+whole ``signoff run`` took 30 minutes at ``-j 10``. Its first pass, with
+``--record``, failed only on pending rows under which nothing failed any
+more. With those rows removed, the second ended in SIGNOFF OPEN: 26
+checks pass, and three are open:
 
 .. code-block:: text
 

@@ -18,7 +18,8 @@ beside the two rank tables at the east edge.
 
 **Status: not signed off.** The flow runs from the RTL to a GDS. Run
 `route_3` routed with no violations and no antenna violations, and the
-whole `signoff run` on it ends in SIGNOFF OPEN with three open checks:
+whole `signoff run` on it ends in SIGNOFF OPEN, with 26 checks passed and
+three open:
 setup at SS (-193.0 ps on 106 endpoints, all from the crossbar to the
 table addresses across the wall), FF hold (-4.7 ps on 9 scan inputs) and
 signal slew (826 pins over 320 ps at SS), plus clock slew and one clk_half
