@@ -162,3 +162,10 @@ routing made longer after the slow session's repair. The next run should
 keep one set of global routes for both repair sessions (or repair slew
 and setup again after the fast session, on the slow corner), and the ECO
 stage needs a detailed routing step that keeps the unchanged wires.
+
+In a trial outside the flow, the guides of every net that the ECO had not
+touched were cleared before detailed routing (69,020 nets). The router
+then read 58,182 guides instead of 1,053,508 and assigned 40,602 wires
+instead of 833,921, so it routes only what changed. Its first pass still
+visits the whole die and had not ended when this record was written, so
+whether it ends clean is not known.
