@@ -30,8 +30,8 @@ routing, whose fresh routes lengthened the nets across the wall after the
 slow session had repaired them. The ECO stage that would repair them on
 the routed database does not yet route only what changed (see below).
 What is open stands in `signoff/pending`, the project's own scripts under
-keys without a colon. `make ci` took 29 minutes on a fresh clone at 2
-threads, beside a routing run at 14 (the aim is 20).
+keys without a colon. `make ci` took 18.5 minutes on a fresh clone at 4
+threads, beside another 4-thread run (the aim is 20).
 
 **RTL freeze.** The RTL is frozen at commit `fa8e3e8` (N = 8). Placement
 met setup at that netlist and the tree's repair closed the one failing
