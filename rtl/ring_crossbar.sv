@@ -102,30 +102,35 @@ module ring_crossbar (
 
     assign source = map[table_index][read_row];
 
-    // one-hot select, registered and shared by every bit of the table
-    always_ff @(posedge select_clock) begin
-      for (int link = 0; link < 10; link++) begin
-        link_hot[link] <= source[7:4] == 4'(link);
-      end
-      for (int tower = 0; tower < 16; tower++) begin
-        tower_hot[tower] <= source[3:0] == 4'(tower);
-      end
+    for (genvar link = 0; link < 10; link++) begin : gen_link_hot
+      assign link_hot[link] = source[7:4] == 4'(link);
+    end
+
+    for (genvar tower = 0; tower < 16; tower++) begin : gen_tower_hot
+      assign tower_hot[tower] = source[3:0] == 4'(tower);
     end
 
     for (genvar link = 0; link < 10; link++) begin : gen_source_hot
       assign source_hot[16 * link +: 16] = tower_hot & {16{link_hot[link]}};
     end
 
-    // and-or select over the 160 sources
+    // and-or select over the 160 sources, registered beside the core bank so
+    // that the wire across the table wall to the address register has a
+    // cycle of its own
     for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : gen_bit
       if (bit_index < WIDTH) begin : gen_used
         logic [159:0] column;
+        logic         selected;
 
         for (genvar source_index = 0; source_index < 160; source_index++) begin : gen_column
           assign column[source_index] = bank[source_index][bit_index];
         end
 
-        assign table_source[table_index][bit_index] = |(column & source_hot);
+        always_ff @(posedge select_clock) begin
+          selected <= |(column & source_hot);
+        end
+
+        assign table_source[table_index][bit_index] = selected;
       end else begin : gen_unused
         assign table_source[table_index][bit_index] = 1'b0;
       end

@@ -103,3 +103,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.8
 max = 2.2
+
+# outline of the frozen netlist at the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35795
+max = 35810

@@ -97,20 +97,25 @@ foreach pass {1 2} {
   set width [expr {$site_width * round($core_target / $height / $site_width)}]
   set taps [tap_estimate $width $height]
 }
+puts [format "cells %.1f um2, scan growth %.1f um2, taps about %d (%.1f um2), macros %.1f um2" \
+  $cell_area $scan_growth $taps [expr {$taps * $tap_area}] $macro_area]
+puts [format "derived core %.3f x %.3f um (%.1f um2 for %.1f um2 at %.0f%%)" \
+  $width $height [expr {$width * $height}] $core_target [expr {100 * $utilization}]]
+
+# frozen outline
+lassign $frozen_die die_x1 die_y1
+set core_x0 $die_margin
+set core_y0 $die_margin
+set core_x1 [expr {$die_x1 - $die_margin}]
+set core_y1 [expr {$die_y1 - $die_margin}]
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
 if {$height < 2 * $macro_height + 20} {
   error "core height $height um leaves no channel between the north and south tables"
 }
-set core_x0 $die_margin
-set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $width}]
-set core_y1 [expr {$core_y0 + $height}]
-set die_x1 [expr {$core_x1 + $die_margin}]
-set die_y1 [expr {$core_y1 + $die_margin}]
-
-puts [format "cells %.1f um2, scan growth %.1f um2, taps about %d (%.1f um2), macros %.1f um2" \
-  $cell_area $scan_growth $taps [expr {$taps * $tap_area}] $macro_area]
-puts [format "core %.3f x %.3f um (%.1f um2 for %.1f um2 at %.0f%%), die %.3f x %.3f um, aspect %.3f" \
-  $width $height [expr {$width * $height}] $core_target [expr {100 * $utilization}] $die_x1 $die_y1 [expr {$die_x1 / $die_y1}]]
+puts [format "core %.3f x %.3f um, %.1f%% utilization, die %.3f x %.3f um, aspect %.3f" \
+  $width $height [expr {100 * $core_target * $utilization / ($width * $height)}] \
+  $die_x1 $die_y1 [expr {$die_x1 / $die_y1}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_x1 $die_y1] \

@@ -56,7 +56,10 @@ set supply_pin_layer M7
 set layer_adjustment 0.25
 
 # floorplan
+# the outline was derived at 54% utilization from the netlist of the RTL
+# freeze and is held at that size whatever the netlist becomes
 set utilization 0.54
+set frozen_die {269.514 132.840}
 set die_aspect 2.0
 set die_margin 4.32
 set tap_distance 25
