@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. A second round of cases was worked
 through the plan later. Each case below held for the plan as first
-written. The specification (``plan.rst`` and ``interface.rst``) carries the
+written. The specification (the Specification of rct_slice and the Interface of rct_slice) carries the
 fixes.
 
 .. list-table::

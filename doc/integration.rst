@@ -53,7 +53,7 @@ for these figures.
 
 The strobe must stay at the same phase. A lone strobe at another phase is
 counted and ignored. Two successive strobes 28 cycles apart at a new phase
-realign the block, as ``interface.rst`` describes, and every crossing in
+realign the block, as the Interface of rct_slice describes, and every crossing in
 flight then carries the error bit.
 
 Port timing

@@ -5,8 +5,8 @@ Specification of rct_slice
 flat block with 22 ``fakeram7_256x32`` macros, timed at 1.0625 GHz at the
 SS corner (0.63 V, 100 C). Four slices sit on each trigger ASIC, stacked
 north to south, and exchange their border rows. What is seen at the ports
-is specified in ``interface.rst``. This document gives the internal
-organization, the crossing schedule, the clocking and the floorplan.
+is specified in the Interface of rct_slice. This document gives the internal
+organization, the crossing schedule, the floorplan, the power grid, the scan chains and the clocking.
 
 Units
 -----
@@ -178,3 +178,522 @@ border inputs to the grid, counters to the status sample) carry at most a
 2:1 select. Core-to-half and core-to-quarter paths (border outputs, result
 words) are register to register, with only the zeroing gate of the port.
 All of them are timed as synchronous paths; none is cut or relaxed.
+
+Floorplan
+---------
+
+The block is one rectangle of 269.514 x 132.840 um with a core of
+260.874 x 124.200 um, 4.32 um inside the die on every side. Data flows
+from west to east. The link receivers, staging, core bank, crossbar and
+configuration decoder lie west of a wall of the twenty linearization
+tables. The tower grid, isolation, region sums, selection, sort and
+result output lie east of it, beside the two rank tables in the east
+corners. The sizes and places below are those of run ``route_3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place (um)
+     - Rule
+   * - die
+     - 269.514 x 132.840 (35,802.2 um2, aspect 2.029)
+     - held in the flow settings, derived below
+   * - core
+     - 260.874 x 124.200, from (4.32, 4.32)
+     - die less the 4.32 um margin
+   * - rows
+     - 460 rows of 0.27, 4,831 sites of 0.054 across
+     - kit site ``asap7sc7p5t``
+   * - table macro
+     - 8.36 x 42.0 (351.12 um2), pins on M4 along one long edge
+     - kit LEF of ``fakeram7_256x32``
+   * - wall
+     - x 102.438 to 229.328, full core height
+     - five column pairs, west edge from the east region's area
+   * - pair
+     - 25.370 wide at a pitch of 25.380
+     - two tables and the pair channel
+   * - pair channel
+     - 8.650
+     - setting 8.64, east table snapped up to a site
+   * - middle channel
+     - 40.080 (y 46.320 to 86.400)
+     - core height less two tables and 0.12
+   * - row halo
+     - 2.0 around every macro
+     - the kit's macro grid halo
+   * - rows in a pair channel
+     - 4.59 (85 sites)
+     - channel less two halos, whole sites
+   * - rank tables
+     - x 256.824 to 265.184, y 4.320 (south) and 86.400 (north)
+     - east corners, level with the wall
+   * - east region
+     - 229.328 to 265.194, 27.496 between wall and rank tables
+     - cells after the tables at the placement density
+
+Outline
+~~~~~~~
+
+The outline was derived from the frozen netlist at the specification's
+starting utilization of 54%. The flow settings now hold the die at that
+size whatever the netlist becomes, and the floorplan stage still prints
+the derivation beside it. Areas are LEF areas of the synthesized netlist
+with its tie cells split, as the floorplan stage gives them for the
+netlist of run ``route_3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Rule
+     - Area (um2)
+   * - standard cells
+     - synthesized netlist (65,114 instances with the macros), tie cells
+       split
+     - 8,846.8
+   * - scan growth
+     - SDFH twin less the DFFHQN flop, 0.27 x 0.27 um for each of 10,229
+       flops (the reset synchronizers keep their flops)
+     - 745.7
+   * - taps
+     - 6,145 estimated, 0.108 x 0.27 um each
+     - 179.2
+   * - macros
+     - 22 x 351.12
+     - 7,724.6
+   * - sum
+     -
+     - 17,496.3
+   * - core target
+     - sum / 0.54
+     - 32,400.5
+
+The die is twice as wide as it is high (aspect ``a`` = 2) with a margin
+``m`` = 4.32 um, so the core height ``H`` solves
+``a H^2 + 2 m (a - 1) H = A`` for the core target ``A``. That gives
+``H`` = 125.139 um. The tables must sit on rows (0.27 um) and on M4
+tracks (0.048 um), whose common grid is 2.16 um. A table is
+19 x 2.16 + 0.96 um high, so the core height is rounded to 1.08 um
+(the four rows that cover the 0.96 um) plus a whole number of 2.16 um
+steps, here 1.08 + 57 x 2.16 = 124.200 um. The north tables then end
+0.12 um below the core edge, less than a row. The width keeps the area,
+32,400.5 / 124.2 = 260.874 um (4,831 sites). The margin of 4.32 um is
+two grid steps, so the core origin and the south tables are on the grid
+too. The die is 269.514 x 132.840 um.
+
+The tap estimate enters the core target, so the derivation runs twice,
+first without taps. Of the 460 rows, 325 pass beside the tables
+(2 x (42.0 + 2.0) / 0.27, rounded down) and 135 are open. Every row segment has an end
+cap at each end, with one segment in an open row and seven in a wall row
+(west of the wall, five pair channels, east of the wall). A tap goes every
+25 um, staggered row by row, so one comes every 50 um along a segment.
+That gives 4,820 end caps and 1,325 taps, 6,145 in all. The tap stage
+places 4,844 end caps and 1,169 taps on this outline, the 6,013 taps
+(175.3 um2) of run ``route_3``. Cells, taps and macros then fill 17,492
+um2 of the core after scan replacement, 53.99%, within the floorplan
+check's half point of 54%. In run ``route_3`` the core was 53.5% full
+after placement and repair and 56.9% after routing.
+
+Table wall
+~~~~~~~~~~
+
+Table ``j = 2e + c`` holds eta ring ``e`` and calorimeter ``c`` (0 EM,
+1 hadronic). Each of the five column pairs holds two rings, ring ``2p``
+in the south row and ring ``2p + 1`` in the north row of pair ``p``, so
+the rings run in eta order from west to east. In each ring the EM table is the west macro,
+mirrored (MY) so that its pins face east, and the hadronic table is the
+east macro in R0 with its pins facing west. Both tables of a ring thus
+face the pair channel between them, which is kept for the table address
+and read capture registers.
+
+The west edge of the wall follows from the east region. The floorplan
+stage traces the data cones of the tables. On the frozen netlist it finds
+6,249 um2 of cells ahead of the tables, 1,920 um2 after them and 678 um2
+in neither, and gives the east side the cells after the tables and half
+of the rest, a share of 0.255. The east region is as wide as that share
+of the cells and their scan growth at the placement density of 0.65,
+plus the two rank tables, over the core height::
+
+   (0.255 x (8,846.8 + 745.7) / 0.65 + 702.2) / 124.2 = 36.0 um
+
+The wall is nominally 5 x (2 x 8.36 + 8.64) = 126.8 um wide, so it starts
+at 265.194 - 36.0 - 126.8 = 102.402 um, snapped up to the next site at
+102.438 um. The table width of 8.36 um is not a whole number of sites,
+so each east table and each next pair is snapped up to a site. Every pair
+channel is therefore 8.650 um, and the backs of neighboring pairs are
+0.010 um apart, with no row between them. The wall ends at 229.328 um.
+
+The pair channel setting of 8.64 um is 160 sites and 180 M5 tracks, at
+least the 8 um that the floorplan check requires. After the two 2.0 um
+halos its rows are 4.59 um wide. The middle channel between the south
+and north table rows is 40.08 um high. The floorplan stage refuses a core
+lower than two tables and 20 um, and the check requires the same 20 um.
+
+Keep-outs and halos
+~~~~~~~~~~~~~~~~~~~
+
+No row is placed within 2.0 um of a macro, which is the halo of the
+kit's own macro power grid, and the tap stage cuts the rows there. Each
+pair channel carries a soft placement blockage beside each table row,
+ten of 8.650 x 42.0 um in all. Global placement keeps out of them, while
+legalization and repair may still use them. Without the blockages global
+placement filled the channels with crossbar and staging flops and left
+no room for the table address and capture registers and for the hold
+buffers at the table inputs.
+
+Rank tables
+~~~~~~~~~~~
+
+The isolated rank table is placed in the north-east corner and the
+non-isolated one in the south-east corner, both in R0 with their pins
+facing west toward the sort. Each is level with the wall's tables on
+its side, and its x position is snapped down to a site, so the macro
+ends 0.010 um inside the core's east edge. The result ports are on the
+east edge between the two rank tables.
+
+Pins
+~~~~
+
+Every signal port is a pin of one track width and 0.096 um depth at the
+die edge, M4 on the west and east edges and M5 on the north and south
+edges. Both layers have tracks at an offset of 0.012 um and a pitch of
+0.048 um. The ports of a group are spread evenly over the group's span,
+each at the middle of its slot and moved to the nearest track, so the
+spacings below differ by one track. A group whose slot is under two
+tracks (0.096 um) stops the floorplan stage. The figures are those of
+run ``route_3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Span (um)
+     - Spacing (um)
+   * - west
+     - ``crossing_strobe``, then links 0 to 9 from south to north, each
+       link's 16 ``link_data`` bits beside its ``link_marker``
+     - 171
+     - M4
+     - 5.320 to 127.520 (core edge inset by 1)
+     - 0.672 and 0.720
+   * - east
+     - ``result_first``, ``result_valid``, ``result_data[63:0]``
+     - 66
+     - M4
+     - 48.320 to 84.400 (between the rank tables' halos)
+     - 0.528 and 0.576
+   * - north
+     - ``north_in`` and ``north_out``, by eta ring (8 in, then 8 out)
+     - 160
+     - M5
+     - 216.643 to 254.824 (centre of the last pair channel to the rank
+       table's halo)
+     - 0.192 and 0.240
+   * - south
+     - ``south_in`` and ``south_out``, as on the north edge
+     - 160
+     - M5
+     - as on the north edge
+     - 0.192 and 0.240
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]`` in pairs from chain 0, then
+       ``scan_en``, ``test_mode``, ``clk_scan``, ``rst_n``, ``clk_core``
+     - 37
+     - M5
+     - 5.320 to 101.402 (west of the wall)
+     - 2.592 and 2.640
+
+The supply pins are the M7 straps of the power grid, 24 for VDD and 24
+for VSS, each 0.544 x 124.218 um.
+
+Power grid
+----------
+
+The grid is the kit's standard cell grid with an M7 layer added, because
+the specification puts the block's supply pins on M7, its top layer.
+VDD and VSS straps run in pairs. The table gives the power grid
+settings, with every pitch per net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Origin
+   * - M1, M2
+     - rails on the row edges, joined by V1 along their length
+     - horizontal
+     - 0.018
+     - 0.54
+     - kit grid
+   * - M5
+     - straps, 0.072 apart in a pair
+     - vertical
+     - 0.12
+     - 5.4
+     - kit grid
+   * - M5
+     - one pair on the centreline of each pair channel
+     - vertical
+     - 0.12
+     - one per channel
+     - block
+   * - M5
+     - straps over each table, to its M4 supply pins
+     - vertical
+     - 0.12
+     - 2.7
+     - block
+   * - M6
+     - straps, 0.096 apart in a pair
+     - horizontal
+     - 0.288
+     - 5.4
+     - kit grid
+   * - M7
+     - straps and supply pins, 0.096 apart in a pair
+     - vertical
+     - 0.544
+     - 10.8
+     - block
+
+The rails reach M5 through a V2, V3 and V4 stack at every crossing. The
+M6 to M7 vias use a cut pitch of 0.078 um, because the default V6
+arrays of the grid generator break the via spacing rule. The rows of a
+pair channel are 4.59 um wide, less than the 5.4 um strap pitch, so
+without the channel pair some channels would have rails that meet no M5
+strap of one net. The M7 width of 0.544 um is the widest entry of the
+layer's width table in the kit's technology LEF, and its pitch of 10.8 um
+is twice that of the M5 and M6 straps.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each supply net at 2 mW
+for each table macro. The drop is judged at the typical corner, so the
+budget is 21 mV on VDD and 21 mV on VSS at 0.7 V. The power of run
+``route_3`` at sign-off is 124.5 mW, of which the 22 macros take 44 mW.
+The remaining 80.5 mW (115.0 mA) is spread over the 21,945 um2 of rows,
+or 5.24 uA/um2, and each macro draws 2.86 mA.
+
+The kit's technology LEF gives no sheet resistance. The kit's layer RC
+settings give each layer's resistance per micron at minimum width, which
+the database keeps as resistance per square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer or cut
+     - Resistance
+   * - M1
+     - 1.268 ohm/sq
+   * - M2
+     - 0.832 ohm/sq
+   * - M5
+     - 0.463 ohm/sq
+   * - M6
+     - 0.380 ohm/sq
+   * - M7
+     - 0.401 ohm/sq
+   * - V1, V2, V3
+     - 17.2 ohm a cut
+   * - V4, V5
+     - 11.8 ohm a cut
+   * - V6
+     - 8.2 ohm a cut
+
+The M7 straps are the block's pins, and the sign-off check feeds each
+net over its pins, so the drop starts at the M7 to M6 vias. Each segment
+below is fed from both ends and loaded evenly, so its largest drop is
+``I R / 8`` at its middle, and a via takes the whole current of its
+segment. The worst cell sits at the middle of all three segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length (um)
+     - Resistance (ohm)
+     - Current (uA)
+     - Drop (mV)
+   * - M6 strap between M7 straps
+     - 10.8
+     - 14.2
+     - 306 (10.8 x 5.4 um of rows)
+     - 0.54
+   * - V6, 28 cuts
+     -
+     - 0.29
+     - 306
+     - 0.09
+   * - V5, 2 cuts
+     -
+     - 5.9
+     - 153
+     - 0.90
+   * - M5 strap between M6 straps
+     - 5.4
+     - 20.8
+     - 153 (5.4 x 5.4 um)
+     - 0.40
+   * - V2 to V4 stack (3, 2 and 2 cuts)
+     -
+     - 20.2
+     - 15.3
+     - 0.31
+   * - M1 and M2 rail between M5 straps
+     - 5.4
+     - 150.7 (380 and 250 in parallel)
+     - 15.3 (5.4 x 0.54 um)
+     - 0.29
+   * - total
+     -
+     -
+     -
+     - 2.53 (0.36%)
+
+A table macro draws its 2.86 mA through three M5 straps of each net and
+at least seven M6 straps, so about 136 uA for each M5 to M6 via and
+408 uA for each M6 strap, taken near the middle of a 10.8 um M6 segment.
+That gives about 2.7 mV up to the macro's M4 pins, whose own drop the
+LEF abstract does not show.
+
+The grid thus meets the budget by a factor of about eight, and the kit's
+pitches and widths are kept. An M7 strap carries 7.4 mA on average
+(178 mA over 24 straps), or 60 uA for each um of its length, and has
+0.74 ohm/um. Fed at points ``s`` apart, it adds
+``60 uA/um x 0.74 ohm/um x s^2 / 8`` at the middle between two of them. The 18.5 mV left of the budget allows
+``s`` up to 58 um, so the chip's grid must feed every M7 strap along its
+length at least that often. A strap fed only at its two ends would add
+85 mV (12%).
+
+The whole sign-off run of ``route_3`` passes its IR check on VDD and VSS.
+Its run record keeps the verdict and not the drop.
+
+Scan
+----
+
+Every flop except the six of the reset synchronizers is replaced after
+the floorplan by its scan twin (``SDFH`` for ``DFFHQN``, ``SDFL`` for
+``DFFLQN``) under the same name, with ``SE`` on ``scan_en``. The 10,229
+scan flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The
+kit's scan flops have only a ``QN`` output, which drives the next
+``SI``, so the shifted data is inverted at every stage.
+
+Chains
+~~~~~~
+
+A chain stays within one clock domain, the domain being the first
+divided-clock gate above a flop's clock pin (``core`` where there is
+none). Each domain gets chains in proportion to its flops and at least
+one. The shares are cut to whole chains. While the total is below 16, a
+chain goes to the domain with the largest remainder, and while it is
+above 16, one is taken from the domain with the most. The domain's flops,
+sorted from west to east, are then cut into that many stripes of equal
+count. The lengths are those of the stitch record of run ``route_3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Exact share
+     - Chains
+     - Chain numbers
+     - Flops per chain
+   * - ``core``
+     - 6,250
+     - 9.78
+     - 8
+     - 3, 5, 7, 8, 9, 10, 11, 14
+     - 781 (782 in 8 and 14)
+   * - ``half_link``
+     - 3,593
+     - 5.62
+     - 5
+     - 0, 1, 2, 4, 6
+     - 718 in 0 and 2, 719 in 1, 4 and 6
+   * - ``half_north``
+     - 160
+     - 0.25
+     - 1
+     - 12
+     - 160
+   * - ``half_south``
+     - 160
+     - 0.25
+     - 1
+     - 13
+     - 160
+   * - ``quarter``
+     - 66
+     - 0.10
+     - 1
+     - 15
+     - 66
+
+Cut to whole chains with at least one each, the shares come to
+5 + 9 + 1 + 1 + 1 = 17 chains, so ``core`` gives up one. A full load
+takes 782 shift clocks, 7.82 us at the shift period.
+
+Order
+~~~~~
+
+Chains are ordered by placement. Stitching runs after global placement,
+on the flops' positions there, and before detailed placement. In each
+stripe the west half of the flops, by x, is ordered up from the south in
+bands of 10 um, and the east half back down. Within a band the order
+runs west to east in even bands and east to west in odd ones, so every
+chain starts and ends near the south edge. Chains are then numbered from
+west to east by the x of their first flop, to match the scan ports,
+which run from west to east along the south edge.
+
+The order ignores the clock tree, which is built later, so neighbors in
+a chain often hang on different clock leaves. In run ``route_3`` most of
+the 6,323 delay cells that hold repair added are on such scan inputs,
+and the sign-off run still finds 12 endpoints short of hold at FF in
+shift mode.
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode ``test_mode`` is high, which selects ``clk_scan`` at the
+root multiplexer, opens the divided-clock gates and holds the reset
+synchronizers inactive. ``scan_en`` is high, which makes every scan flop
+take ``SI`` and opens the data-path clock gates through their test
+enable. All 16 chains thus shift on ``clk_scan`` through the whole tree.
+The shift constraints give ``clk_scan`` a period of 10 ns, with 30 ps of
+setup and 8 ps of hold uncertainty. The tester drives and samples every
+data port on ``clk_scan`` and takes 3 ns of the period on each side,
+which leaves the block 4 ns on every path from or to a port, the scan
+inputs and outputs among them. The scan shift simulation of the routed
+netlist of run ``route_3`` shifts through all 16 chains.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` enters on the south edge through its port buffer and reaches
+the ``SE`` pins of the 10,229 scan flops and of the 287 data-path clock
+gates. The four divided-clock gates take ``test_mode`` instead. The
+net's loads are taken off it during global placement, because
+timing-driven placement rebuilt its Steiner tree after every repair and
+stalled for most of an hour. After global placement the loads
+are put back and grouped by their position in 20 um bins. Each occupied
+bin gets one ``BUFx12f_ASAP7_75t_L`` at the centre of its loads, driven
+from the port buffer's net.
+
+Run ``route_3`` has 67 such leaf buffers, which repair resized to 44
+``BUFx12f``, 8 ``BUFx16f``, 13 ``BUFx24`` and 2 ``BUFx12``. Repair also
+split the net above and below the leaves, so a load is 2 to 8 buffers
+from the port, through 148 buffers in all. The flow's repair times
+functional mode with ``test_mode`` and ``scan_en`` free, so it treats the
+tree as a data net. The sign-off constraints hold ``scan_en`` by case
+analysis in both modes, so its delay to the flops is not signed off.
