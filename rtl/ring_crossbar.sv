@@ -18,6 +18,7 @@ module ring_crossbar (
   logic [19:0][7:0][7:0] map;
   logic [2:0]           read_row;
   logic                 bank_load;
+  logic                 source_load;
   logic                 select_load;
 
   function automatic logic at_time(input logic [4:0] phase_now, input logic [2:0] valid, input int t);
@@ -75,11 +76,13 @@ module ring_crossbar (
     end
   end
 
-  // read slot k selects at t = 36 + k and addresses the table at t = 37 + k
+  // read slot k reads the map at t = 35 + k, selects at t = 36 + k and
+  // addresses the table at t = 37 + k
   always_ff @(posedge clock) begin
-    read_row <= READ_ROW[3 * (3'(phase - 5'd6)) +: 3];
+    read_row <= READ_ROW[3 * (3'(phase - 5'd5)) +: 3];
   end
 
+  assign source_load = crossing_valid[1] && phase >= 5'd6 && phase <= 5'd13;
   assign select_load = crossing_valid[1] && phase >= 5'd7 && phase <= 5'd14;
 
   for (genvar table_index = 0; table_index < 20; table_index++) begin : gen_table
@@ -88,10 +91,18 @@ module ring_crossbar (
     localparam int WIDTH = FEATURE ? 9 : 8;
 
     logic [7:0]   source;
+    logic         source_clock;
     logic         select_clock;
     logic [9:0]   link_hot;
     logic [15:0]  tower_hot;
     logic [159:0] source_hot;
+
+    clock_gate u_source_gate (
+      .clock      (clock),
+      .enable     (source_load),
+      .test_enable(scan_en),
+      .gated_clock(source_clock)
+    );
 
     clock_gate u_gate (
       .clock      (clock),
@@ -100,7 +111,9 @@ module ring_crossbar (
       .gated_clock(select_clock)
     );
 
-    assign source = map[table_index][read_row];
+    always_ff @(posedge source_clock) begin
+      source <= map[table_index][read_row];
+    end
 
     for (genvar link = 0; link < 10; link++) begin : gen_link_hot
       assign link_hot[link] = source[7:4] == 4'(link);
