@@ -19,7 +19,7 @@ LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	cts cts_repair global_route detail_route eco final route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
+	cts scan_restitch cts_repair global_route detail_route eco final route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
 	check-floorplan-bad ci-flow early signoff clean
 
 all: reports
@@ -58,18 +58,22 @@ cts: place
 	$(RUN) $(BUILD)/cts --inputs $(call DB,place) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl flow/lib/cts.tcl \
 	  --outputs $(call DB,cts) -- $(OPENROAD) flow/lib/cts.tcl
 
-cts_repair: cts
-	$(RUN) $(BUILD)/cts_repair --inputs $(call DB,cts) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl flow/lib/cts_repair.tcl \
+scan_restitch: cts
+	$(RUN) $(BUILD)/scan_restitch --inputs $(call DB,cts) $(LIB) flow/lib/scan_restitch.tcl \
+	  --outputs $(call DB,scan_restitch) $(BUILD)/scan_restitch/chains.txt -- $(OPENROAD) flow/lib/scan_restitch.tcl
+
+cts_repair: scan_restitch
+	$(RUN) $(BUILD)/cts_repair --inputs $(call DB,scan_restitch) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl flow/lib/cts_repair.tcl \
 	  --outputs $(call DB,cts_repair) -- bash -c "mkdir -p $(BUILD)/cts_slow \
-	  && REPAIR_CORNER=slow REPAIR_FROM=cts REPAIR_TO=cts_slow $(OPENROAD) flow/lib/cts_repair.tcl \
+	  && REPAIR_CORNER=slow REPAIR_FROM=scan_restitch REPAIR_TO=cts_slow $(OPENROAD) flow/lib/cts_repair.tcl \
 	  && REPAIR_CORNER=fast REPAIR_FROM=cts_slow REPAIR_TO=cts_repair $(OPENROAD) flow/lib/cts_repair.tcl"
 
 global_route: cts_repair
 	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
 	  $(BLOCK_DIR)/route.tcl flow/lib/global_route.tcl \
-	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_slow \
-	  && REPAIR_CORNER=slow REPAIR_FROM=cts_repair REPAIR_TO=global_route_slow $(OPENROAD) flow/lib/global_route.tcl \
-	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
+	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_fast \
+	  && REPAIR_CORNER=fast REPAIR_FROM=cts_repair REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
+	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) \

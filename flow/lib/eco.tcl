@@ -110,7 +110,19 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
+# A new session's router takes every net with a guide as its own and routes
+# it again over the wires it keeps, so only the touched nets keep guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "guides cleared on $cleared routed nets"
+
 detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/$stage/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

@@ -28,23 +28,28 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-if {$corner eq "slow"} {
+# The fast session goes first and repairs hold on routes of its own. The
+# slow session then routes the block once more, and the routes that it
+# repairs slew, capacitance and setup on are the ones the detailed router
+# follows, so no later routing lengthens a repaired net.
+if {$corner eq "fast"} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  set_dont_use $hold_cells
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
+} else {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
 }
-
-# the fast session routes anew, which moves clock leaf wires, so hold is
-# repaired on its own routes
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-set_dont_use $hold_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -178,6 +178,53 @@ path_summary "register to output" [worst_ends -to [all_outputs]] register port
 path_summary "register to macro" [worst_ends -to $macro_inputs] register macro
 path_summary "macro to register" [worst_ends -from $macro_cells] macro register
 path_summary "macro to output" [worst_ends -from $macro_cells -to [all_outputs]] macro port
+# paths across the table wall, which must keep a tenth of the period at SS
+set wall_x0 ""
+set wall_x1 ""
+foreach cell $macro_cells {
+  if {![string match *gen_table* [get_full_name $cell]]} {
+    continue
+  }
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  if {$wall_x0 eq "" || [$box xMin] < $wall_x0} {
+    set wall_x0 [$box xMin]
+  }
+  if {$wall_x1 eq "" || [$box xMax] > $wall_x1} {
+    set wall_x1 [$box xMax]
+  }
+}
+proc pin_x {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    set box [[$::block findBTerm $name] getBBox]
+  } else {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  }
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set period [get_property [get_clocks clk_core] period]
+set crossing 0
+set worst_crossing ""
+foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+  set xs [pin_x [get_property $end startpoint]]
+  set xe [pin_x [get_property $end endpoint]]
+  set low [expr {min($xs, $xe)}]
+  set high [expr {max($xs, $xe)}]
+  if {($low < $wall_x0 && $high > $wall_x0) || ($low < $wall_x1 && $high > $wall_x1)} {
+    incr crossing
+    if {$worst_crossing eq ""} {
+      set worst_crossing $end
+    }
+  }
+}
+if {$worst_crossing eq ""} {
+  line "across the table wall         no path"
+} else {
+  line [format "%-28s slack %7.1f ps over %d endpoints (a tenth of the period is %.1f ps), %s -> %s" \
+    "across the table wall" [get_property $worst_crossing slack] $crossing [expr {$period / 10.0}] \
+    [get_full_name [get_property $worst_crossing startpoint]] [get_full_name [get_property $worst_crossing endpoint]]]
+}
+
 foreach pair $reported {
   lassign $pair from to
   set from_object [expr {[string first / $from] < 0 ? [get_ports $from] : [get_pins $from]}]
@@ -188,8 +235,8 @@ foreach pair $reported {
 
 line ""
 set times {}
-foreach done {synth floorplan scan_replace global_place scan_stitch detail_place place cts cts_repair global_route
-              detail_route final} {
+foreach done {synth floorplan scan_replace global_place scan_stitch detail_place place cts scan_restitch cts_repair global_route
+              detail_route eco final} {
   if {[file exists $build_dir/$done/runtime.txt]} {
     set channel [open $build_dir/$done/runtime.txt]
     lappend times [string trim [read $channel]]
