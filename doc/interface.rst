@@ -225,6 +225,16 @@ Tables, crossbar map and thresholds keep their contents through a reset,
 except for the registers whose reset value is listed below. Table entries
 are undefined until written.
 
+A reset also stops the configuration writes of the crossings inside the
+block. The writes of crossing ``n`` are committed in ascending link order,
+link ``l`` at core edge ``t = 50 + l`` for tables 0 to 19 and at
+``t = 64 + l`` for the rank tables (``66 + l`` at N = 4). A table write
+takes effect when ``rst_n`` falls after its commit edge, and it stays in the
+table through the reset. A write whose commit edge comes later is dropped,
+so a reset that falls before ``t = 50`` drops every write of the crossing.
+Writes to the map and to the threshold and status registers end at their
+reset values either way.
+
 Link frame
 ----------
 
@@ -263,6 +273,13 @@ A link whose marker is not seen in slots 0 to 4 of a crossing (half edges
 ``t = 0`` to ``t = 8``) has all its towers zero for that crossing, is
 counted as a marker error, and sets the crossing's error bit. A marker
 outside those slots is ignored.
+
+When a link shows a marker in more than one of slots 0 to 4, the first of
+them sets its skew and the later ones are ignored. The words after the first
+marker are then decoded as words 1 to 12, whatever flags they carry. This
+holds as well for a marker on a word of the previous crossing that is
+sampled in these slots (its idle word falls in slot ``s - 1`` at skew
+``s``), after which the link is decoded at the wrong skew.
 
 Tower sources
 ~~~~~~~~~~~~~
@@ -469,8 +486,9 @@ with every event of crossings up to and including ``n``. A phase error
 belongs to the crossing in whose 28 cycles its strobe is sampled. A link
 with a marker error decodes no frames, so it adds no Hamming or packet
 errors. With select 2 the status shows the table word as it will be read
-by crossing ``n + 1``. Read-back covers tables 0 to 19, and tables 20 and
-21 read back as zero.
+by crossing ``n + 1``. Read-back covers tables 0 to 19. Every other value
+of ``readback_table`` (20 to 31, the rank tables among them) reads back as
+zero.
 
 Configuration packets
 ---------------------
@@ -541,11 +559,12 @@ returns the decoder to idle:
 
 A write carried by crossing ``n`` (whose check frame is in crossing ``n``)
 takes effect for crossing ``n + 1`` and later, whatever the frame it ends
-in and whatever the target. Writes of one crossing are applied in
-ascending link order, so when two links write the same entry in the same
-crossing, the higher link's value remains. Each link can carry one packet
-per crossing, so up to ten writes per crossing are accepted. Packets of
-crossings that are not accepted are ignored.
+in and whatever the target, unless a reset cuts it (see Reset). Writes of
+one crossing are applied in ascending link order, so when two links write
+the same entry in the same crossing, the higher link's value remains.
+Each link can carry one packet per crossing, so up to ten writes per
+crossing are accepted. Packets of crossings that are not accepted are
+ignored.
 
 Shared resources
 ----------------
@@ -565,6 +584,9 @@ Shared resources
        applies from the next crossing
    * - two packets on one link in one crossing
      - the first is applied, the second counted and dropped
+   * - reset and the writes of a crossing inside the block
+     - writes committed before ``rst_n`` falls remain, the others are
+       dropped (see Reset)
    * - equal ranks in the sort, or equal sums in a region
      - lower region first, then lower tower index
    * - crossing ``n``'s grid reads and crossing ``n + 1``'s grid writes

@@ -98,14 +98,14 @@ class Run:
 
     # timeline
 
-    def restart(self, fall, rise, skews):
+    def restart(self, fall, rise, skews, delay=0):
         self.resets.append((fall, rise))
 
         # The first strobe comes in the first core cycle after the core domain
-        # leaves reset. Its crossing is dropped; its markers are sent at skew 3
-        # or more, once the half domain is out of reset, so that it counts no
-        # marker error.
-        boundary = rise + 2
+        # leaves reset, or delay cycles later. Its crossing is dropped; its
+        # markers are sent at skew 3 or more, once the half domain is out of
+        # reset, so that it counts no marker error.
+        boundary = rise + 2 + delay
         dropped = Crossing(boundary, [max(3, s) for s in skews], self.rng)
         dropped.marker_word = [0] * model.LINKS
         dropped.idle_word = [0] * model.LINKS
@@ -133,10 +133,10 @@ class Run:
         self.next_boundary += PERIOD
         return c
 
-    def reset(self, offset, length, skews):
+    def reset(self, offset, length, skews, delay=0):
         fall = self.crossings[-1].boundary + offset
         assert offset < PERIOD
-        return self.restart(fall, fall + length, skews)
+        return self.restart(fall, fall + length, skews, delay)
 
     def stray(self, offset):
         self.strays.append(self.crossings[-1].boundary + offset)
@@ -345,18 +345,14 @@ class Run:
                 data, marker = self.wire_link[boundary + 2 * k]
                 slots.append(([(data >> (16 * l)) & 0xFFFF for l in range(model.LINKS)],
                               [(marker >> l) & 1 for l in range(model.LINKS)]))
-            for link in range(model.LINKS):
-                found = sum(slots[k][1][link] for k in range(model.MARKER_SLOTS))
-                assert found <= 1, (self.name, boundary, link, "two markers in the search slots")
             north_in = self.wire_border[boundary + 42][0]
             south_in = self.wire_border[boundary + 44][1]
-            out = sim.crossing(slots, north_in, south_in)
-
-            for fall in falls:
-                if boundary < fall < boundary + 100:
-                    assert not out["writes"], "writes in a crossing cut by reset"
+            # the reset is first seen at edge fall
+            cut = [fall - boundary for fall in falls if fall > boundary]
+            out = sim.crossing(slots, north_in, south_in, min(cut) if cut else None)
+            # a reset inside the link slots lets the restart's words overlay the packets
             c = planned.get(boundary)
-            if c is not None and not c.dropped:
+            if c is not None and not c.dropped and not (cut and min(cut) < 2 * model.SLOTS):
                 seen = sorted(out["writes"])
                 meant = sorted((t, a, d) for _, t, a, d in c.writes)
                 assert seen == meant, (self.name, boundary, seen, meant)
@@ -1184,6 +1180,212 @@ def run_map():
     return run
 
 
+def run_sources():
+    run = Run("sources", 13, [4, 2, 0, 3, 1, 2, 4, 1, 0, 3])
+    rng = run.rng
+    small_setup(run)
+
+    # dense towers with few feature bits, so that one wrong feature bit
+    # changes the region's fine-grain bit and with it the rank address
+    def busy():
+        c = run.crossing()
+        run.random_towers(c, CODES, 0.05, em_zero=0.1, had_zero=0.1)
+        run.random_rows(c, list(range(16)))
+        return c
+
+    # Every table reads the eight towers of link 9 or 8, those of the other
+    # calorimeter (flip 1) or of its own. Table 10 row 0 takes source 145 in
+    # the first turn, tables 4 and 10 row 1 source 146 in the second.
+    for link, flip in ((9, 1), (9, 0), (8, 1)):
+        entries = [(8 * j + r, 16 * link + 2 * r + (j + flip) % 2) for j in range(20) for r in range(8)]
+        rng.shuffle(entries)
+        while entries:
+            c = busy()
+            for sender in range(model.LINKS):
+                if entries:
+                    run.write(c, sender, 22, *entries.pop())
+        for _ in range(6):
+            busy()
+    return run
+
+
+def run_restart():
+    run = Run("restart", 12, [1, 0, 3, 4, 2, 0, 4, 1, 2, 3])
+    rng = run.rng
+    held = dict(small_setup(run))
+    lone = [(0, 0), (6, 0), (0, 6), (6, 6), (3, 3)]
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    def fresh(key):
+        mask = 0x3F if key[0] >= 20 else 0x7F
+        while True:
+            if key[0] >= 20:
+                word = rng.randint(1, 63)
+            else:
+                word = (rng.randint(0, 63) << 7) | rng.randint(1, 15)
+            if word & mask != held[key] & mask:
+                return word
+
+    # Ten packets in one crossing, T for a linearization table and R for a
+    # rank table, and a reset whose first low edge is reach edges after that
+    # crossing's boundary. The first strobe comes turn cycles late, and the
+    # crossings after the restart read every entry.
+    cases = [
+        (20, "TTTTTTTTTT", 3),
+        (50, "TTTTTTTTTT", 5),
+        (51, "TTTTTTTTTT", 4),
+        (55, "TTTTTTTTTT", 8),
+        (64, "RRRRRTTTTT", 6),
+        (65, "RRRRRTTTTT", 7),
+        (70, "RRRRRRRRRR", 9),
+    ]
+    for _ in range(3):
+        busy()
+    for turn, (reach, kinds, length) in enumerate(cases):
+        c = busy()
+        tables = []
+        for link in [l for l, kind in enumerate(kinds) if kind == "T"]:
+            e = 1 + link % 8
+            used = [a for j, a, _, _ in tables if j == 2 * e]
+            a = rng.choice([a for a in CODES[1:] if a not in used])
+            data = fresh((2 * e, a))
+            run.write(c, link, 2 * e, a, data)
+            tables.append((2 * e, a, link, data))
+        for j, a, link, data in tables:
+            if model.commit_edge(link, j) < reach:
+                held[(j, a)] = data
+
+        # each rank entry is read by a lone tower whose Et is its sum
+        ranks = []
+        for index, link in enumerate([l for l, kind in enumerate(kinds) if kind == "R"]):
+            table = 20 + link % 2
+            eta, _ = lone[index % len(lone)]
+            while True:
+                a = rng.choice(CODES[1:])
+                address = held[(2 * (eta + 1), a)] & 0x7F
+                if all((t, s) != (table, address) for t, s, _, _, _, _ in ranks):
+                    break
+            data = fresh((table, address))
+            run.write(c, link, table, address, data)
+            ranks.append((table, address, link, index, a, data))
+        for table, address, link, _, _, data in ranks:
+            if model.commit_edge(link, table) < reach:
+                held[(table, address)] = (held[(table, address)] & ~0x3F) | data
+
+        for _ in range(reach // PERIOD):
+            busy()
+        skews = run.skews[turn:] + run.skews[:turn]
+        run.reset(reach % PERIOD, length, skews, turn)
+
+        # no towers in the first crossing, so that a candidate left in the
+        # keepers from before the reset would show
+        run.crossing()
+
+        c = run.crossing()
+        for j, a, link, _ in tables:
+            c.cell(j // 2, 0 if link < 8 else 7, a)
+
+        for first in range(0, len(ranks), len(lone)):
+            c = run.crossing()
+            for table, _, _, index, a, _ in ranks[first:first + len(lone)]:
+                eta, row = lone[index % len(lone)]
+                c.cell(eta + 1, row, a)
+                if table == 21:
+                    had = next(b for b in CODES[1:] if held[(2 * (eta + 2) + 1, b)] & 0x7F >= 2)
+                    c.cell(eta + 2, row, 0, had)
+        busy()
+
+    # the first strobe up to 15 cycles after the core domain leaves reset,
+    # with the grid full of candidates from before the reset
+    for delay in range(len(cases), 16):
+        for _ in range(2):
+            c = run.crossing()
+            run.random_towers(c, CODES[1:], em_zero=0.4)
+        run.reset(rng.randrange(1, PERIOD), 5, run.skews, delay)
+        run.crossing()
+        busy()
+    return run
+
+
+def run_markers():
+    run = Run("markers", 14, [0, 1, 2, 3, 4, 4, 3, 2, 1, 0])
+    rng = run.rng
+    small_setup(run)
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    for _ in range(2):
+        busy()
+
+    # a second marker after the marker word, within slots 0 to 4
+    for _ in range(6):
+        c = busy()
+        for link in rng.sample([l for l in range(10) if c.skews[l] < 4], 4):
+            c.markers[link][rng.randint(1, 4 - c.skews[link])] = 1
+
+    def shifted_towers(c, link):
+        words = model.frames_to_words(c.frames(link))
+        for frame in model.words_to_frames([0] + words[:11]):
+            payload = frame & 0x3FFFF
+            if not frame >> 23 and (frame >> 18) & 0x1F == model.hamming_code(payload) and payload:
+                return True
+        return False
+
+    # A marker on the previous crossing's idle word, one slot ahead of the
+    # marker word, which then passes for word 1. The link sends no towers and
+    # one packet, drawn again until the shifted frames give no tower, so they
+    # decode to Hamming and packet errors alone.
+    for _ in range(6):
+        previous = run.crossings[-1]
+        c = busy()
+        for link in rng.sample([l for l in range(10) if c.skews[l] > 0], 3):
+            previous.markers[link][13] = 1
+            previous.idle_word[link] = 0
+            c.marker_word[link] = 0
+            c.towers[16 * link:16 * link + 16] = [0] * 16
+            while True:
+                random_lin_write(run, c, link)
+                c.writes.pop()
+                if not shifted_towers(c, link):
+                    break
+                for f in range(model.FRAMES):
+                    c.control.pop((link, f), None)
+
+    for _ in range(3):
+        busy()
+    return run
+
+
+def run_readback():
+    run = Run("readback", 15, [3, 4, 0, 2, 1, 1, 2, 0, 4, 3])
+    rng = run.rng
+    small_setup(run)
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    c = busy()
+    run.write(c, 0, 24, 0, 2)
+
+    # every target above 19, between tables that read back, with spare bits
+    # set above the 5-bit field
+    for table in [20, 21, 22, 3, 23, 24, 25, 11, 26, 27, 28, 19, 29, 30, 31, 0]:
+        c = busy()
+        run.write(c, 1, 24, 1, table | (rng.getrandbits(13) << 5))
+        run.write(c, 2, 24, 2, rng.choice(CODES))
+    for _ in range(3):
+        busy()
+    return run
+
 RUNS = [
     run_workload,
     lambda: run_skew("skew0", 21, [0] * 10),
@@ -1197,6 +1399,10 @@ RUNS = [
     run_overflow,
     run_map,
     run_phase,
+    run_sources,
+    run_restart,
+    run_markers,
+    run_readback,
 ]
 
 

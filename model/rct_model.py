@@ -16,6 +16,11 @@ HEADER_LENGTH = 2
 MARKER_SLOTS = 5
 SLOTS = 17
 
+# core edge after the boundary that loads link 0's write into its table's
+# address register, at N = 8 (rank tables from 66 at N = 4)
+TABLE_COMMIT = 50
+RANK_COMMIT = 64
+
 HAMMING_POSITIONS = [p for p in range(1, 24) if p & (p - 1)]
 
 
@@ -97,6 +102,12 @@ def words_to_frames(words):
     for word in words:
         stream = (stream << 16) | (word & 0xFFFF)
     return [(stream >> (24 * (7 - f))) & 0xFFFFFF for f in range(FRAMES)]
+
+
+def commit_edge(link, target):
+    if target in (ISO_RANK_TABLE, NONISO_RANK_TABLE):
+        return RANK_COMMIT + link
+    return TABLE_COMMIT + link
 
 
 def valid_target(target, address):
@@ -286,9 +297,13 @@ class Slice:
             else:
                 self.readback_address = data & 0xFF
 
-    def crossing(self, slots, north_in, south_in):
+    def crossing(self, slots, north_in, south_in, reset_edge=None):
         """One accepted crossing: slots as sampled at t = 0, 2, ..., 32,
-        north_in sampled at t = 42 and south_in at t = 44."""
+        north_in sampled at t = 42 and south_in at t = 44.
+
+        reset_edge is the first core edge after the boundary that finds rst_n
+        low, when a reset cuts the crossing's writes.
+        """
         flags = {"words_undefined": False, "rows_undefined": False}
 
         # links
@@ -307,7 +322,7 @@ class Slice:
                 markers += 1
                 marker_error = True
             if decoded["write"] is not None:
-                writes.append(decoded["write"])
+                writes.append((link, decoded["write"]))
 
         # linearization and grid
         em = [[0] * RINGS for _ in range(RINGS)]
@@ -410,8 +425,9 @@ class Slice:
         select = self.status_select
         readback_table = self.readback_table
         readback_address = self.readback_address
-        for target, address, data in writes:
-            self.apply_write(target, address, data)
+        for link, (target, address, data) in writes:
+            if reset_edge is None or commit_edge(link, target) < reset_edge:
+                self.apply_write(target, address, data)
 
         if select == 0:
             status = (self.marker_errors << 16) | self.hamming_errors
@@ -442,7 +458,7 @@ class Slice:
             "words_defined": not flags["words_undefined"],
             "rows_defined": not flags["rows_undefined"],
             "marker_error": marker_error,
-            "writes": writes,
+            "writes": [write for _, write in writes],
         }
 
 

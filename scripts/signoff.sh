@@ -30,6 +30,7 @@ step flow make final route-reports THREADS="$threads"
 step signoff signoff run signoff/rct_slice.toml -j "$threads" --out "$out"
 step scan_shift bash tests/scan_shift/run.sh "$final/rct_slice.v"
 step scan_shift_broken bash tests/scan_shift/run.sh --broken "$final/rct_slice.v"
+step scan_shift_swapped bash tests/scan_shift/run.sh --swapped "$final/rct_slice.v"
 step fourstate bash tests/fourstate/run.sh
 step clock_report bash scripts/clock_report.sh "$final/rct_slice.odb"
 step clock_report_bad make check-clock-report-bad THREADS="$threads"

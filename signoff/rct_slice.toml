@@ -24,6 +24,13 @@ sdc = ["constraints/rct_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/rct_slice_shift.sdc"]
 
+# the runs past the twelve that the bench in design.json can hold
+[[extra_bench]]
+top = "rct_slice_tb"
+files = ["tb/rct_slice_tb.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+test=sources", "+test=restart", "+test=markers", "+test=readback"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

@@ -8,15 +8,34 @@ fail() {
   exit 1
 }
 
+usage="usage: tests/scan_shift/run.sh [--broken | --swapped] [--chains RECORD] [NETLIST]"
 mode=pass
-if [ "${1:-}" = "--broken" ]; then
-  mode=broken
-  shift
-fi
-[ $# -le 1 ] || fail "usage: tests/scan_shift/run.sh [--broken] [NETLIST]"
+record=build/rct_slice/scan_restitch/chains.txt
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --broken | --swapped)
+      [ "$mode" = pass ] || fail "$usage"
+      mode="${1#--}"
+      shift
+      ;;
+    --chains)
+      [ $# -ge 2 ] || fail "$usage"
+      record="$2"
+      shift 2
+      ;;
+    -*)
+      fail "$usage"
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
+[ $# -le 1 ] || fail "$usage"
 netlist="${1:-build/rct_slice/final/rct_slice.v}"
 broken_chain=5
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$record" ] || fail "no chain record $record"
 for tool in python3 iverilog vvp timeout; do
   command -v "$tool" > /dev/null 2>&1 || fail "$tool is not on PATH"
 done
@@ -48,28 +67,43 @@ done
   fail "no flop outputs found to delay in the SEQ models"
 cp sim/fakeram7_256x32.sv "$models/fakeram7_256x32.v" || fail "no SRAM model"
 
-# chains
-echo "tracing $netlist"
-python3 tests/scan_shift/scan_chains.py trace "$netlist" --models "$models" \
-  --out "$out/chains.json" > "$out/trace.log" 2>&1
-status=$?
-cat "$out/trace.log"
-[ $status -eq 0 ] || fail "tracing failed"
-cycles=$(python3 tests/scan_shift/scan_chains.py bench "$out/chains.json" --out "$out/expectation.hex") ||
-  fail "$cycles"
+trace() {
+  echo "tracing $1"
+  python3 tests/scan_shift/scan_chains.py trace "$1" --models "$models" --out "$2" > "$2.log" 2>&1
+  status=$?
+  cat "$2.log"
+  [ $status -eq 0 ] || fail "tracing failed"
+}
 
+# bad copies: one chain skips a flop, or two chains trade ports
 simulated="$netlist"
 if [ "$mode" = broken ]; then
   simulated="$out/broken.v"
-  python3 tests/cases/scan_bypass.py "$netlist" "$out/chains.json" "$simulated" --chain "$broken_chain" ||
+  trace "$netlist" "$out/unbroken.json"
+  python3 tests/cases/scan_bypass.py "$netlist" "$out/unbroken.json" "$simulated" --chain "$broken_chain" ||
     fail "cannot break chain $broken_chain"
+  expected_failing="$broken_chain "
+elif [ "$mode" = swapped ]; then
+  simulated="$out/swapped.v"
+  swap=$(python3 tests/cases/scan_swap.py "$netlist" "$record" "$simulated") || fail "$swap"
+  echo "$swap"
+  expected_failing=$(echo "$swap" | sed -E 's/^swapped chains ([0-9]+) ([0-9]+),.*/\1 \2 /')
 fi
+
+# chains as traced in the simulated netlist, against the stitch record
+trace "$simulated" "$out/chains.json"
+echo "comparing with $record"
+cycles=$(python3 tests/scan_shift/scan_chains.py bench "$out/chains.json" --record "$record" \
+  --out "$out/expectation.hex" --probes "$out/probes.v" 2> "$out/record.log")
+status=$?
+cat "$out/record.log"
+[ $status -eq 0 ] || fail "$cycles"
 
 # simulation
 # iverilog reports the kit's edge-sensitive ifnone paths as "sorry" and ignores them.
 echo "compiling $simulated"
 iverilog -g2012 -s scan_shift_tb -P "scan_shift_tb.CYCLES=$cycles" -o "$out/shift.vvp" \
-  tests/scan_shift/scan_shift_tb.v "$simulated" "$models"/*.v \
+  tests/scan_shift/scan_shift_tb.v "$out/probes.v" "$simulated" "$models"/*.v \
   > "$out/build.log" 2>&1
 status=$?
 grep -v 'sorry: ifnone with an edge-sensitive path' "$out/build.log"
@@ -93,11 +127,11 @@ if [ "$mode" = pass ]; then
   exit 1
 fi
 
-# broken copy: the bypassed chain fails and no other
+# bad copy: the chains it changed fail and no other
 failing=$(grep -E '^chain [0-9]+: .*fail$' "$out/run.log" | sed -E 's/^chain ([0-9]+):.*/\1/' | tr '\n' ' ')
-if [ "$failed" -eq 1 ] && [ "$failing" = "$broken_chain " ]; then
-  echo "scan_shift: broken chain $broken_chain failed as expected"
+if [ "$failing" = "$expected_failing" ] && [ "$failed" -eq $(echo $expected_failing | wc -w) ]; then
+  echo "scan_shift: $mode copy failed chains ${expected_failing% }, as it must"
   exit 0
 fi
-echo "scan_shift: broken chain $broken_chain, failing chains: ${failing:-none}, not as expected"
+echo "scan_shift: $mode copy, failing chains: ${failing:-none}, expected ${expected_failing% }"
 exit 1

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a gate-level rct_slice and writes their shift bench."""
+"""Traces the scan chains of a gate-level rct_slice and writes their shift bench.
+
+The bench expects the chains that the stitch stage recorded (chain index,
+length, first and last flop), so a netlist whose chains are wired
+consistently but to other ports fails.
+"""
 
 import argparse
 import glob
@@ -17,6 +22,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d+$")
 MARGIN = 128
+RECORD_LINE = re.compile(r"^chain (\d+) domain (\S+) length (\d+) first (\S+) last (\S+)$")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -359,12 +365,13 @@ def trace(arguments):
         chains.append(entry)
 
     # every scan flop on one chain
-    off_chain = sorted(name for name, item in netlist.instances.items()
-                       if SCAN_FLOP.match(base_cell(item["cell"])) and name not in owner)
+    scan_flops = {name: item["raw"] for name, item in netlist.instances.items()
+                  if SCAN_FLOP.match(base_cell(item["cell"]))}
+    off_chain = sorted(name for name in scan_flops if name not in owner)
 
     with open(arguments.out, "w") as channel:
-        json.dump({"netlist": arguments.netlist, "chains": chains, "off_chain": off_chain},
-                  channel, indent=1)
+        json.dump({"netlist": arguments.netlist, "chains": chains, "off_chain": off_chain,
+                   "scan_flops": scan_flops}, channel, indent=1)
     for entry in chains:
         if "length" in entry:
             print(f"chain {entry['index']}: {entry['length']} flops ({entry['falling']} falling edge), "
@@ -378,20 +385,84 @@ def trace(arguments):
     return 0
 
 
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_record(path):
+    record = {}
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            match = RECORD_LINE.match(line.strip())
+            if not match:
+                raise NetlistError(f"{path}:{number}: cannot read {line.strip()!r}")
+            index = int(match.group(1))
+            if index in record:
+                raise NetlistError(f"{path}:{number}: chain {index} twice")
+            # the database escapes brackets in instance names
+            record[index] = {
+                "length": int(match.group(3)),
+                "first": re.sub(r"\\(.)", r"\1", match.group(4)),
+                "last": re.sub(r"\\(.)", r"\1", match.group(5)),
+            }
+    if sorted(record) != list(range(CHAINS)):
+        raise NetlistError(f"{path}: chains {sorted(record)}, expected 0 to {CHAINS - 1}")
+    return record
+
+
+def probe(scan_flops, name):
+    raw = scan_flops.get(name)
+    if raw is None:
+        return "1'bx"
+    # an escaped identifier ends at white space
+    if raw.startswith("\\"):
+        raw += " "
+    return f"scan_shift_tb.dut.{raw}.QN"
+
+
 def bench(arguments):
     with open(arguments.chains) as channel:
         traced = json.load(channel)
     chains = traced["chains"]
     if [entry["index"] for entry in chains] != list(range(CHAINS)):
         raise NetlistError(f"{arguments.chains}: chains are not 0 to {CHAINS - 1}")
+    record = read_record(arguments.record)
+    scan_flops = {plain(name): raw for name, raw in traced["scan_flops"].items()}
+
+    # the record sets length and delay; polarity comes from the trace
     words = []
+    probes = {"first": [], "last": []}
     for entry in chains:
-        words += [int("delay" in entry), entry.get("delay", 0), int(entry.get("inverting", False)),
-                  entry.get("length", 0), len(entry["problems"])]
+        index = entry["index"]
+        expected = record[index]
+        problems = list(entry["problems"])
+        if "length" in entry:
+            ends = [plain(entry["flops"][0]["name"]), plain(entry["flops"][-1]["name"])]
+            if entry["length"] != expected["length"]:
+                problems.append(f"{entry['length']} flops, recorded {expected['length']}")
+            for end, found in zip(("first", "last"), ends):
+                if found != expected[end]:
+                    problems.append(f"{end} flop {found}, recorded {expected[end]}")
+            if entry["falling"]:
+                problems.append(f"{entry['falling']} falling-edge flops, whose delay the record does not give")
+        for end in ("first", "last"):
+            if expected[end] not in scan_flops:
+                problems.append(f"recorded {end} flop {expected[end]} is no scan flop of the netlist")
+            probes[end].append(f"  assign {end}[{index}] = {probe(scan_flops, expected[end])};")
+        for problem in problems:
+            print(f"chain {index}: {problem}", file=sys.stderr)
+        words += [int("length" in entry), expected["length"], int(entry.get("inverting", False)),
+                  expected["length"], len(problems)]
     words.append(len(traced["off_chain"]))
+
     with open(arguments.out, "w") as channel:
         channel.write("".join(f"{word:08x}\n" for word in words))
-    print(max(entry.get("delay", 0) for entry in chains) + MARGIN)
+    with open(arguments.probes, "w") as channel:
+        channel.write(f"// generated by tests/scan_shift/scan_chains.py from {arguments.record}; do not edit\n")
+        channel.write(f"module scan_shift_probes (\n  output wire [{CHAINS - 1}:0] first,\n"
+                      f"  output wire [{CHAINS - 1}:0] last\n);\n\n")
+        channel.write("\n".join(probes["first"] + probes["last"]) + "\n\nendmodule\n")
+    print(max(entry["length"] for entry in record.values()) + MARGIN)
     return 0
 
 
@@ -404,7 +475,9 @@ def main():
     tracing.add_argument("--out", required=True)
     benching = commands.add_parser("bench")
     benching.add_argument("chains")
+    benching.add_argument("--record", required=True)
     benching.add_argument("--out", required=True)
+    benching.add_argument("--probes", required=True)
     arguments = parser.parse_args()
     try:
         return trace(arguments) if arguments.command == "trace" else bench(arguments)

@@ -40,6 +40,15 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
+  // QN of the first and last flop of each recorded chain
+  wire [CHAINS-1:0] first_probe;
+  wire [CHAINS-1:0] last_probe;
+
+  scan_shift_probes probes (
+    .first(first_probe),
+    .last (last_probe)
+  );
+
   reg  [31:0]       expectation [0:5*CHAINS];
   reg  [1023:0]     expectation_file;
   integer           delay [0:CHAINS-1];
@@ -50,6 +59,11 @@ module scan_shift_tb;
   integer           off_chain;
   reg  [CHAINS-1:0] pattern [0:CYCLES-1];
   reg  [CHAINS-1:0] observed [0:CYCLES-1];
+  reg  [CHAINS-1:0] first_seen [0:CYCLES-1];
+  reg  [CHAINS-1:0] last_seen [0:CYCLES-1];
+  integer           agree;
+  integer           disagree;
+  reg               ends_follow;
   integer           seed;
   integer           word;
   integer           chain;
@@ -63,7 +77,7 @@ module scan_shift_tb;
   integer           failed;
 
   initial begin
-    // chains as traced, five words each and the off-chain count
+    // chains as recorded, five words each and the off-chain count
     if (!$value$plusargs("expectation=%s", expectation_file)) begin
       $display("scan_shift: no +expectation file");
       $finish;
@@ -89,6 +103,8 @@ module scan_shift_tb;
     seed = 1;
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       observed[cycle] = scan_out;
+      first_seen[cycle] = first_probe;
+      last_seen[cycle] = last_probe;
       pattern[cycle] = $random(seed);
       scan_in = pattern[cycle];
       #2.5 clk_scan = 1'b1;
@@ -115,6 +131,28 @@ module scan_shift_tb;
           end
         end
       end
+
+      // the recorded first flop takes scan_in one cycle later and the
+      // recorded last flop drives scan_out, each at one polarity
+      agree = 0;
+      disagree = 0;
+      for (cycle = 1; cycle < CYCLES; cycle = cycle + 1) begin
+        if (first_seen[cycle][chain] === pattern[cycle - 1][chain])
+          agree = agree + 1;
+        else if (first_seen[cycle][chain] === ~pattern[cycle - 1][chain])
+          disagree = disagree + 1;
+      end
+      ends_follow = agree == CYCLES - 1 || disagree == CYCLES - 1;
+      agree = 0;
+      disagree = 0;
+      for (cycle = length[chain]; cycle < CYCLES; cycle = cycle + 1) begin
+        if (last_seen[cycle][chain] === observed[cycle][chain])
+          agree = agree + 1;
+        else if (last_seen[cycle][chain] === ~observed[cycle][chain])
+          disagree = disagree + 1;
+      end
+      ends_follow = ends_follow && (agree == CYCLES - length[chain] || disagree == CYCLES - length[chain]);
+
       if (!traced[chain]) begin
         $display("chain %0d: not traced, fail", chain);
       end else if (CYCLES - delay[chain] < 64) begin
@@ -125,12 +163,16 @@ module scan_shift_tb;
         $display("chain %0d: length %0d, delay %0d, %0s, %0d of %0d bits wrong, first at cycle %0d (expected %b, got %b), fail",
                  chain, length[chain], delay[chain], inverting[chain] ? "inverting" : "not inverting",
                  wrong, CYCLES - delay[chain], first, first_expected, first_observed);
+      end else if (!ends_follow) begin
+        $display("chain %0d: length %0d, delay %0d, %0s, %0d bits right, recorded first or last flop not on the chain, fail",
+                 chain, length[chain], delay[chain], inverting[chain] ? "inverting" : "not inverting",
+                 CYCLES - delay[chain]);
       end else begin
         $display("chain %0d: length %0d, delay %0d, %0s, %0d bits right, %0s",
                  chain, length[chain], delay[chain], inverting[chain] ? "inverting" : "not inverting",
                  CYCLES - delay[chain], problems[chain] ? "fail" : "pass");
       end
-      if (traced[chain] && wrong == 0 && problems[chain] == 0) begin
+      if (traced[chain] && wrong == 0 && ends_follow && problems[chain] == 0) begin
         passed = passed + 1;
       end else begin
         failed = failed + 1;
