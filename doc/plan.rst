@@ -125,8 +125,12 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
      - keepers cleared
    * - 44 to 51
      - sweep first stage, rows 1, 2, 3, 0, 4, 5, 6, 7
+   * - 48
+     - record bank loaded from the link records
    * - 49
-     - southern keepers final; record bank loaded from the link records
+     - southern keepers final
+   * - 49 to 58
+     - link ``l``'s record registered at ``49 + l`` for its commit
    * - 50 to 53
      - southern rank reads (address registers)
    * - 50 to 59

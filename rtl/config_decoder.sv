@@ -38,6 +38,8 @@ module config_decoder #(
   logic             rank_window;
   logic [3:0]       commit_link;
   logic [31:0]      commit_record;
+  logic             table_commit;
+  logic             rank_commit;
   logic             commit_valid;
   logic [4:0]       target;
   logic [7:0]       address;
@@ -50,8 +52,8 @@ module config_decoder #(
   logic [4:0]       readback_table_shadow;
   logic [7:0]       readback_address_shadow;
 
-  // record bank, loaded from the link records at t = 49
-  assign bank_load = phase == 5'd20;
+  // record bank, loaded from the link records at t = 48
+  assign bank_load = phase == 5'd19;
 
   clock_gate u_bank_gate (
     .clock      (clock),
@@ -75,20 +77,24 @@ module config_decoder #(
     end
   end
 
-  // link l commits at t = 50 + l, rank tables at RANK_WRITE_START + l; decoded one cycle ahead
+  // link l commits at t = 50 + l, rank tables at RANK_WRITE_START + l. The
+  // link is decoded two cycles ahead and its record registered one cycle
+  // ahead, so the write buses to the tables across the wall leave registers.
   always_ff @(posedge clock) begin
-    table_window <= phase >= 5'd20 || phase <= 5'd1;
-    rank_window <= phase >= RANK_FIRST_PHASE - 5'd1 && phase <= RANK_FIRST_PHASE + 5'd8;
-    if (phase >= RANK_FIRST_PHASE - 5'd1 && phase <= RANK_FIRST_PHASE + 5'd8) begin
-      commit_link <= 4'(phase + 5'd1 - RANK_FIRST_PHASE);
-    end else if (phase >= 5'd20) begin
-      commit_link <= 4'(phase - 5'd20);
+    table_commit <= phase >= 5'd19 || phase == 5'd0;
+    rank_commit <= phase >= RANK_FIRST_PHASE - 5'd2 && phase <= RANK_FIRST_PHASE + 5'd7;
+    if (phase >= RANK_FIRST_PHASE - 5'd2 && phase <= RANK_FIRST_PHASE + 5'd7) begin
+      commit_link <= 4'(phase + 5'd2 - RANK_FIRST_PHASE);
+    end else if (phase >= 5'd19) begin
+      commit_link <= 4'(phase - 5'd19);
     end else begin
-      commit_link <= 4'(phase + 5'd8);
+      commit_link <= 4'(phase + 5'd9);
     end
+    table_window <= table_commit;
+    rank_window <= rank_commit;
+    commit_record <= record_bank[commit_link];
   end
 
-  assign commit_record = record_bank[commit_link];
   assign commit_valid = records_live && commit_record[31];
   assign target = commit_record[30:26];
   assign address = commit_record[25:18];
