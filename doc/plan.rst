@@ -187,6 +187,184 @@ border inputs to the grid, counters to the status sample) carry at most a
 words) are register to register, with only the zeroing gate of the port.
 All of them are timed as synchronous paths; none is cut or relaxed.
 
+Clocking
+--------
+
+``clk_core`` enters at the south edge, 100 um from the west corner, and
+passes the root multiplexer ``u_root_mux`` (``AO22x2``, LVT), which
+selects ``clk_scan`` when ``test_mode`` is high. Its output ``clk_root``
+feeds three trees: the trunk of the ungated core registers, the gate tree
+that reaches every clock gate, and the 22 table clock pins. The four
+divided-clock gates (``ICGx4``, LVT) and the 207 data-path gates
+(``ICGx1``, LVT) are sinks of the gate tree, and 80 more data-path gates
+hang behind ``u_half_link_gate``. Every clock gate is resized to these
+cells before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Gate
+     - Sinks
+   * - ``clk_root`` (ungated)
+     - none
+     - 1,418 flops
+   * - ``clk_root`` (gates)
+     - none
+     - 4 divided-clock and 207 data-path gates
+   * - ``clk_half_link``
+     - ``u_half_link_gate``
+     - 2,155 flops and 80 frame gates
+   * - ``clk_half_north``, ``clk_half_south``
+     - ``u_half_north_gate``, ``u_half_south_gate``
+     - 160 flops each
+   * - ``clk_quarter``
+     - ``u_quarter_gate``
+     - 68 flops
+   * - data-path gates of the core
+     - bank, capture, configuration bank, crossbar select and map, grid
+       rows, regions, status sample
+     - 8 to 320 flops each
+   * - frame gates of the tower staging
+     - 80 gates behind ``clk_half_link``
+     - 18 flops each
+
+The tree is built by ``clock_tree_synthesis`` on ``clk_core`` alone, so
+that the timer carries one clock through every gate. The leaf clusters
+hold at most 10 flops within 20 um, for the 60 ps clock-pin slew at TT.
+The tree builder does not cluster the 18 flops behind each frame gate,
+and those leaves, up to 146 um wide, carry most of the remaining slew
+misses. The trunk and the branches use M4 to M7 and are estimated on
+M5. Each table gets its own ``BUFx16f`` beside its clock pin, fed from
+the net above its nearest leaf whose arrival plus 80 ps (the buffer stage
+with its feed wire) comes closest to that leaf's arrival. The tree builder pads the ungated register branch with a chain
+of delay buffers to meet the gated branches. The chain is then shortened
+until the mean latency of that branch's ``clk_core`` sinks meets that of
+the gated ``clk_core`` sinks.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Stage delays are those of the SS Liberty at the loads of the built tree,
+read from the timer with placement parasitics and the SDC's 5% late
+derate. The wire model is the kit's M5 figure, 19.3 ohm and 0.172 fF per
+um, so a 100 um branch adds 1.9 kOhm and 17 fF, about 17 ps of wire delay
+at its far end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load
+     - Delay at SS (ps)
+   * - ``clk_core`` input
+     - SDC driving cell ``BUFx4``
+     - 19.9 fF
+     - 53
+   * - root multiplexer
+     - ``AO22x2`` LVT
+     - 8.8 fF
+     - 58
+   * - trunk or branch level
+     - ``BUFx12f`` LVT
+     - 7 to 17 fF
+     - 17 to 34, 27 typical
+   * - leaf
+     - ``BUFx8`` LVT
+     - 6 to 12 fF, 10 flops
+     - 25 to 35
+   * - divided-clock gate
+     - ``ICGx4`` LVT
+     - 11 fF
+     - 37
+   * - data-path gate
+     - ``ICGx1`` LVT
+     - 2 to 3 fF
+     - 27 to 33
+   * - table clock pin
+     - ``BUFx16f`` LVT
+     - 25 fF pin
+     - 80 with the feed wire
+   * - delay buffer of the tree builder
+     - ``BUFx12f`` LVT
+     - 2.4 fF
+     - 16.8
+
+Built from these stages without padding, the four kinds of register sit
+at the following latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Stages after the multiplexer
+     - Latency at SS (ps)
+   * - ungated core
+     - root and four levels, leaf
+     - 53 + 58 + 135 + 30 = 276
+   * - core behind a data-path gate
+     - four gate-tree levels, ``ICGx1``, two or three levels
+     - 53 + 58 + 122 + 30 + 75 = 338
+   * - half behind ``u_half_link_gate``
+     - four gate-tree levels, ``ICGx4``, six levels
+     - 53 + 58 + 122 + 37 + 160 = 430
+   * - half behind a frame gate
+     - four gate-tree levels, ``ICGx4``, three levels, ``ICGx1``, two
+       levels
+     - 53 + 58 + 122 + 37 + 80 + 30 + 55 = 435
+
+The 420 ps of the divided clocks is therefore missed before any
+balancing, by the four gate-tree levels (122 ps) that the divided-clock
+gates sit below. The half-domain flops exchange data with core flops
+(staging to the core bank, link records to the record bank), which must
+then sit within 80 ps of them, at 355 ps or later, so the 350 ps of
+``clk_core`` cannot be met at those pairs either. Both targets need the
+divided-clock gates on a branch of their own from the multiplexer, one
+``BUFx16f`` (about 40 ps with 130 um of wire) in place of the four levels.
+That gives about 350 ps for the half domain, and the ungated core trunk is
+then padded from 276 ps to within 80 ps of it rather than to the latest
+gated branch.
+
+The tree builder does not reach this. Its latency balancing pads every
+branch to the latest one, so the ungated core branch takes 9 to 15 delay
+buffers (150 to 250 ps) and every register lands near the double-gated
+half flops. On the placed block of run ``route_3`` the clock report with
+placement parasitics measured the following at SS with this section's
+settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - 417.5
+     - 478.8
+     - 529.9
+     - 112.4
+   * - ``clk_half``
+     - 437.9
+     - 457.1
+     - 499.1
+     - 61.2
+   * - ``clk_quarter``
+     - 453.8
+     - 456.5
+     - 464.4
+     - 10.6
+
+The ``clk_core`` skew is set by the tables, which still arrive up to
+102 ps after their address registers although the feed was chosen within
+14 ps of the leaf, so the 80 ps table stage does not hold for every
+table. The skew between ``clk_core`` and ``clk_half`` at exchanging pairs
+was 63.6 ps. Moving the divided-clock gates onto a buffer of their own
+before the tree made the builder insert 214 delay buffers (834 ps mean
+latency in its own timing), so that branch must be made after the tree.
+
 Floorplan
 ---------
 

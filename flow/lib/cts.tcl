@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_clustering \
-  -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 # table clock pins on the register tree
 proc leaf_nets {net} {
@@ -89,9 +89,24 @@ proc distance {net x y} {
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs([$box yMin] - $y)}]
 }
 
-# Each table gets a buffer of its own beside its clock pin, fed from the net
-# above the nearest leaf, so that its pin sees the leaves' latency without
-# loading a leaf with its large clock pin.
+proc arrival {net} {
+  set driver [driver_iterm $net]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc feed_net {net} {
+  return [[input_iterm [[driver_iterm $net] getInst]] getNet]
+}
+
+# Each table gets a buffer of its own beside its clock pin, so that a leaf
+# is not loaded with its 25 fF clock pin. The buffer is fed from the net
+# above the nearest leaf whose arrival, plus the buffer stage, comes closest
+# to the leaf's own, so that the table is clocked with its registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 set macro_buffer [[ord::get_db] findMaster $clock_macro_buffer]
 set index 0
 foreach {inst name} $macro_clocks {
@@ -109,7 +124,21 @@ foreach {inst name} $macro_clocks {
       set best $leaf
     }
   }
-  set feed [[input_iterm [[driver_iterm $best] getInst]] getNet]
+  set target [arrival $best]
+  set feed [feed_net $best]
+  set error [expr {abs([arrival $feed] + $clock_macro_stage - $target)}]
+  while {[is_buffer [[[driver_iterm $feed] getInst] getMaster]]} {
+    set above [feed_net $feed]
+    if {[driver_iterm $above] eq ""} {
+      break
+    }
+    set above_error [expr {abs([arrival $above] + $clock_macro_stage - $target)}]
+    if {$above_error >= $error} {
+      break
+    }
+    set feed $above
+    set error $above_error
+  }
 
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
@@ -125,13 +154,16 @@ foreach {inst name} $macro_clocks {
   }
   $buffer setLocation $left $y
   $buffer setPlacementStatus PLACED
-  puts "[$inst getName]/$macro_clock_pin on clkbuf_macro_$index, fed from [$feed getName]"
+  puts [format "%s/%s on clkbuf_macro_%d, fed from %s, leaf at %.1f ps, %.1f ps off" [$inst getName] $macro_clock_pin $index [$feed getName] $target $error]
   incr index
 }
 
-# The tree builder leaves the ungated register tree about 45 ps ahead of the
-# gated branches. Each early branch of the root gets a chain of delay buffers
-# that brings its mean latency to that of the latest branch.
+# The tree builder pads the ungated register branch of the root with a chain
+# of delay buffers to meet the gated branches, and overshoots. Buffers are
+# taken off the head of any branch later than the earliest one, rather than
+# added to the early branch, since padding only raises insertion. Branches
+# are compared on their clk_core sinks alone, because the gate branch also
+# carries the divided clocks, which run earlier than its gated core flops.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set latency [dict create]
@@ -161,7 +193,8 @@ proc branch_mean {iterm} {
         if {$next ne "NULL"} {
           lappend pending $next
         }
-      } elseif {[dict exists $::latency $load]} {
+      } elseif {[dict exists $::latency $load]
+                && ([$master isBlock] || [clock_domain [$load getInst]] eq $::default_domain)} {
         set total [expr {$total + [dict get $::latency $load]}]
         incr count
       }
@@ -180,28 +213,28 @@ foreach load [$root getITerms] {
     }
   }
 }
-set latest [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 1 }]]
-set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+set earliest [tcl::mathfunc::min {*}[lmap branch $branches { lindex $branch 1 }]]
 set step [expr {$clock_delay_step * 1e-12}]
-set index 0
 foreach branch $branches {
   lassign $branch load mean
-  set count [expr {round(($latest - $mean) / $step)}]
-  puts [format "branch %s: mean %.1f ps, %d delay buffers" [[$load getInst] getName] [expr {$mean * 1e12}] $count]
-  lassign [[$load getInst] getLocation] x y
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_trim_$index]
-    set net [odb::dbNet_create $block clknet_trim_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
+  set head [[$load getInst] getName]
+  set count [expr {round(($mean - $earliest) / $step)}]
+  set removed 0
+  while {$removed < $count} {
+    set inst [$load getInst]
+    set output [[output_iterm $inst] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {![string match delaybuf_* [$inst getName]] || [llength $loads] != 1} {
+      break
+    }
+    set load [lindex $loads 0]
     $load disconnect
-    $load connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set load [$buffer findITerm A]
-    incr index
+    $load connect $root
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
   }
+  puts [format "branch %s: mean %.1f ps, %d of %d delay buffers removed" $head [expr {$mean * 1e12}] $removed $count]
 }
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

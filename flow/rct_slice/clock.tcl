@@ -5,7 +5,15 @@
 set clock_root_buffer BUFx12f_ASAP7_75t_$primary_vt
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt $clock_root_buffer]
 set clock_wire_layer M5
-set clock_sink_clustering 20
+# leaf clusters of at most 10 flops within 20 um, toward the 60 ps clock-pin
+# slew at TT
+set clock_sink_clustering 10
+set clock_cluster_diameter 20
+
+# table clock pins, each on its own buffer; the stage is the buffer's delay
+# at SS with its feed wire, in ps
+set clock_macro_buffer BUFx16f_ASAP7_75t_$primary_vt
+set clock_macro_stage 80
 
 # targets
 set clock_insertion_limit {clk_core 350 clk_half 420 clk_quarter 420}
@@ -17,7 +25,6 @@ set hold_margin 10
 # hold repair may use the delay cells that the dont-use list bars with every
 # other *xp* cell, since HB4xp67 gives about three times a BUFx2's delay
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set clock_macro_buffer BUFx8_ASAP7_75t_$primary_vt
 
 # clock path cells fixed in the RTL, resized ahead of the tree: the root
 # multiplexer and the divided-clock gates drive whole subtrees, and every
@@ -29,5 +36,5 @@ set clock_cell_sizes {
   *                          ICGx1_ASAP7_75t_L
 }
 
-# one root buffer driving the next one, from the tree's own delay chains
+# one delay buffer of the tree builder's chains, driving the next one, in ps
 set clock_delay_step 16.8
