@@ -71,26 +71,22 @@ cts_repair: scan_restitch
 global_route: cts_repair
 	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
 	  $(BLOCK_DIR)/route.tcl flow/lib/global_route.tcl \
-	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_fast \
-	  && REPAIR_CORNER=fast REPAIR_FROM=cts_repair REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
+	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_slow $(BUILD)/global_route_fast \
+	  && REPAIR_CORNER=slow REPAIR_FROM=cts_repair REPAIR_TO=global_route_slow $(OPENROAD) flow/lib/global_route.tcl \
+	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
 	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
+# the ECO runs in the detailed router's session, which routes again only
+# what the ECO changed
 detail_route: global_route
-	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(LIB) \
-	  flow/lib/detail_route.tcl --outputs $(call DB,detail_route) \
-	  -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
+	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
+	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl \
+	  --outputs $(call DB,detail_route) $(call DB,eco) -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
 
-# ECO on the routed database, not yet in the chain to final: its detailed
-# routing in a new session routes every net again over the old wires
 eco: detail_route
-	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/eco --inputs $(call DB,detail_route) $(FLOW_SDC) $(LIB) \
-	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/eco.tcl \
-	  --outputs $(call DB,eco) -- bash -c "mkdir -p $(BUILD)/eco_slow \
-	  && REPAIR_CORNER=slow REPAIR_FROM=detail_route REPAIR_TO=eco_slow $(ROUTE_OPENROAD) flow/lib/eco.tcl \
-	  && REPAIR_CORNER=fast REPAIR_FROM=eco_slow REPAIR_TO=eco $(ROUTE_OPENROAD) flow/lib/eco.tcl"
 
-final: detail_route
-	$(RUN) $(BUILD)/final --inputs $(call DB,detail_route) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
+final: eco
+	$(RUN) $(BUILD)/final --inputs $(call DB,eco) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
 	  --outputs $(call DB,final) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
 	  -- $(OPENROAD) flow/lib/finish.tcl
 

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/common.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+source $::env(BLOCK_DIR)/route.tcl
 
-read_db [stage_db global_route]
-set_routing_layers -signal $::signal_layers -clock $::clock_layers
+# the slow corner is loaded for the ECO that follows in this session
+set ::clock_tree_built 1
+open_stage global_route detail_route slow
 
 detailed_route -output_drc $build_dir/detail_route/route_drc.rpt -drc_report_iter_step 4 \
   -droute_end_iter 64 -verbose 1
@@ -11,3 +14,8 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 save_stage detail_route
+
+# The router routes again only what changed while it holds its state; in a
+# new session it takes every guided net as new and routes it over the old
+# wires, so the ECO runs here.
+source [file dirname [info script]]/eco.tcl

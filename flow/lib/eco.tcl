@@ -1,12 +1,8 @@
-source [file dirname [info script]]/common.tcl
-source $::env(BLOCK_DIR)/clock.tcl
-source $::env(BLOCK_DIR)/route.tcl
-
-# one corner a session, on parasitics extracted from the routing
-set corner $::env(REPAIR_CORNER)
-set stage $::env(REPAIR_TO)
-set ::clock_tree_built 1
-open_stage $::env(REPAIR_FROM) $stage $corner
+# setup and slew at SS on parasitics extracted from the routing, in the
+# detailed router's session; hold at FF was repaired on the global routes
+set stage eco
+file mkdir $build_dir/$stage
+set corner slow
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -58,13 +54,8 @@ set before [cell_states]
 set pins_before [net_pins]
 
 global_route -start_incremental
-if {$corner eq "slow"} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
-}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
 
 # only new and resized cells move in legalization
 set kept {}
@@ -109,17 +100,6 @@ dict for {name net} $touched {
 }
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
-
-# A new session's router takes every net with a guide as its own and routes
-# it again over the wires it keeps, so only the touched nets keep guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "guides cleared on $cleared routed nets"
 
 detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/$stage/antenna.rpt

@@ -13,46 +13,46 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 set congestion $build_dir/$stage/congestion
 
-# The tree builder gives clock nets double spacing; with it the router kept
-# a few gcells one track over through 50 rounds, and without it none.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+# The first session routes the block. The later ones take its routes from
+# the database, so every corner is repaired on the routes that the detailed
+# router follows: slew, capacitance and setup at SS, hold at FF, then setup
+# again at SS for what the hold repair cost.
+if {![grt::have_routes]} {
+  # The tree builder gives clock nets double spacing; with it the router
+  # kept a few gcells one track over through 50 rounds, and without it none.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
+  global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
 }
-
-global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "\nat global route, $corner corner"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# The fast session goes first and repairs hold on routes of its own. The
-# slow session then routes the block once more, and the routes that it
-# repairs slew, capacitance and setup on are the ones the detailed router
-# follows, so no later routing lengthens a repaired net.
-if {$corner eq "fast"} {
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-  set_dont_use $hold_cells
+proc reroute {name} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
-} else {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt
+  global_route -end_incremental -congestion_report_file ${::congestion}_$name.rpt
   estimate_parasitics -global_routing
+}
+
+if {$corner eq "slow"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  reroute repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
+  reroute repair_timing
+} else {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  set_dont_use $hold_cells
+  reroute repair_hold
 }
 
 check_placement -verbose
-estimate_parasitics -global_routing
 puts "\nafter repair, $corner corner"
 report_worst_slack -max
 report_tns
