@@ -19,7 +19,7 @@ LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	cts scan_restitch cts_repair global_route detail_route eco final route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
+	cts scan_restitch cts_repair global_route detail_route eco final views update-views route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
 	check-floorplan-bad ci-flow early signoff clean
 
 all: reports
@@ -89,6 +89,37 @@ final: eco
 	$(RUN) $(BUILD)/final --inputs $(call DB,eco) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
 	  --outputs $(call DB,final) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
 	  -- $(OPENROAD) flow/lib/finish.tcl
+
+# hand-off views of the routed block in build/views, from the database that
+# make final leaves; each timing model is written in a session of its own,
+# and the skew report keeps its own verdict, since its misses are open items
+VIEWS ?= build/views
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+
+views:
+	VIEWS_DIR=$(VIEWS) $(RUN) $(BUILD)/views --inputs $(call DB,final) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/views.tcl \
+	  --outputs $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
+	  -- $(OPENROAD) flow/lib/views.tcl
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%:*}; tag=$${pair#*:}; \
+	  VIEWS_DIR=$(VIEWS) VIEWS_WORK_DIR=$(BUILD)/views_$$tag VIEWS_CORNER=$$corner \
+	    $(RUN) $(BUILD)/views_$$tag --inputs $(call DB,final) $(FLOW_SDC) $(LIB) flow/lib/views_liberty.tcl \
+	    --outputs $(VIEWS)/$(DESIGN)_$$tag.lib $(VIEWS)/$(DESIGN)_$$tag.spef \
+	    -- $(OPENROAD) flow/lib/views_liberty.tcl || exit 1; \
+	done
+	PIN_ORDER_DB=$(call DB,final) PIN_ORDER_OUT=$(VIEWS)/$(DESIGN)_pins.txt \
+	  $(RUN) $(BUILD)/views_pins --inputs $(call DB,final) $(FLOW_SDC) $(LIB) scripts/pin_order.tcl \
+	  --outputs $(VIEWS)/$(DESIGN)_pins.txt -- $(OPENROAD) scripts/pin_order.tcl
+	cp $(BUILD)/final/$(DESIGN).gds constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+	$(RUN) $(BUILD)/views_clocks --inputs $(call DB,final) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
+	  scripts/clock_report.sh scripts/clock_report.tcl --outputs $(VIEWS)/clock_report.txt \
+	  -- bash -c "rm -f build/clock_report/clock_report.txt; bash scripts/clock_report.sh $(call DB,final); \
+	  cp build/clock_report/clock_report.txt $(VIEWS)/clock_report.txt"
+
+# the committed abstract, timing models and pin order table, from build/views
+update-views: views
+	mkdir -p views
+	cp $(VIEWS)/$(DESIGN).lef $(foreach tag,SS TT FF,$(VIEWS)/$(DESIGN)_$(tag).lib) $(VIEWS)/$(DESIGN)_pins.txt views/
 
 reports: place
 	$(RUN) $(BUILD)/reports --inputs $(call DB,place) $(FLOW_SDC) $(LIB) flow/lib/report.tcl \

@@ -93,3 +93,147 @@ strobe, accepts traffic from the crossing after it, and sends nothing
 before that crossing's results. ``test_mode`` selects ``clk_scan`` at the
 clock root and must be static in functional operation. The 16 scan chains
 run from ``scan_in[i]`` to ``scan_out[i]`` on ``clk_scan``.
+
+Views
+-----
+
+The chip receives the views of the routed block that ``make views`` writes
+into ``build/views/``. They are made from the database, GDS and netlist
+that ``make final`` leaves in ``build/rct_slice/final/``, so ``make views``
+follows ``make final``. The abstract, the three timing models and the pin
+order table are also committed in ``views/``. ``make update-views`` copies
+them there from ``build/views/``, and the sign-off run compares the
+committed copies with the rebuilt ones. The copies now in ``views/`` come
+from run ``route_3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``rct_slice.gds``
+     - layout, a copy of the GDS that the sign-off run reads
+   * - ``rct_slice.lef``
+     - abstract
+   * - ``rct_slice_SS.lib``, ``rct_slice_TT.lib``, ``rct_slice_FF.lib``
+     - timing models in func mode
+   * - ``rct_slice.v``
+     - netlist without physical cells
+   * - ``rct_slice_physical.v``
+     - netlist with filler and tap cells and the VDD and VSS connections
+   * - ``rct_slice_SS.spef``, ``rct_slice_TT.spef``, ``rct_slice_FF.spef``
+     - parasitics extracted from the routing
+   * - ``rct_slice_func.sdc``, ``rct_slice_shift.sdc``
+     - constraints of the two modes, as signed off
+   * - ``rct_slice_pins.txt``
+     - pin order table
+   * - ``clock_report.txt``
+     - insertion delay and skew at SS and FF
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The GDS holds the standard cells from the kit's GDS, filler cells in every
+free site and the 22 tables as empty abstracts, which the chip replaces
+with its SRAM layout. The flow draws no metal fill.
+
+The abstract gives the outline of 269.514 x 132.840 um, the signal pins
+and the supply pins. The signal pins sit on M4 at the west and east edges
+and on M5 at the north and south edges. VDD and VSS are each 24 vertical
+M7 straps, 0.544 um wide at a pitch of 10.8 um, from y = 4.311 to
+128.529 um. Every layer from M1 to M7 is obstructed over the whole outline,
+together with the threshold-voltage implant layers. The chip therefore
+routes over the block on M8 and M9 only, and connects its grid to the M7
+straps through V7.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in an OpenROAD
+session of its own, with that corner's Liberty alone loaded and the
+parasitics extracted by OpenRCX. With several corners loaded, the fast
+model would take the slow corner's clock-to-output. The models are in func
+mode, with ``test_mode`` and ``scan_en`` low. They contain setup and hold
+at the inputs, clock-to-output at the outputs, and the minimum and maximum
+insertion delay of ``clk_core``. VDD and VSS are power and ground pins on
+the corner's supply voltage, as in the kit's Liberty.
+
+Every arc is related to the rising edge of ``clk_core``. OpenSTA writes no
+arc against a clock that is generated inside the block, so the models time
+``clk_half`` and ``clk_quarter`` as ``clk_core`` through their gates, with
+the insertion delay of those branches. A port on ``clk_half`` is captured
+or launched at every second core edge and a port on ``clk_quarter`` at
+every fourth, which the chip must state as multicycle paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup
+     - Hold
+   * - ``link_data``, ``link_marker``, ``north_in``, ``south_in``
+     - 2, ``-end``
+     - 1, ``-end``
+   * - ``north_out``, ``south_out``
+     - 2, ``-start``
+     - 1, ``-start``
+   * - ``result_data``, ``result_valid``, ``result_first``
+     - 4, ``-start``
+     - 3, ``-start``
+
+The models leave out the SDC's drivers, since the model would add the
+clock port's driver to every arc. ``write_timing_model`` also ignores the
+SDC's derates and clock uncertainty, so the models carry the kit's delays,
+with the tables at their typical view, and the chip applies its own
+derates and uncertainty. ``rst_n`` appears with setup and hold arcs at the
+reset synchronizers, and the chip treats it as an asynchronous input all
+the same.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rct_slice.v`` holds the logic cells and the 22 tables, for simulation
+and logic checks at the chip. ``rct_slice_physical.v`` adds the filler
+and tap cells and the supply connections, for LVS at the chip. The kit has one set of extraction rules,
+so the three SPEF files carry the same RC and differ only in their
+header. For flat timing, the chip reads the netlist under the block's
+instance, the SPEF of each corner with ``read_spef -path``, and the kit's
+Liberty of that corner.
+
+Constraints
+~~~~~~~~~~~
+
+``rct_slice_func.sdc`` and ``rct_slice_shift.sdc`` are the block's
+sign-off constraints, and source ``sdc.tcl`` of the sign-off tool for
+``at_mean_arrival``. They are not read into the chip's own constraints.
+The chip applies them as follows:
+
+* Timed alone with the netlist, the SPEF and the kit's Liberty, the SDC
+  gives the block's sign-off timing. On ``route_3``, the func SDC read so
+  in OpenSTA gave -193.0 ps of setup slack at SS and -4.7 ps of hold slack
+  at FF, the figures of the sign-off run.
+* The port delays are the budgets outside the block of the port timing
+  table above. The chip's paths to and from the block must meet them
+  when timed with the models and the multicycle paths above.
+* In func mode the chip holds ``test_mode`` and ``scan_en`` low and
+  drives ``clk_core`` at a period of 941.176 ps. In shift mode it holds both high and
+  drives ``clk_scan`` at 10 ns, and the tester takes 3 ns on each side.
+* For flat timing, the chip creates the block's generated clocks on the
+  gate outputs that the func SDC names, under the block's instance name.
+
+Pin order and skew report
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/rct_slice_pins.txt`` lists every port with its direction, the
+clock and edge of the registers that capture or launch it in func mode,
+its layer, its edge of the outline and the centre of its pin shape. The
+rows follow the west, north, east and south edges in turn, from south to
+north along the west and east edges and from west to east along the
+others, with the supply pins last. ``scripts/pin_order.tcl`` writes it
+from the database.
+
+``clock_report.txt`` is the clock report of ``scripts/clock_report.sh`` on
+the routed block at SS and FF, each corner in its own session. It keeps
+the report's own verdict. On ``route_3`` the insertion and skew targets
+are missed as the clocking section gives, and ``make views`` still writes
+the report, since those misses are open items.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# make signoff: the block from a clean checkout to GDS, the whole sign-off
-# run and the project's own scripts; the closing line counts the steps
+# make signoff: the block from a clean checkout to GDS and its views, the
+# whole sign-off run and the project's own scripts; the closing line counts the steps
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,6 +27,7 @@ step() {
 }
 
 step flow make final route-reports THREADS="$threads"
+step views make views THREADS="$threads"
 step signoff signoff run signoff/rct_slice.toml -j "$threads" --out "$out"
 step scan_shift bash tests/scan_shift/run.sh "$final/rct_slice.v"
 step scan_shift_broken bash tests/scan_shift/run.sh --broken "$final/rct_slice.v"

@@ -31,6 +31,20 @@ files = ["tb/rct_slice_tb.sv"]
 timescale = "1ps/1ps"
 plusargs = ["+test=sources", "+test=restart", "+test=markers", "+test=readback"]
 
+# the committed abstract, timing models and pin order table must equal the
+# ones that make views builds from the same database
+[[rebuilt]]
+committed = "views/rct_slice.lef"
+built = "build/views/rct_slice.lef"
+
+[[rebuilt]]
+committed = "views/rct_slice_*.lib"
+built = "build/views/rct_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/rct_slice_pins.txt"
+built = "build/views/rct_slice_pins.txt"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
