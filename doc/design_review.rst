@@ -181,3 +181,106 @@ fixes.
        committed in ascending link order; a second packet on one link in
        one crossing is dropped and counted.
      - testbench run ``config``
+
+Changed crossing schedule
+-------------------------
+
+Three timing changes after RTL freeze moved registers in the crossbar and
+the configuration decoder. Each table's map entry is registered at
+t = 35 + k and its selected word at 36 + k, the record bank loads at
+t = 48, and each link's record is registered one cycle ahead of its
+commit. The schedule was read again against the requirements, the
+Specification of rct_slice and the Interface of rct_slice by working the
+cases below through the RTL. Where a case was simulated, the RTL before
+and after the changes was run on the same stimulus with a probe (outside
+the repository) that logs every table, rank and map write, every shadow
+change, every table read address and every link record change with its
+edge, and the two logs were compared. The plan now carries the fixes
+marked below.
+
+**S1** (holds). Crossing n writes the map at t = 51 + l (51 to 60), which
+is t = 23 to 32 of crossing n + 1. Crossing n + 1 loads its read row at
+34 + k and copies each table's entry at 35 + k (35 to 42), three edges
+after the last write, and crossing n's own reads at 35 to 42 come before
+its writes. Simulated in all 16 testbench runs, where the map changed only
+at t = 51 to 60 and in reset, and the entry registers loaded only at
+t = 35 to 42. The plan now states that crossing n + 1 reads the map at
+63 to 70, after crossing n's map writes.
+
+**S2** (holds). A link record changes on the half edge after its check
+frame has been processed, at t = 24, 28, 30, 34 or 36 of the crossing that
+carries it. The first record of crossing n + 1 therefore reaches the
+bank's inputs at t = 52, and a load at 48 reads every record of crossing n
+and none of crossing n + 1, four edges ahead of that change (the load at
+49 had three). Simulated in all 16 runs at skews 0 to 4. With the load
+moved to 36 or to 53 every one of the 16 runs fails, so the testbench sees
+a load that misses a frame 7 record or takes one of crossing n + 1. The
+plan now gives the edges at which the records change.
+
+**S3** (holds). The commit link is decoded at 48 + l, the record is
+registered at 49 + l and the write registers load at 50 + l, so the table,
+map, threshold, status and rank writes stay on their edges. For the rank
+tables the record is registered at 63 + l (65 + l at N = 4). Simulated in
+all 16 runs at N = 8, and at N = 4 and N = 16 on copies of the RTL with the
+parameter's default changed. Every table and rank write, map change,
+shadow change, table read address and link record matched the RTL before
+the changes in all 48 comparisons.
+
+**S4** (minor, open). A realignment sampled at S = 53 falls between link
+4's record register (53) and its commit (54). ``records_live`` is cleared
+at S and gates the commit after the record register, so links 0 to 3
+remain and links 4 to 9 are dropped, as the Interface of rct_slice
+requires for writes not committed at S. Simulated with the strobes of the
+``config`` run moved so that S fell on every edge from t = 42 to 63 of a
+crossing with ten table writes and from 58 to 79 of a crossing with ten
+rank writes; in all 42 cases the writes committed at or before S were kept
+and the later ones dropped, as before the changes. The only realignment in
+the testbench (run ``strobe``) finds no write pending, so no testbench run
+covers this rule. The ``strobe`` run should gain a realignment inside the
+commit window of a crossing with writes on several links.
+
+**S5** (holds). ``rst_n`` falling between t = 53 and 54 stops link 4's
+commit at 54 although its record was registered at 53, because the write
+enables and ``records_live`` are reset and the commit is formed after the
+record register. Simulated with ``rst_n`` held low for five cycles from
+each edge t = 46 to 62 of a crossing with ten table writes and from each
+edge 60 to 76 of a crossing with ten rank writes; in all 34 cases the
+result matched the RTL before the changes. The commit record and the map
+entry registers have no reset, and their outputs are used only behind
+``records_live`` and ``crossing_valid``. The four-state simulation passes
+on the changed RTL. Covered by the testbench runs ``reset`` and
+``restart``.
+
+**S6** (holds). At N = 4 the rank commit is decoded from phase 7, so link
+l's record is registered at 65 + l and loads the rank write registers at
+66 + l. The last rank record leaves the bank at 74 and crossing n + 1
+reloads the bank at 76, two edges of margin as before. Simulated on a copy
+of the RTL with N = 4, where 15 of the 16 runs pass at latency 56. The
+``restart`` run fails there in the same way before and after the changes,
+on three result words of three crossings; its cases are generated for
+N = 8 and its resets cut rank writes that come two cycles later at N = 4.
+This was not diagnosed further.
+
+**S7** (minor). The 20 new map entry gates take ``scan_en`` as test enable
+like the other data-path gates, so they are open in shift, and the commit
+record and its window flags are ungated flops. Checked by reading. The
+changed RTL elaborates to 311 clock gates, and the flop bits fall from
+10,450 to 10,292 (520 one-hot flops out, 168 selected-word, 160 map entry
+and 34 commit flops in).
+
+**S8** (holds). The latency is 48 core cycles in every run, constant over
+link skews 0 to 4 and within the specification's 68, and the ``workload``
+run accepts a crossing every 28 cycles. Simulated in the 12 runs of the
+sign-off bench check and in the runs ``sources``, ``restart``, ``markers``
+and ``readback``.
+
+**S9** (minor, fixed in the plan). The plan said that the threshold and
+status shadows are written at 51 + l. They are written at 50 + l, at the
+same edge as the table address registers, and only the map is written at
+51 + l. The error predates the changes and is harmless, because the
+shadows are copied at 62 and 64.
+
+Not checked in this round: the scan shift simulation and the gate-level
+runs of the changed RTL (no netlist of it existed yet), static timing of
+the changed paths, equivalence and clock-domain crossings, and the cause
+of the ``restart`` mismatch at N = 4.

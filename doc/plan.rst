@@ -125,18 +125,22 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
      - keepers cleared
    * - 44 to 51
      - sweep first stage, rows 1, 2, 3, 0, 4, 5, 6, 7
+   * - 24, 28, 30, 34, 36
+     - link records change (packets ending in frames 3 to 7); those of
+       crossing ``n + 1`` first change at 52
    * - 48
      - record bank loaded from the link records
    * - 49
      - southern keepers final
    * - 49 to 58
-     - link ``l``'s record registered at ``49 + l`` for its commit
+     - link ``l``'s record registered at ``49 + l`` for its table commit
    * - 50 to 53
      - southern rank reads (address registers)
    * - 50 to 59
      - link ``l`` loads the table address and data registers for its record
-       at ``50 + l`` (tables 0 to 19, written at ``51 + l``); map, threshold
-       and status shadows are written at ``51 + l``
+       at ``50 + l`` (tables 0 to 19, written at ``51 + l``); threshold
+       and status shadows are written at ``50 + l`` and the map at
+       ``51 + l``
    * - 53
      - northern keepers final
    * - 54 to 57
@@ -155,6 +159,8 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
      - words 0, 1, 2 launched on ``clk_quarter``
    * - 64
      - status registers copied from their shadow
+   * - 63 to 72
+     - link ``l``'s record registered at ``63 + l`` for its rank commit
    * - 64 to 73
      - rank table writes, link ``l`` at ``64 + l``
    * - 29
@@ -167,7 +173,8 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
 At N = 4 the sweep takes 16 cycles (44 to 59) and everything from the
 southern keepers on moves by 4 cycles (southern) and 8 cycles (northern),
 so the words leave at 72, 76 and 80. The rank table writes then move to
-``66 + l``, after the northern rank reads, and the status and region
+``66 + l`` (records registered at ``65 + l``), after the northern rank
+reads, and the status and region
 fields are held from 63. At N = 16 the sweep takes 4 cycles
 from 46 and the words leave as at N = 8. Each sweep group is evaluated
 only once the three rows it reads are in the grid.
@@ -175,6 +182,7 @@ only once the three rows it reads are in the grid.
 Every unit finishes a crossing within 28 cycles of starting it, so a
 crossing is accepted every 28 core cycles. The tables of crossing
 ``n + 1`` are read at 66 to 73, after crossing ``n``'s writes (51 to 60),
+its map at 63 to 70, after crossing ``n``'s map writes (51 to 60),
 and crossing ``n + 1`` writes the grid from 68, after crossing ``n``'s
 last grid read (51 at N = 8, 59 at N = 4).
 
