@@ -122,7 +122,7 @@ tree and hold repair add (15,000 instances).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `rct_slice` |
 | `sim/` | simulation model of the SRAM macro with plain overwrite |
-| `tb/` | self-checking testbench, 12 runs selected by `+test=NAME` |
+| `tb/` | self-checking testbench, 16 runs selected by `+test=NAME` (12 in the bench check, 4 more in coverage and mutants) |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated run cases, the four-state and scan shift simulations, and the bad inputs of the project's checks |
 | `constraints/` | SDC for the functional and the shift mode |
@@ -145,14 +145,15 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
-| `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken chain), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
+| `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make final` | clock tree, repair after the tree, global routing, detailed routing, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the ECO in the router's session, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
-| `make eco` | extraction, slew, setup and hold repair and routing again on the routed database, one corner a session (not in the chain to `final`, see the weaknesses) |
+| `make eco` | the ECO on the routed database (extraction, slew and setup repair at SS, routing again of the changed nets), which runs in the detailed router's session and is in the chain to `final` |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
-| `bash tests/scan_shift/run.sh [--broken] NETLIST` | the scan shift simulation through all 16 chains (Icarus, about 3 minutes) |
+| `bash tests/scan_shift/run.sh [--broken \| --swapped] [--chains RECORD] NETLIST` | the scan shift simulation through all 16 chains against the restitch stage's chain record (Icarus, about 3 minutes); the broken and swapped copies must fail |
+| `bash tests/cases/corner_mix/run.sh` | the small case that shows the timer taking SS delays for a generated clock's capture path at FF when both corners are loaded |
 | `bash scripts/clock_report.sh [DATABASE]` | insertion delay and skew by clock and between clocks, at SS and FF, each corner in its own session |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state simulation alone |
