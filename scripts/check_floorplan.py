@@ -12,11 +12,12 @@ import sys
 from collections import defaultdict
 
 UTILIZATION = 0.54
-# the tap count is estimated before tapcell runs and the core height moves in
-# 2.16 um steps that the width makes up to within a site, so the floorplan
-# lands within a few hundredths of a point; half a point still catches a core
-# sized without the taps or the scan flops, or from a stale netlist
-UTILIZATION_TOLERANCE = 0.005
+# The outline was derived at 54% from the netlist of the RTL freeze and is
+# held since, so a later netlist sits where its area puts it in that core.
+# The band stays under the target's upper tolerance and still catches a
+# netlist without its scan flops (2.3 points less).
+FROZEN_CORE = (260.874, 124.200)
+UTILIZATION_BAND = (0.525, 0.545)
 ASPECT_RANGE = (1.8, 2.2)
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
@@ -124,10 +125,15 @@ def check_utilization(report, section):
     cells, taps, macros = float(area[1]), float(area[3]), float(area[5])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cells + taps + macros) / core_area
-    report.item(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+    size = (core[2] - core[0], core[3] - core[1])
+    frozen = all(abs(got - want) < 1e-3 for got, want in zip(size, FROZEN_CORE))
+    low, high = UTILIZATION_BAND
+    report.item(frozen and low <= utilization <= high, "utilization",
                 f"{100 * utilization:.2f}% after scan replacement, taps included "
-                f"({cells:.0f} + {taps:.0f} + {macros:.0f} um2 over {core_area:.0f} um2), "
-                f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.1f}")
+                f"({cells:.0f} + {taps:.0f} + {macros:.0f} um2 over {core_area:.0f} um2) "
+                f"in a core of {size[0]:.3f} x {size[1]:.3f} um; the core of "
+                f"{FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um held from {100 * UTILIZATION:.0f}% "
+                f"of the frozen netlist, {100 * low:.1f} to {100 * high:.1f}% allowed")
 
 
 def check_outline(report, section):
