@@ -280,6 +280,14 @@ same edge as the table address registers, and only the map is written at
 51 + l. The error predates the changes and is harmless, because the
 shadows are copied at 62 and 64.
 
+After this round the map entry register was replaced by a register of
+its one-hot decode at the same edge (35 + k), because the binary entry let
+synthesis map the and-or as a 160:1 multiplexer tree and the core bank's
+wiring grew threefold (run ``route_4``). The edges above are unchanged and
+the testbench passes at latency 48 on that RTL; the probe comparison was
+not repeated on it, and the figures of S7 are those of the map entry
+register.
+
 Not checked in this round: the scan shift simulation and the gate-level
 runs of the changed RTL (no netlist of it existed yet), static timing of
 the changed paths, equivalence and clock-domain crossings, and the cause

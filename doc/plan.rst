@@ -100,7 +100,8 @@ Times are core cycles after the boundary ``B(n)``, at N = 8. An entry at
    * - 35
      - core bank loaded from the staging
    * - 35 + k
-     - crossbar map entry of each table, slot ``k``
+     - crossbar one-hot select of each table (link and tower, decoded from
+       its map entry), slot ``k``
    * - 36 + k
      - crossbar selected word of each table, slot ``k``
    * - 37 + k

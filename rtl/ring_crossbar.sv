@@ -18,7 +18,7 @@ module ring_crossbar (
   logic [19:0][7:0][7:0] map;
   logic [2:0]           read_row;
   logic                 bank_load;
-  logic                 source_load;
+  logic                 decode_load;
   logic                 select_load;
 
   function automatic logic at_time(input logic [4:0] phase_now, input logic [2:0] valid, input int t);
@@ -76,13 +76,13 @@ module ring_crossbar (
     end
   end
 
-  // read slot k reads the map at t = 35 + k, selects at t = 36 + k and
+  // read slot k decodes the map at t = 35 + k, selects at t = 36 + k and
   // addresses the table at t = 37 + k
   always_ff @(posedge clock) begin
     read_row <= READ_ROW[3 * (3'(phase - 5'd5)) +: 3];
   end
 
-  assign source_load = crossing_valid[1] && phase >= 5'd6 && phase <= 5'd13;
+  assign decode_load = crossing_valid[1] && phase >= 5'd6 && phase <= 5'd13;
   assign select_load = crossing_valid[1] && phase >= 5'd7 && phase <= 5'd14;
 
   for (genvar table_index = 0; table_index < 20; table_index++) begin : gen_table
@@ -91,17 +91,17 @@ module ring_crossbar (
     localparam int WIDTH = FEATURE ? 9 : 8;
 
     logic [7:0]   source;
-    logic         source_clock;
+    logic         decode_clock;
     logic         select_clock;
     logic [9:0]   link_hot;
     logic [15:0]  tower_hot;
     logic [159:0] source_hot;
 
-    clock_gate u_source_gate (
+    clock_gate u_decode_gate (
       .clock      (clock),
-      .enable     (source_load),
+      .enable     (decode_load),
       .test_enable(scan_en),
-      .gated_clock(source_clock)
+      .gated_clock(decode_clock)
     );
 
     clock_gate u_gate (
@@ -111,16 +111,18 @@ module ring_crossbar (
       .gated_clock(select_clock)
     );
 
-    always_ff @(posedge source_clock) begin
-      source <= map[table_index][read_row];
-    end
+    assign source = map[table_index][read_row];
 
-    for (genvar link = 0; link < 10; link++) begin : gen_link_hot
-      assign link_hot[link] = source[7:4] == 4'(link);
-    end
-
-    for (genvar tower = 0; tower < 16; tower++) begin : gen_tower_hot
-      assign tower_hot[tower] = source[3:0] == 4'(tower);
+    // The select stays one-hot in registers: decoded from a binary register,
+    // the and-or was mapped as a 160:1 mux tree whose wiring grew the core
+    // bank's nets threefold.
+    always_ff @(posedge decode_clock) begin
+      for (int link = 0; link < 10; link++) begin
+        link_hot[link] <= source[7:4] == 4'(link);
+      end
+      for (int tower = 0; tower < 16; tower++) begin
+        tower_hot[tower] <= source[3:0] == 4'(tower);
+      end
     end
 
     for (genvar link = 0; link < 10; link++) begin : gen_source_hot
