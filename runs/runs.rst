@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is at N = 8 and 8 threads (the detailed router of ``route_3``
+Every run is at N = 8 and 8 threads (the detailed router from ``route_3`` on
 at 14), timed at 941.176 ps with 5% OCV and 30 ps setup uncertainty. Setup is read at SS and hold at SS and FF, one
 corner a session. The first two runs stop at placement and have ideal
 clocks and placement parasitics. From ``cts_1`` on the clocks are
@@ -86,3 +86,13 @@ later runs are compared with it.
      - 75,360
      - 10,548
      - ``route_3.rst``
+   * - route_4
+     - global routing, stopped after 20 of 50 extra passes with overflow
+     - 0 (worst slack +78.4 at placement, +15.6 after the tree's repair)
+     - 0
+     - SS +6.7, FF +9.1 after the tree's repair
+     - not cleared (93,191 after three passes of a separate trial)
+     - not routed
+     - 69,730 after placement
+     - 9,492 after placement
+     - ``route_4.rst``
