@@ -94,6 +94,28 @@ before that crossing's results. ``test_mode`` selects ``clk_scan`` at the
 clock root and must be static in functional operation. The 16 scan chains
 run from ``scan_in[i]`` to ``scan_out[i]`` on ``clk_scan``.
 
+Supply
+------
+
+VDD and VSS reach the block as 24 vertical straps each on M7, which the
+abstract gives as the supply pins. The block's grid below them is derived
+in the Power grid section of the Specification of rct_slice. The chip's
+grid must connect to every M7 strap, at least every 58 um along its
+length, to keep the drop inside the block within its share.
+
+The specification allows a static drop of 3% (21 mV at 0.7 V) on each
+supply net, with each table macro drawing 2 mW. The whole sign-off run of
+``route_3`` measured a worst static drop of 7.46 mV (1.07%) and a total
+power of 124.5 mW, 109.8 mW of it in the 22 macros. Both figures rest on
+the SRAM's typical-only view and are estimates.
+
+The clock pins' spread matters to the chip as well. Port budgets are
+taken against the mean arrival at each clock's port registers, and the
+registers of ``clk_half`` spread up to 109.1 ps from their mean at SS in
+``route_3`` (the specification allows 5% of the period, 94.1 ps), so the
+chip's timing at those ports must allow for that spread until it is
+closed.
+
 Views
 -----
 
