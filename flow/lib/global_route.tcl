@@ -17,7 +17,8 @@ set congestion $build_dir/$stage/congestion
 # the database, so every corner is repaired on the routes that the detailed
 # router follows: slew, capacitance and setup at SS, hold at FF, then setup
 # again at SS for what the hold repair cost.
-if {![grt::have_routes]} {
+set routed_before [grt::have_routes]
+if {!$routed_before} {
   # The tree builder gives clock nets double spacing; with it the router
   # kept a few gcells one track over through 50 rounds, and without it none.
   foreach net [[ord::get_db_block] getNets] {
@@ -45,6 +46,15 @@ if {$corner eq "slow"} {
   reroute repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
   reroute repair_timing
+
+  # the last session also repairs hold at SS, which the routed clock wires
+  # leave up to 100 ps short on paths that FF does not cover
+  if {$routed_before} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+    set_dont_use $hold_cells
+    reroute repair_hold
+  }
 } else {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin -max_buffer_percent 10
