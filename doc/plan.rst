@@ -853,11 +853,17 @@ chain starts and ends near the south edge. Chains are then numbered from
 west to east by the x of their first flop, to match the scan ports,
 which run from west to east along the south edge.
 
-The order ignores the clock tree, which is built later, so neighbors in
-a chain often hang on different clock leaves. In run ``route_3`` most of
-the 6,323 delay cells that hold repair added are on such scan inputs,
-and the sign-off run still finds 12 endpoints short of hold at FF in
-shift mode.
+The chains are stitched again after the clock tree is built, because
+that order ignores the tree and neighbors then often hang on different
+clock leaves, which costs a hold delay cell on the scan input. The
+restitch stage keeps each chain's ports and domain, pools each domain's
+flops and orders them leaf by leaf. The leaves are taken in bands of
+10 um of alternating direction by the mean position of their flops, and
+within a leaf each next flop is the nearest one left. The ordered flops
+are then cut into the domain's chains in chain number order, with equal
+counts. The stage writes its own chain record, which the scan shift
+simulation reads. In run ``route_5`` the links between neighbors on
+different leaves fell from 8,324 to 1,283 of 10,415.
 
 Shift mode
 ~~~~~~~~~~
