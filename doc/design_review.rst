@@ -226,7 +226,7 @@ parameter's default changed. Every table and rank write, map change,
 shadow change, table read address and link record matched the RTL before
 the changes in all 48 comparisons.
 
-**S4** (minor, open). A realignment sampled at S = 53 falls between link
+**S4** (minor, test added). A realignment sampled at S = 53 falls between link
 4's record register (53) and its commit (54). ``records_live`` is cleared
 at S and gates the commit after the record register, so links 0 to 3
 remain and links 4 to 9 are dropped, as the Interface of rct_slice
@@ -235,9 +235,13 @@ requires for writes not committed at S. Simulated with the strobes of the
 crossing with ten table writes and from 58 to 79 of a crossing with ten
 rank writes; in all 42 cases the writes committed at or before S were kept
 and the later ones dropped, as before the changes. The only realignment in
-the testbench (run ``strobe``) finds no write pending, so no testbench run
-covers this rule. The ``strobe`` run should gain a realignment inside the
-commit window of a crossing with writes on several links.
+the testbench (run ``strobe``) finds no write pending. The run
+``realign`` now samples a realignment at t = 53 of a crossing with writes
+on ten links: links 0 to 3 (committed at 50 to 53) are kept, links 4 to 9
+and the next crossing's writes are dropped, and the reference model
+applies the same rule. It passes on the RTL and fails on a copy of the
+RTL in which a realignment does not clear ``records_live``, which passes
+every other run.
 
 **S5** (holds). ``rst_n`` falling between t = 53 and 54 stops link 4's
 commit at 54 although its record was registered at 53, because the write
@@ -271,8 +275,8 @@ and 34 commit flops in).
 **S8** (holds). The latency is 48 core cycles in every run, constant over
 link skews 0 to 4 and within the specification's 68, and the ``workload``
 run accepts a crossing every 28 cycles. Simulated in the 12 runs of the
-sign-off bench check and in the runs ``sources``, ``restart``, ``markers``
-and ``readback``.
+sign-off bench check and in the runs ``sources``, ``restart``, ``markers``,
+``readback`` and ``realign``.
 
 **S9** (minor, fixed in the plan). The plan said that the threshold and
 status shadows are written at 51 + l. They are written at 50 + l, at the

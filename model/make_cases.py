@@ -271,6 +271,7 @@ class Run:
         """Crossing boundaries and phase errors as the block sees them."""
         self.boundaries = []
         self.phase_events = []
+        self.realignments = []
         self.move = None
         origin = None
         last_disagree = None
@@ -301,6 +302,7 @@ class Run:
                     while (restart - cycle) % 4:
                         restart += 1
                     self.move = (last_disagree, cycle, stop, restart)
+                    self.realignments.append(cycle)
                     origin = cycle
                     self.boundaries.append((cycle, "dropped"))
                     last_disagree = None
@@ -349,7 +351,9 @@ class Run:
             south_in = self.wire_border[boundary + 44][1]
             # the reset is first seen at edge fall
             cut = [fall - boundary for fall in falls if fall > boundary]
-            out = sim.crossing(slots, north_in, south_in, min(cut) if cut else None)
+            moved = [cycle - boundary for cycle in self.realignments if cycle > boundary]
+            out = sim.crossing(slots, north_in, south_in, min(cut) if cut else None,
+                               min(moved) if moved else None)
             # a reset inside the link slots lets the restart's words overlay the packets
             c = planned.get(boundary)
             if c is not None and not c.dropped and not (cut and min(cut) < 2 * model.SLOTS):
@@ -1386,6 +1390,91 @@ def run_readback():
         busy()
     return run
 
+
+def run_realign():
+    run = Run("realign", 16, [2, 4, 1, 0, 3, 0, 3, 1, 4, 2])
+    rng = run.rng
+    held = dict(small_setup(run))
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    def fresh(j, a):
+        while True:
+            word = (rng.randint(0, 63) << 7) | rng.randint(1, 15)
+            if word & 0x7F != held[(j, a)] & 0x7F and word >> 7 != held[(j, a)] >> 7:
+                return word
+
+    # Crossing n writes seven linearization entries, both thresholds and a
+    # rank entry, and the realignment is sampled at its t = 53, between the
+    # commits of links 3 and 4. Links 0 to 3 are kept, links 4 to 9 and every
+    # write of crossing n + 1 are dropped.
+    realign = 53
+    rings = rng.sample(range(10), 9)
+    entries = [(2 * e, rng.choice(CODES[1:])) for e in rings]
+    table_links = [0, 2, 3, 4, 7, 8, 9]
+    later_links = [0, 5]
+
+    # the rank entry is read by a lone tower whose table is not written
+    lone_ring = next(e for e in range(1, 9) if e not in rings[:7])
+    lone_code = next(a for a in CODES[1:]
+                     if held[(2 * lone_ring, a)] & 0x7F > 0 and (2 * lone_ring, a) not in entries)
+    lone_sum = held[(2 * lone_ring, lone_code)] & 0x7F
+    rank = next(r for r in range(1, 64) if r != held[(20, lone_sum)] & 0x3F)
+
+    # a hadronic tower between the old and the new threshold
+    veto_ring, veto_code = next((e, b) for e in range(10) for b in CODES[1:]
+                                if 2 <= held[(2 * e + 1, b)] & 0x7F < 5)
+
+    for _ in range(2):
+        busy()
+
+    # the status reads back link 4's entry from here on
+    c = busy()
+    run.write(c, 0, 24, 0, 2)
+    run.write(c, 1, 24, 1, entries[3][0])
+    run.write(c, 2, 24, 2, entries[3][1])
+    for _ in range(3):
+        busy()
+
+    c = busy()
+    for link, (j, a) in zip(table_links, entries):
+        run.write(c, link, j, a, fresh(j, a))
+    run.write(c, 1, 23, 0, 5)
+    run.write(c, 5, 23, 1, 0)
+    run.write(c, 6, 20, lone_sum, rank)
+    run.stray(realign - PERIOD)
+
+    # crossing n + 1 has its packets in frames 0 to 3, ahead of the words
+    # of the realigning crossing
+    c = run.crossing()
+    c.marker_word = [0] * model.LINKS
+    c.idle_word = [0] * model.LINKS
+    for link, (j, a) in zip(later_links, entries[7:]):
+        run.write(c, link, j, a, fresh(j, a), start=0)
+    run.move(realign - PERIOD)
+    c = run.crossing()
+    c.marker_word = [0] * model.LINKS
+    c.idle_word = [0] * model.LINKS
+
+    # every written entry on the south border row, then the rank entry and
+    # the hadronic threshold on their own
+    c = run.crossing()
+    for j, a in entries:
+        c.cell(j // 2, 0, a)
+    c = run.crossing()
+    c.cell(lone_ring, 3, lone_code)
+    c.cell(veto_ring, 7, 0, veto_code)
+    c = run.crossing()
+    for j, a in entries:
+        c.cell(j // 2, 7, a)
+    for _ in range(4):
+        busy()
+    return run
+
+
 RUNS = [
     run_workload,
     lambda: run_skew("skew0", 21, [0] * 10),
@@ -1403,6 +1492,7 @@ RUNS = [
     run_restart,
     run_markers,
     run_readback,
+    run_realign,
 ]
 
 

@@ -297,12 +297,14 @@ class Slice:
             else:
                 self.readback_address = data & 0xFF
 
-    def crossing(self, slots, north_in, south_in, reset_edge=None):
+    def crossing(self, slots, north_in, south_in, reset_edge=None, realign_edge=None):
         """One accepted crossing: slots as sampled at t = 0, 2, ..., 32,
         north_in sampled at t = 42 and south_in at t = 44.
 
         reset_edge is the first core edge after the boundary that finds rst_n
-        low, when a reset cuts the crossing's writes.
+        low, when a reset cuts the crossing's writes. realign_edge is the edge
+        after the boundary that samples a realigning strobe, when the
+        crossing is inside the block at the realignment.
         """
         flags = {"words_undefined": False, "rows_undefined": False}
 
@@ -426,8 +428,13 @@ class Slice:
         readback_table = self.readback_table
         readback_address = self.readback_address
         for link, (target, address, data) in writes:
-            if reset_edge is None or commit_edge(link, target) < reset_edge:
-                self.apply_write(target, address, data)
+            edge = commit_edge(link, target)
+            if reset_edge is not None and edge >= reset_edge:
+                continue
+            # a write committed on the realigning edge itself is kept
+            if realign_edge is not None and edge > realign_edge:
+                continue
+            self.apply_write(target, address, data)
 
         if select == 0:
             status = (self.marker_errors << 16) | self.hamming_errors
