@@ -14,104 +14,139 @@ macros, in two modes (functional and scan shift).
 The picture is the block of run `route_3` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar, the
 wall of twenty tables, then the tower grid, isolation, selection and sort
-beside the two rank tables at the east edge.
+beside the two rank tables at the east edge. The current RTL places the
+same way.
 
-**Status: not signed off.** The flow runs from the RTL to a GDS. Run
-`route_3` routed with no violations and no antenna violations, and the
-whole `signoff run` on it ends in SIGNOFF OPEN, with 26 checks passed and
-three open:
-setup at SS (-193.0 ps on 106 endpoints, all from the crossbar to the
-table addresses across the wall), FF hold (-4.7 ps on 9 scan inputs) and
-signal slew (826 pins over 320 ps at SS), plus clock slew and one clk_half
-port register in `clocks`. Every other check passes, among them the
-gate-level testbench on the routed netlist, equivalence, DRC, LVS, IR drop
-and power. The slack and slew misses came from the fast session of global
-routing, whose fresh routes lengthened the nets across the wall after the
-slow session had repaired them. The ECO stage that would repair them on
-the routed database does not yet route only what changed (see below).
-What is open stands in `signoff/pending`, the project's own scripts under
-keys without a colon. `make ci` took 18.5 minutes on a fresh clone at 4
-threads, beside another 4-thread run (the aim is 20).
+**Status: not signed off, and the current RTL is not yet routed.** Three
+RTL changes after the freeze, each for a timing report (below), were
+taken through placement, the clock tree and global routing in run
+`route_5` (RTL of `635734c`, flow of `f86bdb9`): global routing cleared
+overflow, and its last repair session ended with SS setup at +0.9 ps and
+hold at +13.2 ps at SS and +11.3 ps at FF on global-route parasitics,
+with 22 clock pins over the slew limit. Its detailed routing had not
+finished when this state was committed, so no routed database, GDS or
+sign-off run of the current RTL exists. The last routed block is that of
+run `route_3`, on the frozen RTL (`fa8e3e8`): it routed with no
+violations, and the whole `signoff run` on it ended in SIGNOFF OPEN, with
+26 checks passed and slack (SS setup -193.0 ps across the table wall),
+electrical (slew) and clocks open. What is open stands in
+`signoff/pending`, the project's own scripts under keys without a colon.
+`make ci` passed on a fresh clone of `f86bdb9` with an empty HOME in
+30.9 minutes at 1 thread beside the 14-thread router, and in 18.5 minutes
+at 4 threads on an earlier commit (the aim is 20).
 
-**RTL freeze.** The RTL is frozen at commit `fa8e3e8` (N = 8). Placement
-met setup at that netlist and the tree's repair closed the one failing
-path (`commit_link` to the table addresses, -74.8 ps after the tree,
-+1.6 ps after repair), so no report called for a further RTL change. At
-the specification's 54% starting utilization the frozen netlist gives a
-core of 260.874 x 124.200 um and a die of 269.514 x 132.840 um
-(35,802 um2, aspect 2.029). Later RTL changes need a reason from a report,
-a review or a failing test.
+**RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
+(N = 8). At the specification's 54% starting utilization that netlist
+gives a core of 260.874 x 124.200 um and a die of 269.514 x 132.840 um
+(35,802 um2, aspect 2.029), and the flow holds that outline since. After
+`route_3` missed setup by 193 ps on the paths from the crossbar's one-hot
+select registers across the table wall to the table address registers,
+the RTL was changed three times, each change named with its report in its
+commit and in `runs/route_4.rst` and `runs/route_5.rst`:
+
+- Each table's selected word is registered beside the core bank
+  (t = 36 + k), so the wire across the wall to the address register has
+  its own cycle, and the one-hot selects are registered a cycle earlier
+  (t = 35 + k).
+- The configuration decoder registers each commit's record a cycle ahead
+  of the table write buses, and the record bank loads at t = 48.
+- The schedule at the ports and the latency (48 core cycles) are
+  unchanged. The changed schedule was read again against the
+  requirements (cases S1 to S9 of the design review).
 
 ## Targets and results
 
+Each figure names its run and the commit of its RTL: `route_5` is the
+current RTL (`635734c`), `route_3` the frozen one (`fa8e3e8`).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 crossing per 28 core cycles | 28 | bench `workload` |
-| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in all 12 runs, link skews 0 to 4 | bench on the RTL |
-| Latency on the routed netlist | as on the RTL | 48 in all 48 runs (12 runs, each from all ones and three random starts), link skews 0, 4 and mixed, on the routed netlist | `route_3`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | -193.0 ps, TNS -4,589 ps, 106 of 21,368 endpoints | `route_3`, `signoff run` |
-| Hold, 8 ps uncertainty | met at SS and FF | SS met; FF -4.7 ps on 9 endpoints (12 in shift) | `route_3`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | SS 487.8, 478.0, 462.1 ps mean (core, half, quarter), latest 584.1, 587.1, 468.1; FF 289.5, 288.5, 273.7 mean, latest 375.9, 380.6, 278.0 | `route_3`, clock report |
-| Skew within a domain | 80 ps | SS 133.2 (core), 136.5 (half), 9.0 (quarter); FF 111.3, 116.4, 6.7 | `route_3`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | SS 124.6 (core and half), 18.4 (core and quarter); FF 102.8, 20.3 | `route_3`, clock report |
-| Starting utilization | 54% | 53.5% after placement, 56.9% after routing | `route_3` |
-| Outline | about 2:1, west to east | core 260.9 x 124.2 um, die 269.5 x 132.8 um (2.03) | `route_3` |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_3` |
-| SLVT share | at most 35% of cells | 8.1% of standard cells, 5.9% of their area | `route_3` |
-| Placed instances | about 50,000 | 66,921 after placement, 75,360 after routing (69,325 cells, 6,013 taps, 22 macros) | `route_3` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make ci` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | `make ci` |
-| Global routing overflow | none | 0 | `route_3` |
+| Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
+| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
+| Latency on the routed netlist | as on the RTL | 48 in all 48 runs (12 runs, each from all ones and three random starts), link skews 0, 4 and mixed | `route_3`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | placement +36.0 ps; global route +0.9 ps | `route_5` |
+| | | routed: -193.0 ps, TNS -4,589 ps, 106 of 21,368 endpoints | `route_3`, `signoff run` |
+| Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 5 paths from the `crossing_strobe` port under it (worst +36.0 ps) | `route_5` |
+| Hold, 8 ps uncertainty | met at SS and FF | global route: SS +13.2 ps, FF +11.3 ps | `route_5` |
+| | | routed: SS met; FF -4.7 ps on 9 endpoints (12 in shift) | `route_3`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | tree stage, SS: latest 614.0, 523.6, 467.2 ps (core, half, quarter), mean 478.8, 463.3, 459.8; FF latest 423.8, 352.1, 300.4 | `route_5`, clock report |
+| Skew within a domain | 80 ps | tree stage, SS: 198.9 (core), 79.2 (half), 10.9 (quarter) | `route_5`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | tree stage, SS: 51.8 (core and half), 74.3 (core and quarter) | `route_5`, clock report |
+| Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 53.8% for the current netlist in that outline | floorplan, `route_5` |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_5` |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_5` |
+| SLVT share | at most 35% of cells | 8.6% of standard cells after placement | `route_5` |
+| Placed instances | about 50,000 | 67,383 after placement | `route_5` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (the survivor cannot be seen at the outputs, see the weaknesses) | function checks on the current RTL |
+| Global routing overflow | none | 0, after 12 extra passes | `route_5` |
 | Detailed routing and antennas | clean | 0 router violations after 12 passes, 0 antenna violations | `route_3` |
 | DRC and LVS | no class of error beyond a stock block's | pass (DRC on 76 of 378 windows drawn by the command) | `route_3`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | pass | `route_3`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | data 826 pins over at SS, worst 560 ps; clock 1,209 pins over at TT, worst 367.7 ps | `route_3`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | 7.46 mV, 1.07% (estimate: typical-only SRAM view) | `route_3`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | global route, SS: 22 clock pins over 320 ps, worst 490.8 ps | `route_5` |
+| | | routed: data 826 pins over at SS, worst 560 ps; clock 1,209 pins over at TT, worst 367.7 ps | `route_3`, `signoff run` |
 
-The clock figures come from `scripts/clock_report.sh` on the routed
-database with parasitics extracted by OpenRCX, and the timing and slew
-figures from the whole `signoff run` on it. The tables' timing rests on
-the SRAM's typical-only view with a 10% derate.
+The clock figures of `route_5` come from `scripts/clock_report.sh
+--estimate` on the tree stage's database (placement parasitics), and
+those of `route_3` from the same script on the routed block with
+parasitics extracted by OpenRCX. The tables' timing rests on the SRAM's
+typical-only view with a 10% derate.
 
 The first placement (`place_1`) had 96,161 instances. The crossbar was
 then rebuilt as a one-hot AND-OR select, which gave `place_2`. At the
 same synthesis settings N = 4 comes about 1,400 cells (2%) nearer 50,000
 than N = 8, for 8 more cycles of latency; the block stays at N = 8, since
 neither is near 50,000 and the difference is smaller than what the clock
-tree and hold repair add (15,000 instances).
+tree and hold repair add.
+
+## Views and release
+
+`make views` builds the chip's views from the final routed database, and
+`views/` holds the committed abstract, timing models and pin table. The
+committed views were generated from run `route_3`, the frozen RTL's
+routed block, because no routed block of the current RTL exists yet; the
+sign-off run's `rebuilt` check will compare them with views rebuilt from
+the current RTL and fail until they are generated again. Release 1.0 has
+not been made: it needs a routed database of the current RTL, and the
+release bars admit no open item.
 
 ## Known weaknesses
 
-- Two mutants survive the testbench: a stuck-at-0 on one one-hot source
-  select of the crossbar (`gen_table[10].source_hot[145]`), which only a map
-  that points that table at that source would show, and the tower grid's
-  first sweep stage valid stuck at 1, which no output shows in the runs.
-- The testbench leaves a few cases open because the specification does not
-  settle them: packets in a crossing cut by a reset, two markers within
-  slots 0 to 4, and read-back of targets above 21.
-- The clock tree misses its insertion targets at SS by 40 to 230 ps and
-  its skew targets inside clk_core and clk_half by up to 57 ps. The tables'
-  clock pins arrive about 70 ps after the registers, two gates in series
-  (a divided clock, then a data-path gate) set the floor on insertion, and
-  the tree builder made at least one leaf 90 um wide (the table 0 write
-  data and address registers of several tables), which is the latest
-  clk_core sink and gives the worst clock slew.
-- 6,323 HB4xp67 delay cells went in for hold after the tree (13,103 BUFx2
-  before the delay cells were allowed), most on scan inputs of chain
-  neighbours that hang on different clock leaves.
-- The two sessions of global routing each route the block anew, so the
-  slow session's repair is judged on routes that the fast session then
-  replaces. In run `route_3` that lengthened the nets from the crossbar to
-  the table addresses and left the setup and slew misses above.
-- The ECO stage (`make eco`) extracts the routed block and repairs it one
-  corner a session, but its detailed routing in a new session routes every
-  net again over the kept wires (1.65 million violations halfway through
-  the first pass), so it is not in the chain to `final` and was stopped.
-- The scan shift simulation derives the expected chains from the netlist
-  itself, so two chains wired consistently but swapped would pass. Its
-  cells have no real timing, and it checks shift, not capture.
-- The clock report judges insertion on the mean of early and late
-  latency at each register, and finds exchanging pairs by tracing logic, which cannot rule
-  out a path dead by logic state.
+- The clock tree misses insertion at SS on every clock and the skew
+  inside clk_core (run `route_5` at the tree stage: latest registers 614,
+  524 and 467 ps against 350 and 420, clk_core skew 198.9 ps against 80).
+  The tree builder still pads the ungated register branch with delay
+  buffers to match the data-path and divided-clock gates, which sit under
+  four levels of the gate tree, and the table clock pins are the earliest
+  clk_core sinks. Giving the gates their own branch from the root
+  multiplexer, or cloning them beside their registers, is the next change;
+  the plan's Clocking section gives the budget.
+- Global routing laid some clock nets longer than the tree's estimate, so
+  22 clock pins were over the 320 ps slew limit at SS at the end of
+  global routing in `route_5` (up to 490.8 ps), which the data repairs
+  do not touch, and hold at FF needed 6,155 delay cells on those routes
+  (8,914 hold cells in all, against 6,323 in `route_3`).
+- Detailed routing of `route_5` started with SS setup at +0.9 ps on
+  global-route parasitics, short of the +30 ps asked for before detailed
+  routing, and with the clock slew misses above.
+- One mutant survives the design's own bench and its extra runs: the map
+  decode gate's enable in the crossbar with its valid term stuck at 1. It
+  only adds clock pulses to the one-hot select registers outside the read
+  window, which are reloaded before every use, so no output can show it.
+- The timing models are written against clk_core alone, because the tool
+  writes no arcs against the block's own generated clocks; the chip must
+  set the multicycle paths that the integration notes give.
+- Five paths from the `crossing_strobe` input to registers east of the
+  table wall keep less than a tenth of the period at placement; their
+  budget is the port's.
+- At N = 4 the `restart` run fails on three result words of three
+  crossings, before and after the schedule changes; its cases are
+  generated for N = 8, and the cause was not diagnosed.
+- The scan shift simulation's cells have no real timing, and it checks
+  shift, not capture.
+- The clock report judges insertion on the mean of early and late latency
+  at each register, and finds exchanging pairs by tracing logic, which
+  cannot rule out a path dead by logic state.
 - The clock gates of the data path are not forced open in reset. Only the
   crossbar map's registers have a reset value, and their gates are open in
   reset.
