@@ -96,3 +96,14 @@ later runs are compared with it.
      - 69,730 after placement
      - 9,492 after placement
      - ``route_4.rst``
+   * - route_5
+     - detailed routing, first pass 73,324 violations; not finished when
+       the state was committed
+     - 0 (worst slack +36.0 at placement, +0.9 at global route)
+     - 0
+     - SS +13.2, FF +11.3 at global route
+     - 0
+     - not finished
+     - 67,383 after placement
+     - 9,528 after placement
+     - ``route_5.rst``
