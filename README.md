@@ -99,6 +99,14 @@ than N = 8, for 8 more cycles of latency; the block stays at N = 8, since
 neither is near 50,000 and the difference is smaller than what the clock
 tree and hold repair add.
 
+## Exit criteria
+
+| Criterion | State | Run |
+|---|---|---|
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and on the frozen RTL's routed netlist (48 in all 48 gate-level runs); not yet run on a routed netlist of the current RTL | bench on the current RTL; `route_3`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met on the last routed block (clk_core and clk_half 124.6 ps at SS, 102.8 ps at FF); at the tree stage of the current RTL 51.8 and 64.0 ps, with skew inside clk_core still 198.9 ps | `route_3` and `route_5`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met: SIGNOFF OPEN on the frozen RTL's block; no sign-off run of the current RTL | `route_3`, `signoff run` |
+
 ## Views and release
 
 `make views` builds the chip's views from the final routed database, and
