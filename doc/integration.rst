@@ -48,8 +48,11 @@ every register. On the routed block with extracted parasitics (run
 ``route_3``), its mean insertion delay is 488, 478 and 462 ps at SS and
 290, 289 and 274 ps at FF for clk_core, clk_half and clk_quarter, with
 registers from 451 to 587 ps at SS, against targets of 350 ps for
-clk_core and 420 ps for the divided clocks. The chip's tree must allow
-for these figures.
+clk_core and 420 ps for the divided clocks. The tree of the current RTL
+(run ``route_5``, at the tree stage on placement parasitics, not yet
+routed) gives a mean of 479, 463 and 460 ps at SS, with registers from
+415 to 614 ps. The chip's tree must allow for these figures until the
+block's tree meets its targets.
 
 The strobe must stay at the same phase. A lone strobe at another phase is
 counted and ignored. Two successive strobes 28 cycles apart at a new phase
