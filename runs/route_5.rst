@@ -111,3 +111,40 @@ nets. Detailed routing was started with setup at +0.9 ps rather than the
 another global routing would not have left time for detailed routing in
 this session; the ECO after it is to repair setup on extracted
 parasitics.
+
+Detailed routing
+----------------
+
+Detailed routing ran at 14 threads from the global-route database and
+was stopped in its third pass, 80 minutes in, so that the state could be
+committed within the session; the ECO in its session and sign-off were
+not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - route_3
+     - route_5
+   * - 0
+     - 50,322 (27 min)
+     - 73,324 (37 min)
+   * - 1
+     - 19,859
+     - 36,407 (37 min)
+
+The block carries 8,914 hold cells against 6,323 in ``route_3``, 6,155 of
+them from the FF session of global routing, where routed clock wires
+(for instance a core bank clock buffer at 135 ps at SS) opened hold
+misses of up to 133 ps on 6,212 endpoints. The first thing to try in the
+next run is the clock nets' routes: the tree's estimate and the global
+routes disagree by enough to cost those cells and the 22 clock slew
+misses. The global-route database and the stage stamps are kept in the
+build folder, so ``make final`` resumes at detailed routing.
+
+A dry run of the ECO script on ``route_3``'s routed database, with the
+router's calls stubbed, ran through extraction (SS setup -193.0 ps),
+repair (152 slew misses, 93 setup endpoints, 108 new cells), the
+legalization of new and resized cells and the incremental global routing
+of the 669 touched nets. The router's incremental behaviour in its own
+session has not been seen yet.

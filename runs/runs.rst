@@ -97,8 +97,8 @@ later runs are compared with it.
      - 9,492 after placement
      - ``route_4.rst``
    * - route_5
-     - detailed routing, first pass 73,324 violations; not finished when
-       the state was committed
+     - detailed routing, stopped in the third pass (73,324 violations after
+       the first, 36,407 after the second)
      - 0 (worst slack +36.0 at placement, +0.9 at global route)
      - 0
      - SS +13.2, FF +11.3 at global route
@@ -107,3 +107,14 @@ later runs are compared with it.
      - 67,383 after placement
      - 9,528 after placement
      - ``route_5.rst``
+   * - cts_2
+     - clock tree stage (trial of the divided-clock gates on their own
+       branch)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - ``cts_2.rst``

@@ -23,9 +23,11 @@ taken through placement, the clock tree and global routing in run
 `route_5` (RTL of `635734c`, flow of `f86bdb9`): global routing cleared
 overflow, and its last repair session ended with SS setup at +0.9 ps and
 hold at +13.2 ps at SS and +11.3 ps at FF on global-route parasitics,
-with 22 clock pins over the slew limit. Its detailed routing had not
-finished when this state was committed, so no routed database, GDS or
-sign-off run of the current RTL exists. The last routed block is that of
+with 22 clock pins over the slew limit. Its detailed routing was stopped
+in the third pass (73,324 violations after the first, 36,407 after the
+second, against 50,322 and 19,859 in `route_3`) so that this state could
+be committed, so no routed database, GDS or sign-off run of the current
+RTL exists. The last routed block is that of
 run `route_3`, on the frozen RTL (`fa8e3e8`): it routed with no
 violations, and the whole `signoff run` on it ended in SIGNOFF OPEN, with
 26 checks passed and slack (SS setup -193.0 ps across the table wall),
