@@ -17,7 +17,7 @@ wall of twenty tables, then the tower grid, isolation, selection and sort
 beside the two rank tables at the east edge. The current RTL places the
 same way.
 
-**Status: not signed off, and the current RTL is not yet routed.** Three
+**Status: not signed off, and the current RTL is not yet routed.** The
 RTL changes after the freeze, each for a timing report (below), were
 taken through placement, the clock tree and global routing in run
 `route_5` (RTL of `635734c`, flow of `f86bdb9`): global routing cleared
@@ -43,8 +43,10 @@ gives a core of 260.874 x 124.200 um and a die of 269.514 x 132.840 um
 (35,802 um2, aspect 2.029), and the flow holds that outline since. After
 `route_3` missed setup by 193 ps on the paths from the crossbar's one-hot
 select registers across the table wall to the table address registers,
-the RTL was changed three times, each change named with its report in its
-commit and in `runs/route_4.rst` and `runs/route_5.rst`:
+the RTL was changed in four commits, each named with its report in its
+commit and in `runs/route_4.rst` and `runs/route_5.rst` (a registered map
+entry, the second of them, was replaced after `route_4` showed its
+wiring). What stands:
 
 - Each table's selected word is registered beside the core bank
   (t = 36 + k), so the wire across the wall to the address register has
