@@ -33,9 +33,9 @@ violations, and the whole `signoff run` on it ended in SIGNOFF OPEN, with
 26 checks passed and slack (SS setup -193.0 ps across the table wall),
 electrical (slew) and clocks open. What is open stands in
 `signoff/pending`, the project's own scripts under keys without a colon.
-`make ci` passed on a fresh clone of `f86bdb9` with an empty HOME in
-30.9 minutes at 1 thread beside the 14-thread router, and in 18.5 minutes
-at 4 threads on an earlier commit (the aim is 20).
+`make ci` passed on a fresh clone of `89d0725` with an empty HOME in
+17.2 minutes at its default 8 threads on an otherwise idle machine (the
+aim is 20); the commits after it change only documents.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
