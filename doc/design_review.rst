@@ -263,7 +263,20 @@ of the RTL with N = 4, where 15 of the 16 runs pass at latency 56. The
 ``restart`` run fails there in the same way before and after the changes,
 on three result words of three crossings; its cases are generated for
 N = 8 and its resets cut rank writes that come two cycles later at N = 4.
-This was not diagnosed further.
+
+The cause is in the reference model, which committed the rank writes at
+64 + l at every N. The RTL at N = 4 loads the rank write registers at
+66 + l, as the Reset section of the Interface of rct_slice requires, so a
+reset first seen at t = 65 drops link 0's rank write and one seen at
+t = 70 drops those of links 4 and 5, which the model had kept. The three
+words are those that read these three entries. The model now takes the
+rank commit edge from N, and the generator keeps a second set of cases,
+``restart_n4``, for the only run whose cases change with N. The cases at
+N = 8 are unchanged, and no case changes at N = 16. Simulated with
+Verilator, all 17 runs pass at latency 56 on the N = 4 copy with
+``restart_n4`` in place of ``restart``, and at latency 48 on the RTL and
+on a copy with N = 16, while ``restart_n4`` fails on the RTL at N = 8 on
+the same three words.
 
 **S7** (minor). The 20 new map entry gates take ``scan_en`` as test enable
 like the other data-path gates, so they are open in shift, and the commit
@@ -294,5 +307,5 @@ register.
 
 Not checked in this round: the scan shift simulation and the gate-level
 runs of the changed RTL (no netlist of it existed yet), static timing of
-the changed paths, equivalence and clock-domain crossings, and the cause
-of the ``restart`` mismatch at N = 4.
+the changed paths, equivalence and clock-domain crossings. The cause of
+the ``restart`` mismatch at N = 4 was found later and is given under S6.

@@ -17,9 +17,9 @@ MARKER_SLOTS = 5
 SLOTS = 17
 
 # core edge after the boundary that loads link 0's write into its table's
-# address register, at N = 8 (rank tables from 66 at N = 4)
+# address register, for the rank tables by towers per cycle (N)
 TABLE_COMMIT = 50
-RANK_COMMIT = 64
+RANK_COMMIT = {4: 66, 8: 64, 16: 64}
 
 HAMMING_POSITIONS = [p for p in range(1, 24) if p & (p - 1)]
 
@@ -104,9 +104,9 @@ def words_to_frames(words):
     return [(stream >> (24 * (7 - f))) & 0xFFFFFF for f in range(FRAMES)]
 
 
-def commit_edge(link, target):
+def commit_edge(link, target, towers_per_cycle):
     if target in (ISO_RANK_TABLE, NONISO_RANK_TABLE):
-        return RANK_COMMIT + link
+        return RANK_COMMIT[towers_per_cycle] + link
     return TABLE_COMMIT + link
 
 
@@ -247,7 +247,10 @@ def sort_entries(entries):
 
 
 class Slice:
-    def __init__(self):
+    def __init__(self, towers_per_cycle):
+        if towers_per_cycle not in RANK_COMMIT:
+            raise ValueError(f"no schedule for {towers_per_cycle} towers per cycle")
+        self.towers_per_cycle = towers_per_cycle
         self.tables = [[None] * 256 for _ in range(TABLES)]
         self.reset()
 
@@ -428,7 +431,7 @@ class Slice:
         readback_table = self.readback_table
         readback_address = self.readback_address
         for link, (target, address, data) in writes:
-            edge = commit_edge(link, target)
+            edge = commit_edge(link, target, self.towers_per_cycle)
             if reset_edge is not None and edge >= reset_edge:
                 continue
             # a write committed on the realigning edge itself is kept

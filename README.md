@@ -151,9 +151,11 @@ release bars admit no open item.
 - Five paths from the `crossing_strobe` input to registers east of the
   table wall keep less than a tenth of the period at placement; their
   budget is the port's.
-- At N = 4 the `restart` run fails on three result words of three
-  crossings, before and after the schedule changes; its cases are
-  generated for N = 8, and the cause was not diagnosed.
+- The bench runs at N = 8 only in CI. At N = 4 the rank writes commit
+  at 66 + l, two cycles later, so the `restart` run has cases of its own
+  there (`restart_n4`); on a copy of the RTL with N = 4 all 17 runs pass
+  at latency 56 with `restart_n4` in place of `restart`. No target keeps
+  that copy.
 - The scan shift simulation's cells have no real timing, and it checks
   shift, not capture.
 - The clock report judges insertion on the mean of early and late latency
@@ -169,7 +171,7 @@ release bars admit no open item.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `rct_slice` |
 | `sim/` | simulation model of the SRAM macro with plain overwrite |
-| `tb/` | self-checking testbench, 16 runs selected by `+test=NAME` (12 in the bench check, 4 more in coverage and mutants) |
+| `tb/` | self-checking testbench, 17 runs selected by `+test=NAME` (12 in the bench check, 5 more in coverage and mutants), and `restart_n4` for N = 4 |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated run cases, the four-state and scan shift simulations, and the bad inputs of the project's checks |
 | `constraints/` | SDC for the functional and the shift mode |
@@ -197,7 +199,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the ECO in the router's session, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
-| `make eco` | the ECO on the routed database (extraction, slew and setup repair at SS, routing again of the changed nets), which runs in the detailed router's session and is in the chain to `final` |
+| `make eco` | the ECO on the routed database (extraction, repeaters on clock nets over the slew limit, slew, setup and hold repair at SS, routing again of the changed nets), which runs in the detailed router's session and is in the chain to `final` |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
 | `bash tests/scan_shift/run.sh [--broken \| --swapped] [--chains RECORD] NETLIST` | the scan shift simulation through all 16 chains against the restitch stage's chain record (Icarus, about 3 minutes); the broken and swapped copies must fail |
 | `bash tests/cases/corner_mix/run.sh` | the small case that shows the timer taking SS delays for a generated clock's capture path at FF when both corners are loaded |
