@@ -204,7 +204,7 @@ passes the root multiplexer ``u_root_mux`` (``AO22x2``, LVT), which
 selects ``clk_scan`` when ``test_mode`` is high. Its output ``clk_root``
 feeds three trees: the trunk of the ungated core registers, the gate tree
 that reaches every clock gate, and the 22 table clock pins. The four
-divided-clock gates (``ICGx4``, LVT) and the 207 data-path gates
+divided-clock gates (``ICGx4``, LVT) and the 227 data-path gates
 (``ICGx1``, LVT) are sinks of the gate tree, and 80 more data-path gates
 hang behind ``u_half_link_gate``. Every clock gate is resized to these
 cells before the tree is built.
@@ -217,10 +217,10 @@ cells before the tree is built.
      - Sinks
    * - ``clk_root`` (ungated)
      - none
-     - 1,418 flops
+     - 1,452 flops
    * - ``clk_root`` (gates)
      - none
-     - 4 divided-clock and 207 data-path gates
+     - 4 divided-clock and 227 data-path gates
    * - ``clk_half_link``
      - ``u_half_link_gate``
      - 2,155 flops and 80 frame gates
@@ -237,6 +237,8 @@ cells before the tree is built.
    * - frame gates of the tower staging
      - 80 gates behind ``clk_half_link``
      - 18 flops each
+
+The sink counts are those of the tree stage of run ``route_5``.
 
 The tree is built by ``clock_tree_synthesis`` on ``clk_core`` alone, so
 that the timer carries one clock through every gate. The leaf clusters

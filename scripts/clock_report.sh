@@ -46,7 +46,8 @@ export DESIGN_CONFIG=flow/$design/setup.tcl
 export BLOCK_DIR=flow/$design
 export BUILD_DIR=build/$design
 export FLOW_SDC=constraints/${design}_func.sdc
-export FLOW_THREADS=4
+threads=${FLOW_THREADS:-4}
+export FLOW_THREADS=$threads
 
 # both sessions read one copy, so that a flow run that rewrites the database
 # in between cannot give the two corners different trees
@@ -66,7 +67,7 @@ for corner in slow fast; do
   start=$SECONDS
   CLOCK_REPORT_CORNER=$corner CLOCK_REPORT_DB=$out_dir/$design.odb CLOCK_REPORT_OUT=$out_dir/$corner/figures.txt \
     CLOCK_REPORT_CASE=$case_file CLOCK_REPORT_ESTIMATE=$estimate \
-    openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl > "$out_dir/$corner/openroad.log" 2>&1
+    openroad -no_init -no_splash -threads "$threads" -exit scripts/clock_report.tcl > "$out_dir/$corner/openroad.log" 2>&1
   status[$corner]=$?
   runtime[$corner]=$((SECONDS - start))
 done

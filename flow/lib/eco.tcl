@@ -1,5 +1,7 @@
 # setup and slew at SS on parasitics extracted from the routing, in the
-# detailed router's session; hold at FF was repaired on the global routes
+# detailed router's session; hold at FF was repaired on the global routes,
+# and hold at SS is repaired here after the setup repair and the clock
+# repeaters
 set stage eco
 file mkdir $build_dir/$stage
 set corner slow
@@ -36,10 +38,14 @@ proc cell_states {} {
   return $states
 }
 
+proc routed_net {net} {
+  return [expr {[$net getSigType] in {SIGNAL CLOCK}}]
+}
+
 proc net_pins {} {
   set pins [dict create]
   foreach net [$::block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {![routed_net $net]} {
       continue
     }
     set names [lmap iterm [$net getITerms] { $iterm getName }]
@@ -48,14 +54,98 @@ proc net_pins {} {
   return $pins
 }
 
+# Clock nets that the routes made longer than the tree's estimate miss the
+# slew limit at their far loads (route_5: 490.8 ps at SS on a branch whose
+# loads spread over 156 um); repair_design leaves clock nets alone. Each such
+# net gets a repeater of its driver's size halfway to the centre of its loads
+# that lie beyond half the farthest load's distance.
+proc clock_slew_nets {} {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin]} {
+      continue
+    }
+    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc split_clock_wires {} {
+  set count 0
+  foreach net [clock_slew_nets] {
+    set name [$net getName]
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+      puts "clock net $name: no buffer drives it, left as is"
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] dx dy
+    set loads {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $iterm $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if {$distance > 0.5 * $farthest} {
+        lappend far $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set n [llength $far]
+    set x [expr {($dx + $sx / $n) / 2.0}]
+    set y [expr {($dy + $sy / $n) / 2.0}]
+
+    # built in odb as in the tree stage, since insert_buffer's own
+    # legalization stops on a floating-point exception in this session
+    set master [[$driver getInst] getMaster]
+    set buffer [odb::dbInst_create $::block $master eco_clock_repeater_$count]
+    set output [odb::dbNet_create $::block eco_clock_net_$count]
+    $output setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $output
+    $buffer setLocation [dbu [expr {$x - [$master getWidth] / 2000.0}]] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock net %s: %d of %d loads beyond %.1f um behind %s at (%.1f, %.1f)" \
+      $name $n [llength $loads] [expr {0.5 * $farthest}] [$buffer getName] $x $y]
+    incr count
+  }
+  puts "$count clock repeaters"
+}
+
 extract routed
 report_stage "after detailed routing"
 set before [cell_states]
 set pins_before [net_pins]
 
 global_route -start_incremental
+split_clock_wires
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+repair_timing -hold
 
 # only new and resized cells move in legalization
 set kept {}
@@ -88,7 +178,7 @@ dict for {name state} $after {
   }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [routed_net $net]} {
       dict set touched [$net getName] $net
     }
   }
@@ -101,7 +191,18 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
-detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin without access (DRT-1231) on a net that it
+# was not asked to route. Every wire is then routed again on the guides
+# that this session holds.
+if {[catch {detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "ECO routing stopped: $message"
+  foreach net [$block getNets] {
+    if {[routed_net $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $build_dir/$stage/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
