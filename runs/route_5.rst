@@ -115,32 +115,48 @@ parasitics.
 Detailed routing
 ----------------
 
-Detailed routing ran at 14 threads from the global-route database and
-was stopped in its third pass, 80 minutes in, so that the state could be
-committed within the session; the ECO in its session and sign-off were
-not reached.
+The first detailed routing ran at 14 threads from the global-route
+database and was stopped in its third pass, 80 minutes in, so that the
+state could be committed. It was started again from the same database
+(``make final``, 14 threads) and repeated the first passes exactly, then
+slowed down. From the tenth pass on, most of each pass ran on one
+thread in one corner of the core bank.
 
-.. list-table::
-   :header-rows: 1
+Violations after each pass (from the logs), with each pass's time in
+minutes for ``route_5``::
 
-   * - Pass
-     - route_3
-     - route_5
-   * - 0
-     - 50,322 (27 min)
-     - 73,324 (37 min)
-   * - 1
-     - 19,859
-     - 36,407 (37 min)
+   pass        0      1      2     3     4     5     6     7     8    9   10
+   route_3  50322  19859  18880  1700   321    55    46    46     5    3    3
+   route_5  73324  36407  35775  8678  4028  2390  1588  1231  1081  909  785
+   minutes     27     31     29    27    14    11    10     7    12   19   24
 
-The block carries 8,914 hold cells against 6,323 in ``route_3``, 6,155 of
-them from the FF session of global routing, where routed clock wires
-(for instance a core bank clock buffer at 135 ps at SS) opened hold
-misses of up to 133 ps on 6,212 endpoints. The first thing to try in the
-next run is the clock nets' routes: the tree's estimate and the global
-routes disagree by enough to cost those cells and the 22 clock slew
-misses. The global-route database and the stage stamps are kept in the
-build folder, so ``make final`` resumes at detailed routing.
+``route_3`` reached 0 in its twelfth pass. After the ninth pass of
+``route_5``, 646 of its 1,081 violations lay in one 20 um square
+(x 40 to 60 um, y 60 to 80 um, west of the table wall) and 209 in the
+square east of it. The nets in them are the crossbar's one-hot selects
+(``gen_table[k].tower_hot`` and ``link_hot``, fanout 14 to 23) and the
+buffers that placement repair put on them (fanout 9 to 44), which fan
+out into the and-or of all twenty tables. The guides of the global
+routes show the same place (guide gcells per 10 um square)::
+
+   layer             M2     M3     M4     M5
+   route_3, worst  3355   2772   2224   1348   (spread over the core bank)
+   route_5, worst  3814   2764   1947   1249   (x 50 to 60, y 70 to 80 um)
+
+The square at x 50 to 60 um, y 70 to 80 um is the worst of ``route_5``
+on all four layers and carries 14% more guides on M2 than the worst of
+``route_3``. Its cells fill 68% of it, over the placement density of
+65%, with 2,291 signal pins, so the buffers of the select nets came in
+after global placement. Cell area and pins per square elsewhere match
+``route_3``. Registering the one-hot selects (35 + k) and the selected
+words (36 + k) beside the core bank pulled the whole and-or of the
+twenty tables into that corner, where ``route_3`` had spread it towards
+the wall.
+
+The block also carries 8,914 hold cells against 6,323 in ``route_3``,
+6,155 of them from the FF session of global routing, where routed clock
+wires (for instance a core bank clock buffer at 135 ps at SS) opened
+hold misses of up to 133 ps on 6,212 endpoints.
 
 A dry run of the ECO script on ``route_3``'s routed database, with the
 router's calls stubbed, ran through extraction (SS setup -193.0 ps),
@@ -148,3 +164,39 @@ repair (152 slew misses, 93 setup endpoints, 108 new cells), the
 legalization of new and resized cells and the incremental global routing
 of the 669 touched nets. The router's incremental behaviour in its own
 session has not been seen yet.
+
+ECO changes made while the router ran
+-------------------------------------
+
+The ECO script is sourced at the end of the router's session, so it was
+changed while the router ran (commit ``9537002``):
+
+* Each clock net with a load over the slew limit at SS gets a repeater of
+  its driver's size halfway to the loads beyond half the farthest load's
+  distance. ``repair_design`` leaves clock nets alone, and the 22 clock
+  slew misses of global routing lie on such nets: the branch
+  ``clknet_4_7__leaf_clk_half_link_regs`` (a ``BUFx12f``) drives leaf
+  buffers from x = 19 to 175 um. The repeater is built in odb, because
+  ``insert_buffer`` stopped on a floating-point exception in its own
+  legalization (``dpl::Opendp::pointOffMacro``).
+* Nets of type CLOCK now count among the touched nets whose wires are
+  routed again.
+* Hold is repaired at SS after the setup repair.
+* If the router stops (the closing notes of the sign-off command give
+  DRT-1231 on untouched nets), every wire is routed again on the guides
+  of the session.
+
+Two dry runs, with the router stubbed, tried the script. On
+``route_5``'s global-route database, with global-route parasitics in
+place of extraction, three clock nets were split (their far loads
+beyond 55 to 59 um), and ``repair_design`` then stopped on EST-0104
+(inconsistent parasitics state), since those parasitics belong to the
+global router. On ``route_3``'s routed database, with extraction and
+SPEF as in the stage, three wide leaf nets chosen by the dry run stood
+in for slew misses, and the script went on through repair, legalization
+and incremental global routing of 693 nets. The first dry run also
+missed the staging registers' clock nets, because their pin names hold
+brackets that ``get_pins`` read as a pattern. The names are escaped
+since, which no dry run has exercised. The stage's stamp holds the inputs at the
+router's start, so a ``make`` after this run would take the changed ECO
+script for a changed input and route again.

@@ -97,8 +97,9 @@ later runs are compared with it.
      - 9,492 after placement
      - ``route_4.rst``
    * - route_5
-     - detailed routing, stopped in the third pass (73,324 violations after
-       the first, 36,407 after the second)
+     - detailed routing, stopped in the third pass, then started again
+       from global routing: 785 violations after the eleventh pass, in
+       one corner of the crossbar's core bank
      - 0 (worst slack +36.0 at placement, +0.9 at global route)
      - 0
      - SS +13.2, FF +11.3 at global route

@@ -28,7 +28,9 @@ step() {
 
 step flow make final route-reports THREADS="$threads"
 step views make views THREADS="$threads"
-step signoff signoff run signoff/rct_slice.toml -j "$threads" --out "$out"
+# SIGNOFF_FLAGS adds flags to the sign-off run, such as --record
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
+step signoff signoff run signoff/rct_slice.toml -j "$threads" --out "$out" "${flags[@]}"
 step scan_shift bash tests/scan_shift/run.sh "$final/rct_slice.v"
 step scan_shift_broken bash tests/scan_shift/run.sh --broken "$final/rct_slice.v"
 step scan_shift_swapped bash tests/scan_shift/run.sh --swapped "$final/rct_slice.v"

@@ -23,19 +23,20 @@ taken through placement, the clock tree and global routing in run
 `route_5` (RTL of `635734c`, flow of `f86bdb9`): global routing cleared
 overflow, and its last repair session ended with SS setup at +0.9 ps and
 hold at +13.2 ps at SS and +11.3 ps at FF on global-route parasitics,
-with 22 clock pins over the slew limit. Its detailed routing was stopped
-in the third pass (73,324 violations after the first, 36,407 after the
-second, against 50,322 and 19,859 in `route_3`) so that this state could
-be committed, so no routed database, GDS or sign-off run of the current
-RTL exists. The last routed block is that of
-run `route_3`, on the frozen RTL (`fa8e3e8`): it routed with no
-violations, and the whole `signoff run` on it ended in SIGNOFF OPEN, with
-26 checks passed and slack (SS setup -193.0 ps across the table wall),
-electrical (slew) and clocks open. What is open stands in
+with 22 clock pins over the slew limit. Its detailed routing does not
+converge: started again from that database, it had 785 violations after
+its eleventh pass (`route_3` had 3), most of them in one 20 um square of
+the crossbar's core bank where the one-hot select nets and their buffers
+meet the and-or of all twenty tables (`runs/route_5.rst`). So no routed
+database, GDS or sign-off run of the current RTL exists. The last routed
+block is that of run `route_3`, on the frozen RTL (`fa8e3e8`): it routed
+with no violations, and the whole `signoff run` on it ended in SIGNOFF
+OPEN, with 26 checks passed and slack (SS setup -193.0 ps across the
+table wall), electrical (slew) and clocks open. What is open stands in
 `signoff/pending`, the project's own scripts under keys without a colon.
 `make ci` passed on a fresh clone of `89d0725` with an empty HOME in
 17.2 minutes at its default 8 threads on an otherwise idle machine (the
-aim is 20); the commits after it change only documents.
+aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -85,6 +86,7 @@ current RTL (`635734c`), `route_3` the frozen one (`fa8e3e8`).
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (the survivor cannot be seen at the outputs, see the weaknesses) | function checks on the current RTL |
 | Global routing overflow | none | 0, after 12 extra passes | `route_5` |
 | Detailed routing and antennas | clean | 0 router violations after 12 passes, 0 antenna violations | `route_3` |
+| | | 785 router violations after 11 passes, not converged | `route_5` |
 | DRC and LVS | no class of error beyond a stock block's | pass (DRC on 76 of 378 windows drawn by the command) | `route_3`, `signoff run` |
 | Static IR drop | 3% per rail at 2 mW per SRAM | 7.46 mV, 1.07% (estimate: typical-only SRAM view) | `route_3`, `signoff run` |
 | Slew | 320 ps data, 60 ps clock at TT | global route, SS: 22 clock pins over 320 ps, worst 490.8 ps | `route_5` |
