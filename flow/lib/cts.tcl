@@ -237,6 +237,71 @@ foreach branch $branches {
   puts [format "branch %s: mean %.1f ps, %d of %d delay buffers removed" $head [expr {$mean * 1e12}] $removed $count]
 }
 
+# The builder leaves a few branch nets whose loads lie far apart on both
+# sides of their driver (route_5: leaf buffers from x = 19 to 175 um on one
+# BUFx12f), and the global routes of those nets missed the slew limit at SS
+# by up to 170 ps. Such a net gets a repeater of its driver's size halfway
+# to the loads beyond half the farthest load's distance.
+set far_limit 80.0
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set loads {}
+  set farthest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$farthest <= $far_limit} {
+    continue
+  }
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance > 0.5 * $farthest} {
+      lappend far $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set x [expr {($dx + $sx / [llength $far]) / 2.0}]
+  set y [expr {($dy + $sy / [llength $far]) / 2.0}]
+  set master [[$driver getInst] getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_repeater_$repeaters]
+  set output [odb::dbNet_create $block clknet_repeater_$repeaters]
+  $output setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [input_iterm $buffer] connect $net
+  [output_iterm $buffer] connect $output
+  $buffer setLocation [dbu [expr {$x - [$master getWidth] / 2000.0}]] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock net %s: %d of %d loads up to %.1f um away behind clkbuf_repeater_%d" \
+    [$net getName] [llength $far] [llength $loads] $farthest $repeaters]
+  incr repeaters
+}
+puts "$repeaters clock repeaters"
+
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose

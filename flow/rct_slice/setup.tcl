@@ -83,7 +83,7 @@ set clock_domains {
 set default_domain core
 
 # placement
-set place_density 0.65
+set place_density 0.60
 set cell_padding 0
 
 # timing repair
