@@ -406,7 +406,7 @@ corners. The sizes and places below are those of run ``route_3``.
      - 8.36 x 42.0 (351.12 um2), pins on M4 along one long edge
      - kit LEF of ``fakeram7_256x32``
    * - wall
-     - x 102.438 to 229.328, full core height
+     - x 99.954 to 226.844, full core height
      - five column pairs, west edge from the east region's area
    * - pair
      - 25.370 wide at a pitch of 25.380
@@ -427,7 +427,7 @@ corners. The sizes and places below are those of run ``route_3``.
      - x 256.824 to 265.184, y 4.320 (south) and 86.400 (north)
      - east corners, level with the wall
    * - east region
-     - 229.328 to 265.194, 27.496 between wall and rank tables
+     - 226.844 to 265.194, 29.980 between wall and rank tables
      - cells after the tables at the placement density
 
 Outline
@@ -510,17 +510,17 @@ stage traces the data cones of the tables. On the frozen netlist it finds
 6,249 um2 of cells ahead of the tables, 1,920 um2 after them and 678 um2
 in neither, and gives the east side the cells after the tables and half
 of the rest, a share of 0.255. The east region is as wide as that share
-of the cells and their scan growth at the placement density of 0.65,
+of the cells and their scan growth at the placement density of 0.60,
 plus the two rank tables, over the core height::
 
-   (0.255 x (8,846.8 + 745.7) / 0.65 + 702.2) / 124.2 = 36.0 um
+   (0.255 x (8,846.8 + 745.7) / 0.60 + 702.2) / 124.2 = 38.5 um
 
 The wall is nominally 5 x (2 x 8.36 + 8.64) = 126.8 um wide, so it starts
-at 265.194 - 36.0 - 126.8 = 102.402 um, snapped up to the next site at
-102.438 um. The table width of 8.36 um is not a whole number of sites,
+at 265.194 - 38.5 - 126.8 = 99.916 um, snapped up to the next site at
+99.954 um. The table width of 8.36 um is not a whole number of sites,
 so each east table and each next pair is snapped up to a site. Every pair
 channel is therefore 8.650 um, and the backs of neighboring pairs are
-0.010 um apart, with no row between them. The wall ends at 229.328 um.
+0.010 um apart, with no row between them. The wall ends at 226.844 um.
 
 The pair channel setting of 8.64 um is 160 sites and 180 M5 tracks, at
 least the 8 um that the floorplan check requires. After the two 2.0 um
@@ -539,6 +539,14 @@ legalization and repair may still use them. Without the blockages global
 placement filled the channels with crossbar and staging flops and left
 no room for the table address and capture registers and for the hold
 buffers at the table inputs.
+
+Global placement spreads the cells to a density of 0.60. At 0.65 the
+busiest 10 um square held 2,278 signal pins after placement, and after
+global routing a square of the crossbar's core bank, where the one-hot
+select nets and their repair buffers meet the and-or of all twenty
+tables, was 68% full. The detailed router did not converge there (run
+``route_5``). At 0.60 the busiest square held 2,013 pins after
+placement (run ``route_6``).
 
 Rank tables
 ~~~~~~~~~~~

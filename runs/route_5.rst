@@ -125,12 +125,14 @@ thread in one corner of the core bank.
 Violations after each pass (from the logs), with each pass's time in
 minutes for ``route_5``::
 
-   pass        0      1      2     3     4     5     6     7     8    9   10
-   route_3  50322  19859  18880  1700   321    55    46    46     5    3    3
-   route_5  73324  36407  35775  8678  4028  2390  1588  1231  1081  909  785
-   minutes     27     31     29    27    14    11    10     7    12   19   24
+   pass        0      1      2     3     4     5     6     7     8    9   10   11
+   route_3  50322  19859  18880  1700   321    55    46    46     5    3    3    0
+   route_5  73324  36407  35775  8678  4028  2390  1588  1231  1081  909  785  704
+   minutes     27     31     29    27    14    11    10     7    12   19   24   33
 
-``route_3`` reached 0 in its twelfth pass. After the ninth pass of
+``route_3`` reached 0 in its twelfth pass. ``route_5`` was stopped in
+its thirteenth, after 4 h 40 min, for run ``route_6``, which places the
+cells at a lower density. After the ninth pass of
 ``route_5``, 646 of its 1,081 violations lay in one 20 um square
 (x 40 to 60 um, y 60 to 80 um, west of the table wall) and 209 in the
 square east of it. The nets in them are the crossbar's one-hot selects

@@ -98,8 +98,9 @@ later runs are compared with it.
      - ``route_4.rst``
    * - route_5
      - detailed routing, stopped in the third pass, then started again
-       from global routing: 785 violations after the eleventh pass, in
-       one corner of the crossbar's core bank
+       from global routing and stopped in the thirteenth pass (704
+       violations after the twelfth, in one corner of the crossbar's
+       core bank)
      - 0 (worst slack +36.0 at placement, +0.9 at global route)
      - 0
      - SS +13.2, FF +11.3 at global route
@@ -119,3 +120,14 @@ later runs are compared with it.
      - not read
      - not read
      - ``cts_2.rst``
+   * - route_6
+     - detailed routing (placement density 0.60, repeaters on the widest
+       clock branches)
+     - 0 (worst slack +63.8 at placement, +2.7 at global route)
+     - 0
+     - SS +10.6, FF +17.6 at global route
+     - 0
+     - not finished
+     - 67,761 after placement
+     - 9,552 after placement
+     - ``route_6.rst``

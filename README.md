@@ -23,12 +23,18 @@ taken through placement, the clock tree and global routing in run
 `route_5` (RTL of `635734c`, flow of `f86bdb9`): global routing cleared
 overflow, and its last repair session ended with SS setup at +0.9 ps and
 hold at +13.2 ps at SS and +11.3 ps at FF on global-route parasitics,
-with 22 clock pins over the slew limit. Its detailed routing does not
-converge: started again from that database, it had 785 violations after
-its eleventh pass (`route_3` had 3), most of them in one 20 um square of
-the crossbar's core bank where the one-hot select nets and their buffers
-meet the and-or of all twenty tables (`runs/route_5.rst`). So no routed
-database, GDS or sign-off run of the current RTL exists. The last routed
+with 22 clock pins over the slew limit. Its detailed routing did not
+converge: it had 704 violations after twelve passes (`route_3` had 0),
+most of them in one 20 um square of the crossbar's core bank where the
+one-hot select nets and their buffers meet the and-or of all twenty
+tables (`runs/route_5.rst`). Run `route_6` (flow of `d2c887b`) places
+at a density of 0.60 instead of 0.65 and splits the widest clock
+branches: global routing cleared overflow, with SS setup at +2.7 ps,
+hold at +10.6 ps at SS and +17.6 ps at FF, 7 clock pins over the slew
+limit, and no square of the core bank busier than the busiest of
+`route_3` (`runs/route_6.rst`). Its detailed routing was still running
+when this was written. So no routed database, GDS or sign-off run of
+the current RTL exists. The last routed
 block is that of run `route_3`, on the frozen RTL (`fa8e3e8`): it routed
 with no violations, and the whole `signoff run` on it ended in SIGNOFF
 OPEN, with 26 checks passed and slack (SS setup -193.0 ps across the
@@ -61,38 +67,40 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL: `route_5` is the
-current RTL (`635734c`), `route_3` the frozen one (`fa8e3e8`).
+Each figure names its run and the commit of its RTL: `route_5` and
+`route_6` are the current RTL (`635734c`), `route_6` with the current
+flow, and `route_3` the frozen one (`fa8e3e8`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
 | Latency on the routed netlist | as on the RTL | 48 in all 48 runs (12 runs, each from all ones and three random starts), link skews 0, 4 and mixed | `route_3`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | placement +36.0 ps; global route +0.9 ps | `route_5` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | placement +63.8 ps; global route +2.7 ps | `route_6` |
 | | | routed: -193.0 ps, TNS -4,589 ps, 106 of 21,368 endpoints | `route_3`, `signoff run` |
-| Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 5 paths from the `crossing_strobe` port under it (worst +36.0 ps) | `route_5` |
-| Hold, 8 ps uncertainty | met at SS and FF | global route: SS +13.2 ps, FF +11.3 ps | `route_5` |
+| Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` |
+| Hold, 8 ps uncertainty | met at SS and FF | global route: SS +10.6 ps, FF +17.6 ps | `route_6` |
 | | | routed: SS met; FF -4.7 ps on 9 endpoints (12 in shift) | `route_3`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | tree stage, SS: latest 614.0, 523.6, 467.2 ps (core, half, quarter), mean 478.8, 463.3, 459.8; FF latest 423.8, 352.1, 300.4 | `route_5`, clock report |
-| Skew within a domain | 80 ps | tree stage, SS: 198.9 (core), 79.2 (half), 10.9 (quarter) | `route_5`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | tree stage, SS: 51.8 (core and half), 74.3 (core and quarter) | `route_5`, clock report |
-| Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 53.8% for the current netlist in that outline | floorplan, `route_5` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_5` |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_5` |
-| SLVT share | at most 35% of cells | 8.6% of standard cells after placement | `route_5` |
-| Placed instances | about 50,000 | 67,383 after placement | `route_5` |
+| Insertion delay | 350 ps core, 420 ps divided | tree stage, SS: latest 597.7, 519.3, 465.1 ps (core, half, quarter), mean 487.5, 465.8, 461.5; FF latest 397.7, 344.1, 294.0 | `route_6`, clock report |
+| Skew within a domain | 80 ps | tree stage, SS: 158.6 (core), 69.7 (half), 7.4 (quarter) | `route_6`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | tree stage, SS: 81.0 (core and half), 40.0 (core and quarter) | `route_6`, clock report |
+| | | tree stage, SS: 51.8 (core and half), 74.3 (core and quarter) | `route_5`, clock report |
+| Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 54.3% for the current netlist in that outline, taps included | floorplan check, `route_6` |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_6` |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_6` |
+| SLVT share | at most 35% of cells | 8.6% of standard cells after placement | `route_6` |
+| Placed instances | about 50,000 | 67,761 after placement | `route_6` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (the survivor cannot be seen at the outputs, see the weaknesses) | function checks on the current RTL |
-| Global routing overflow | none | 0, after 12 extra passes | `route_5` |
+| Global routing overflow | none | 0, after 11 extra passes | `route_6` |
 | Detailed routing and antennas | clean | 0 router violations after 12 passes, 0 antenna violations | `route_3` |
-| | | 785 router violations after 11 passes, not converged | `route_5` |
+| | | 704 router violations after 12 passes, not converged | `route_5` |
 | DRC and LVS | no class of error beyond a stock block's | pass (DRC on 76 of 378 windows drawn by the command) | `route_3`, `signoff run` |
 | Static IR drop | 3% per rail at 2 mW per SRAM | 7.46 mV, 1.07% (estimate: typical-only SRAM view) | `route_3`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | global route, SS: 22 clock pins over 320 ps, worst 490.8 ps | `route_5` |
+| Slew | 320 ps data, 60 ps clock at TT | global route, SS: 7 clock pins over 320 ps, worst 557.2 ps | `route_6` |
 | | | routed: data 826 pins over at SS, worst 560 ps; clock 1,209 pins over at TT, worst 367.7 ps | `route_3`, `signoff run` |
 
-The clock figures of `route_5` come from `scripts/clock_report.sh
+The clock figures of `route_5` and `route_6` come from `scripts/clock_report.sh
 --estimate` on the tree stage's database (placement parasitics), and
 those of `route_3` from the same script on the routed block with
 parasitics extracted by OpenRCX. The tables' timing rests on the SRAM's
@@ -110,7 +118,7 @@ tree and hold repair add.
 | Criterion | State | Run |
 |---|---|---|
 | 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and on the frozen RTL's routed netlist (48 in all 48 gate-level runs); not yet run on a routed netlist of the current RTL | bench on the current RTL; `route_3`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met on the last routed block (clk_core and clk_half 124.6 ps at SS, 102.8 ps at FF); at the tree stage of the current RTL 51.8 and 64.0 ps, with skew inside clk_core still 198.9 ps | `route_3` and `route_5`, `scripts/clock_report.sh` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met on the last routed block (clk_core and clk_half 124.6 ps at SS, 102.8 ps at FF); at the tree stage of the current RTL 81.0 and 71.3 ps, with skew inside clk_core still 158.6 ps (`route_5`: 51.8 and 64.0 ps, 198.9 ps) | `route_3`, `route_5` and `route_6`, `scripts/clock_report.sh` |
 | 3. Sign-off in both modes | not met: SIGNOFF OPEN on the frozen RTL's block; no sign-off run of the current RTL | `route_3`, `signoff run` |
 
 ## Views and release
@@ -127,22 +135,29 @@ release bars admit no open item.
 ## Known weaknesses
 
 - The clock tree misses insertion at SS on every clock and the skew
-  inside clk_core (run `route_5` at the tree stage: latest registers 614,
-  524 and 467 ps against 350 and 420, clk_core skew 198.9 ps against 80).
+  inside clk_core (run `route_6` at the tree stage: latest registers 598,
+  519 and 465 ps against 350 and 420, clk_core skew 158.6 ps against 80).
   The tree builder still pads the ungated register branch with delay
   buffers to match the data-path and divided-clock gates, which sit under
   four levels of the gate tree, and the table clock pins are the earliest
   clk_core sinks. Giving the gates their own branch from the root
   multiplexer, or cloning them beside their registers, is the next change;
   the plan's Clocking section gives the budget.
-- Global routing laid some clock nets longer than the tree's estimate, so
-  22 clock pins were over the 320 ps slew limit at SS at the end of
-  global routing in `route_5` (up to 490.8 ps), which the data repairs
-  do not touch, and hold at FF needed 6,155 delay cells on those routes
-  (8,914 hold cells in all, against 6,323 in `route_3`).
-- Detailed routing of `route_5` started with SS setup at +0.9 ps on
+- Global routing lays some clock nets longer than the tree's estimate.
+  The repeaters on the widest branches took the clock pins over the
+  320 ps slew limit at SS from 22 (`route_5`) to 7 (`route_6`, up to
+  557.2 ps), on staging registers behind the frame gates, whose leaves
+  the 80 um rule does not reach. The ECO splits clock nets that still
+  miss, which has not yet run on a routed block. Hold at FF needed 5,589
+  delay cells on the global routes (8,726 hold cells in all, against
+  6,323 in `route_3`).
+- Detailed routing of `route_6` started with SS setup at +2.7 ps on
   global-route parasitics, short of the +30 ps asked for before detailed
-  routing, and with the clock slew misses above.
+  routing, with the clock slew misses above and the clock report failing
+  9 figures at the tree stage.
+- The placement density also sizes the floorplan's east region, so the
+  change from 0.65 to 0.60 moved the wall 2.5 um west. The two were not
+  tried apart.
 - One mutant survives the design's own bench and its extra runs: the map
   decode gate's enable in the crossbar with its valid term stuck at 1. It
   only adds clock pulses to the one-hot select registers outside the read
