@@ -133,8 +133,11 @@ of wire (``route_5``: 941,894 um after 12).
 The block carries 8,726 hold cells (``route_5``: 8,914). Seven clock
 pins stay over the 320 ps slew limit at SS, all staging registers behind
 the frame gates' leaves, up to 557.2 ps (``route_5``: 22 pins, up to
-490.8 ps). The 80 um rule does not reach them, because the driver of
-each such leaf sits among its loads. Setup at +2.7 ps is short of the
+490.8 ps). Their leaves spread nine staging registers over up to
+76 x 76 um (link 8, frame 5, on M2 to M7) with the leaf buffer near the
+middle, so that no load lies far beyond the 80 um of the rule. The tree
+builder does not cluster the registers behind a frame gate, which is
+where the next change to the tree belongs. Setup at +2.7 ps is short of the
 +30 ps that the plan asks for before detailed routing.
 
 The guides of the global routes, in guide gcells per 10 um square, no
