@@ -66,8 +66,14 @@ proc clock_slew_nets {} {
     if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin]} {
       continue
     }
-    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $net ni $nets} {
+    # the report drops the escapes of bracketed names, which odb keeps
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {![llength $found]} {
+      puts "clock slew: pin $pin not found"
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $found]]
+    if {[$net getSigType] eq "CLOCK" && $net ni $nets} {
       lappend nets $net
     }
   }
