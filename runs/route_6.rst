@@ -155,4 +155,14 @@ Detailed routing
 
 Detailed routing was started from this database at 14 threads, with the
 ECO in its session, in place of ``route_5``'s, which was stopped in its
-thirteenth pass with 704 violations after the twelfth.
+thirteenth pass with 704 violations after the twelfth. Its first pass
+ended with 55,197 violations (``route_3``: 50,322, ``route_5``: 73,324).
+
+While the router ran, a dry run of the ECO's clock step on this run's
+global-route database found none of the seven clock slew misses: the
+report gives the staging leaves' names without the escapes that odb
+keeps, so the name lookup returned nothing. The script now takes the net
+from the timer, and the dry run then split the three leaves (6, 7 and 9
+of their loads behind a repeater). The ECO script of the running stage
+was replaced by that version before the router reached it, so the
+stage's stamp, written at its start, names the old script.
