@@ -155,8 +155,12 @@ Detailed routing
 
 Detailed routing was started from this database at 14 threads, with the
 ECO in its session, in place of ``route_5``'s, which was stopped in its
-thirteenth pass with 704 violations after the twelfth. Its first pass
-ended with 55,197 violations (``route_3``: 50,322, ``route_5``: 73,324).
+thirteenth pass with 704 violations after the twelfth. Its first two
+passes ended with 55,197 and 20,959 violations (``route_3``: 50,322 and
+19,859, ``route_5``: 73,324 and 36,407), the second after 45 minutes.
+The router was still in its third pass when this record was last
+written, and the session's end stops it, so the next run of
+``make final`` routes again from the global-route database.
 
 While the router ran, a dry run of the ECO's clock step on this run's
 global-route database found none of the seven clock slew misses: the

@@ -32,8 +32,9 @@ at a density of 0.60 instead of 0.65 and splits the widest clock
 branches: global routing cleared overflow, with SS setup at +2.7 ps,
 hold at +10.6 ps at SS and +17.6 ps at FF, 7 clock pins over the slew
 limit, and no square of the core bank busier than the busiest of
-`route_3` (`runs/route_6.rst`). Its detailed routing was still running
-when this was written. So no routed database, GDS or sign-off run of
+`route_3` (`runs/route_6.rst`). Its detailed routing had 20,959 violations
+after two passes (`route_3`: 19,859) and was still running when this
+was written. So no routed database, GDS or sign-off run of
 the current RTL exists. The last routed
 block is that of run `route_3`, on the frozen RTL (`fa8e3e8`): it routed
 with no violations, and the whole `signoff run` on it ended in SIGNOFF
