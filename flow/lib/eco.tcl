@@ -214,7 +214,9 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
+# extraction drops the router's patches from the database, so it is saved
+# first (route_7 lost 172,979 patches and broke V1 enclosure in the GDS)
+save_stage $stage
 extract repaired
 report_stage "after repair"
 report_design_area
-save_stage $stage
