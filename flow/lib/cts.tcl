@@ -53,195 +53,186 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_clustering \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# table clock pins on the register tree
-proc leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_buffer $master]} {
-        set output [[output_iterm $inst] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]
-                && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc distance {net x y} {
-  set box [[[driver_iterm $net] getInst] getBBox]
-  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs([$box yMin] - $y)}]
-}
-
-proc arrival {net} {
-  set driver [driver_iterm $net]
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e12}]
-}
-
-proc feed_net {net} {
-  return [[input_iterm [[driver_iterm $net] getInst]] getNet]
-}
-
-# Each table gets a buffer of its own beside its clock pin, so that a leaf
-# is not loaded with its 25 fF clock pin. The buffer is fed from the net
-# above the nearest leaf whose arrival, plus the buffer stage, comes closest
-# to the leaf's own, so that the table is clocked with its registers.
+# The steps below time the tree with the block's SDC as the clock report reads
+# it, so that arrivals carry the generated clocks, the input driver and the
+# derates. Its case analysis must stay: with test_mode free, an unclocked
+# arrival from test_mode through the root multiplexer's select is the latest
+# one at every ungated sink (240 ps at the multiplexer against 123 ps of clock
+# at SS).
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set macro_buffer [[ord::get_db] findMaster $clock_macro_buffer]
-set index 0
-foreach {inst name} $macro_clocks {
-  set leaves [leaf_nets [$block findNet $name]]
-  if {![llength $leaves]} {
-    error "no register leaf under $name for [$inst getName]"
-  }
-  set pin [$inst findITerm $macro_clock_pin]
-  set pin_box [$pin getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best [lindex $leaves 0]
-  foreach leaf $leaves {
-    if {[distance $leaf $x $y] < [distance $best $x $y]} {
-      set best $leaf
-    }
-  }
-  set target [arrival $best]
-  set feed [feed_net $best]
-  set error [expr {abs([arrival $feed] + $clock_macro_stage - $target)}]
-  while {[is_buffer [[[driver_iterm $feed] getInst] getMaster]]} {
-    set above [feed_net $feed]
-    if {[driver_iterm $above] eq ""} {
-      break
-    }
-    set above_error [expr {abs([arrival $above] + $clock_macro_stage - $target)}]
-    if {$above_error >= $error} {
-      break
-    }
-    set feed $above
-    set error $above_error
-  }
-
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$inst getBBox]
-  if {$x > ([$box xMin] + [$box xMax]) / 2} {
-    set left [expr {[$box xMax] + [dbu 1.0]}]
-  } else {
-    set left [expr {[$box xMin] - [$macro_buffer getWidth] - [dbu 1.0]}]
-  }
-  $buffer setLocation $left $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on clkbuf_macro_%d, fed from %s, leaf at %.1f ps, %.1f ps off" [$inst getName] $macro_clock_pin $index [$feed getName] $target $error]
-  incr index
-}
-
-# The tree builder pads the ungated register branch of the root with a chain
-# of delay buffers to meet the gated branches, and overshoots. Buffers are
-# taken off the head of any branch later than the earliest one, rather than
-# added to the early branch, since padding only raises insertion. Branches
-# are compared on their clk_core sinks alone, because the gate branch also
-# carries the divided clocks, which run earlier than its gated core flops.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set latency [dict create]
-set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $macro_masters 0]" *] -filter "name == $macro_clock_pin"]
-sta::worst_slack_cmd max
-foreach pin [concat [all_registers -clock_pins] $macro_pins] {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path ne "NULL"} {
-    dict set latency [sta::sta_to_db_pin $pin] [$path arrival]
-  }
-}
-
-proc branch_mean {iterm} {
-  set total 0.0
-  set count 0
-  set pending [list [[output_iterm [$iterm getInst]] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach load [$net getITerms] {
-      if {[$load getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$load getInst] getMaster]
-      if {[is_buffer $master] || [string match ICG* [$master getName]]} {
-        set next [[output_iterm [$load getInst]] getNet]
-        if {$next ne "NULL"} {
-          lappend pending $next
-        }
-      } elseif {[dict exists $::latency $load]
-                && ([$master isBlock] || [clock_domain [$load getInst]] eq $::default_domain)} {
-        set total [expr {$total + [dict get $::latency $load]}]
-        incr count
-      }
-    }
-  }
-  return [expr {$count ? $total / $count : ""}]
-}
-
-set root [$block findNet [lindex $macro_clocks 1]]
-set branches {}
-foreach load [$root getITerms] {
-  if {[$load getIoType] eq "INPUT"} {
-    set mean [branch_mean $load]
-    if {$mean ne ""} {
-      lappend branches [list $load $mean]
-    }
-  }
-}
-set earliest [tcl::mathfunc::min {*}[lmap branch $branches { lindex $branch 1 }]]
 set step [expr {$clock_delay_step * 1e-12}]
-foreach branch $branches {
-  lassign $branch load mean
-  set head [[$load getInst] getName]
-  set count [expr {round(($mean - $earliest) / $step)}]
-  set removed 0
-  while {$removed < $count} {
-    set inst [$load getInst]
-    set output [[output_iterm $inst] getNet]
-    set loads [lmap iterm [$output getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
-    if {![string match delaybuf_* [$inst getName]] || [llength $loads] != 1} {
+
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [input_iterm $buffer] connect $input
+  [output_iterm $buffer] connect $output
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# buffers left without loads once their sinks have moved
+proc prune {net} {
+  while {$net ne "NULL" && ![llength [loads_of $net]]} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
       break
     }
-    set load [lindex $loads 0]
-    $load disconnect
-    $load connect $root
+    set inst [$driver getInst]
+    set above [[input_iterm $inst] getNet]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
+    odb::dbNet_destroy $net
+    set net $above
   }
-  puts [format "branch %s: mean %.1f ps, %d of %d delay buffers removed" $head [expr {$mean * 1e12}] $removed $count]
+}
+
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# late arrival in seconds at every register and table clock pin
+proc sink_latencies {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latency [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || ![is_clock_sink $iterm]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      dict set latency $iterm [$path arrival]
+    }
+  }
+  return $latency
+}
+
+proc sink_domain {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return $::default_domain
+  }
+  return [clock_domain [$iterm getInst]]
+}
+
+proc domain_latencies {latency} {
+  set domains [dict create]
+  dict for {iterm time} $latency {
+    dict lappend domains [sink_domain $iterm] $time
+  }
+  return $domains
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc report_domains {label latency} {
+  dict for {domain values} [domain_latencies $latency] {
+    puts [format "%s: %-10s %5d sinks, late arrival %.1f / %.1f / %.1f ps" $label $domain [llength $values] \
+      [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[mean $values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+  }
+}
+
+# divided-clock branch
+# The builder leaves the four divided-clock gates under four levels of the
+# gate tree, which every half and quarter register then carries. They are
+# moved onto a buffer of their own beside the root multiplexer. The half_link
+# gate drives about six levels below it and the other gates two, so the gates
+# of the shallow domains are fed through a chain that brings their mean
+# latency to that of the deepest domain.
+foreach inst [$block getInsts] {
+  if {[string match *u_root_mux.u_cell [$inst getName]]} {
+    set root_mux $inst
+  }
+  foreach {domain pattern} $clock_domains {
+    if {[string match $pattern [$inst getName]]} {
+      dict set divided_gates $domain $inst
+    }
+  }
+}
+set root [[output_iterm $root_mux] getNet]
+set root_box [$root_mux getBBox]
+set divided_master [[ord::get_db] findMaster $clock_divided_buffer]
+set chain_master [[ord::get_db] findMaster $clock_root_buffer]
+set divided_net [new_buffer $divided_master divided_0 $root [$root_box xMax] [$root_box yMin]]
+dict for {domain gate} $divided_gates {
+  set pin [$gate findITerm CLK]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $divided_net
+  prune $old
+}
+
+set latency [sink_latencies]
+report_domains "divided branch" $latency
+set means [dict map {domain values} [domain_latencies $latency] { mean $values }]
+dict unset means $default_domain
+set deepest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+set target [dict get $means $deepest]
+set shallow [dict keys [dict filter $means script {domain time} { expr {$time < $target - $step / 2} }]]
+if {[llength $shallow]} {
+  set sx 0
+  set sy 0
+  foreach domain $shallow {
+    lassign [centre [dict get $divided_gates $domain]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set chain_net [new_buffer $chain_master divided_1 $divided_net [expr {$sx / [llength $shallow]}] [expr {$sy / [llength $shallow]}]]
+  foreach domain $shallow {
+    set pin [[dict get $divided_gates $domain] findITerm CLK]
+    $pin disconnect
+    $pin connect $chain_net
+  }
+  set latency [sink_latencies]
+  set domains [domain_latencies $latency]
+  set target [mean [dict get $domains $deepest]]
+  set times {}
+  foreach domain $shallow {
+    lappend times {*}[dict get $domains $domain]
+  }
+  set stages [expr {min(round(($target - [mean $times]) / $step), $clock_divided_stages)}]
+  puts [format "divided branch: %s at %.1f ps, %s at %.1f ps behind one stage, %d more" $deepest [expr {$target * 1e12}] \
+    $shallow [expr {[mean $times] * 1e12}] $stages]
+
+  # the extra stages sit halfway along the run to the shallow gates
+  lassign [centre [[driver_iterm $divided_net] getInst]] x0 y0
+  lassign [centre [[driver_iterm $chain_net] getInst]] x1 y1
+  set head [input_iterm [[driver_iterm $chain_net] getInst]]
+  for {set index 1} {$index <= $stages} {incr index} {
+    $head disconnect
+    set stage_net [new_buffer $chain_master divided_[expr {$index + 1}] $divided_net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    $head connect $stage_net
+    set head [input_iterm [[driver_iterm $stage_net] getInst]]
+  }
 }
 
 # The builder leaves a few branch nets whose loads lie far apart on both
 # sides of their driver (route_5: leaf buffers from x = 19 to 175 um on one
 # BUFx12f), and the global routes of those nets missed the slew limit at SS
 # by up to 170 ps. Such a net gets a repeater of its driver's size halfway
-# to the loads beyond half the farthest load's distance.
+# to the loads beyond half the farthest load's distance. This runs before
+# the leaves are split and the tables hung, so that neither a split leaf's
+# clusters nor a matched table end up one stage behind a repeater.
 set far_limit 80.0
 set repeaters 0
 foreach net [$block getNets] {
@@ -301,6 +292,333 @@ foreach net [$block getNets] {
   incr repeaters
 }
 puts "$repeaters clock repeaters"
+
+# wide register leaves
+# The builder does not cluster the registers behind a frame gate, and their
+# leaves spread nine staging registers over up to 150 um. Every leaf whose
+# registers span more than the cluster limit is split into clusters within
+# that limit, each on a leaf buffer of its own fed from the old leaf's input,
+# so that the registers keep their number of stages.
+proc span {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+proc merge {first second} {
+  lassign $first a0 b0 a1 b1
+  lassign $second c0 d0 c1 d1
+  return [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
+}
+
+set limit [dbu $clock_leaf_span]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set splits 0
+set clusters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+    continue
+  }
+  set loads {}
+  set dummies {}
+  foreach load [loads_of $net] {
+    if {[is_clock_sink $load]} {
+      lappend loads $load
+    } elseif {[is_buffer [[$load getInst] getMaster]] || [is_inverter [[$load getInst] getMaster]]} {
+      if {[[output_iterm [$load getInst]] getNet] ne "NULL"} {
+        set loads {}
+        break
+      }
+      lappend dummies [$load getInst]
+    } else {
+      set loads {}
+      break
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set groups {}
+  set boxes {}
+  foreach load $loads {
+    lassign [centre [$load getInst]] x y
+    lappend groups [list $load]
+    lappend boxes [list $x $y $x $y]
+  }
+  set whole [lindex $boxes 0]
+  foreach box $boxes {
+    set whole [merge $whole $box]
+  }
+  if {[span $whole] <= $limit} {
+    continue
+  }
+
+  # nearest pair of clusters first
+  while {1} {
+    set best ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        if {[llength [lindex $groups $i]] + [llength [lindex $groups $j]] > $clock_sink_clustering} {
+          continue
+        }
+        set size [span [merge [lindex $boxes $i] [lindex $boxes $j]]]
+        if {$size <= $limit && ($best eq "" || $size < [lindex $best 0])} {
+          set best [list $size $i $j]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best size i j
+    lset groups $i [concat [lindex $groups $i] [lindex $groups $j]]
+    lset boxes $i [merge [lindex $boxes $i] [lindex $boxes $j]]
+    set groups [lreplace $groups $j $j]
+    set boxes [lreplace $boxes $j $j]
+  }
+  set input [[input_iterm [$driver getInst]] getNet]
+  foreach group $groups box $boxes {
+    lassign $box x0 y0 x1 y1
+    set leaf [new_buffer $leaf_master cluster_$clusters $input [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    foreach load $group {
+      $load disconnect
+      $load connect $leaf
+    }
+    incr clusters
+  }
+  puts [format "clock leaf %s: %d registers over %.1f um in %d clusters" [$net getName] [llength $loads] [um [span $whole]] [llength $groups]]
+
+  # the builder's dummy loads balanced the old leaf and go with it
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+  }
+  prune $net
+  incr splits
+}
+puts "$splits wide leaves split into $clusters clusters"
+
+# table clock pins on the register tree
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_buffer $master]} {
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc distance {net x y} {
+  set box [[[driver_iterm $net] getInst] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs([$box yMin] - $y)}]
+}
+
+proc arrival {net} {
+  set driver [driver_iterm $net]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc feed_net {net} {
+  return [[input_iterm [[driver_iterm $net] getInst]] getNet]
+}
+
+# Each table gets a buffer of its own, so that a leaf is not loaded with its
+# 25 fF clock pin. The buffer is fed from the net above the nearest leaf whose
+# arrival, plus the buffer stage, comes closest to the leaf's own, so that the
+# table is clocked with its registers. It is placed beside the driver of that
+# net and drives the run to the table itself. Placed beside the table, it hung
+# up to 100 um of wire on a branch of the register tree, which delayed the
+# other leaves of that branch by up to 40 ps. Note that the long run slows the
+# edge at the table's clock pin, to 200 ps at TT on placement parasitics.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set macro_buffer [[ord::get_db] findMaster $clock_macro_buffer]
+set index 0
+foreach {inst name} $macro_clocks {
+  set leaves [leaf_nets [$block findNet $name]]
+  if {![llength $leaves]} {
+    error "no register leaf under $name for [$inst getName]"
+  }
+  set pin [$inst findITerm $macro_clock_pin]
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best [lindex $leaves 0]
+  foreach leaf $leaves {
+    if {[distance $leaf $x $y] < [distance $best $x $y]} {
+      set best $leaf
+    }
+  }
+  set target [arrival $best]
+  set feed [feed_net $best]
+  set error [expr {abs([arrival $feed] + $clock_macro_stage - $target)}]
+  while {[is_buffer [[[driver_iterm $feed] getInst] getMaster]]} {
+    set above [feed_net $feed]
+    if {[driver_iterm $above] eq ""} {
+      break
+    }
+    set above_error [expr {abs([arrival $above] + $clock_macro_stage - $target)}]
+    if {$above_error >= $error} {
+      break
+    }
+    set feed $above
+    set error $above_error
+  }
+
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [centre [[driver_iterm $feed] getInst]] feed_x feed_y
+  $buffer setLocation [expr {$feed_x - [$macro_buffer getWidth] / 2}] $feed_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on clkbuf_macro_%d, fed from %s, leaf at %.1f ps, %.1f ps off" [$inst getName] $macro_clock_pin $index [$feed getName] $target $error]
+  incr index
+}
+
+# delay buffers
+# The builder pads every branch to the latest sink it knew, the half_link
+# registers under the gate tree, and the divided gates have since moved up.
+# The latest arrival that no trimming can lower sets a floor one skew limit
+# below it, and each delay buffer is taken out, from the root down, while the
+# earliest sink under it stays above the floor.
+set latency [sink_latencies]
+report_domains "before trimming" $latency
+
+proc pin_delay {inst} {
+  set name [$inst getName]
+  set times {}
+  foreach iterm [list [input_iterm $inst] [output_iterm $inst]] {
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    lappend times [[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival]
+  }
+  return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+
+proc is_tree_load {load} {
+  set inst [$load getInst]
+  set master [$inst getMaster]
+  if {![is_buffer $master] && !([string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK")} {
+    return 0
+  }
+  return [expr {[[output_iterm $inst] getNet] ne "NULL"}]
+}
+
+proc tree_loads {net} {
+  return [lmap load [loads_of $net] { expr {[is_tree_load $load] ? $load : [continue]} }]
+}
+
+# latest arrival under a net with every delay buffer above each sink removed
+proc fixed_latest {net removable} {
+  set latest 0.0
+  foreach load [loads_of $net] {
+    if {[dict exists $::latency $load]} {
+      set latest [expr {max($latest, [dict get $::latency $load] - $removable)}]
+    }
+  }
+  foreach load [tree_loads $net] {
+    set inst [$load getInst]
+    set output [[output_iterm $inst] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set below $removable
+    if {[string match delaybuf_* [$inst getName]]} {
+      set below [expr {$removable + [pin_delay $inst]}]
+    }
+    set latest [expr {max($latest, [fixed_latest $output $below])}]
+  }
+  return $latest
+}
+
+proc earliest {net} {
+  if {[info exists ::earliest_under([$net getName])]} {
+    return $::earliest_under([$net getName])
+  }
+  set time ""
+  foreach load [loads_of $net] {
+    if {[dict exists $::latency $load]} {
+      set value [dict get $::latency $load]
+    } elseif {[is_tree_load $load]} {
+      set value [earliest [[output_iterm [$load getInst]] getNet]]
+    } else {
+      continue
+    }
+    if {$value ne "" && ($time eq "" || $value < $time)} {
+      set time $value
+    }
+  }
+  set ::earliest_under([$net getName]) $time
+  return $time
+}
+
+proc trim {loads net shift} {
+  foreach load $loads {
+    set inst [$load getInst]
+    set output [[output_iterm $inst] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set first [earliest $output]
+    if {$first eq ""} {
+      continue
+    }
+    if {[string match delaybuf_* [$inst getName]] && [is_buffer [$inst getMaster]]} {
+      set delay [pin_delay $inst]
+      if {$first - $shift - $delay >= $::floor} {
+        set below [loads_of $output]
+        foreach iterm $below {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr ::trimmed
+        trim [lmap iterm $below { expr {[is_tree_load $iterm] ? $iterm : [continue]} }] $net [expr {$shift + $delay}]
+        continue
+      }
+    }
+    trim [tree_loads $output] $output $shift
+  }
+}
+
+set delay_buffers [llength [lmap inst [$block getInsts] { expr {[string match delaybuf_* [$inst getName]] ? $inst : [continue]} }]]
+set fixed [fixed_latest $root 0.0]
+set floor [expr {$fixed - ($clock_skew_limit - $clock_trim_margin) * 1e-12}]
+set trimmed 0
+trim [tree_loads $root] $root 0.0
+puts [format "delay buffers: %d of %d removed, latest fixed arrival %.1f ps, floor %.1f ps" $trimmed $delay_buffers \
+  [expr {$fixed * 1e12}] [expr {$floor * 1e12}]]
+set latency [sink_latencies]
+report_domains "after trimming" $latency
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

@@ -10,8 +10,19 @@ set clock_wire_layer M5
 set clock_sink_clustering 10
 set clock_cluster_diameter 20
 
+# divided-clock gates on a buffer of their own beside the root multiplexer,
+# the shallow domains behind a chain of at most this many more stages
+set clock_divided_buffer BUFx16f_ASAP7_75t_$primary_vt
+set clock_divided_stages 8
+
+# leaves wider than this (width plus height of their registers, in um) are
+# split into clusters within it; leaves up to 50 um stay near half the 60 ps
+# clock-pin slew at TT on placement parasitics
+set clock_leaf_buffer BUFx8_ASAP7_75t_$primary_vt
+set clock_leaf_span 40
+
 # table clock pins, each on its own buffer; the stage is the buffer's delay
-# at SS with its feed wire, in ps
+# at SS with its wire to the table, in ps
 set clock_macro_buffer BUFx16f_ASAP7_75t_$primary_vt
 set clock_macro_stage 80
 
@@ -38,3 +49,5 @@ set clock_cell_sizes {
 
 # one delay buffer of the tree builder's chains, driving the next one, in ps
 set clock_delay_step 16.8
+# delay buffers are trimmed down to this much inside the skew limit, in ps
+set clock_trim_margin 10
