@@ -248,10 +248,29 @@ and those leaves, up to 146 um wide, carry most of the remaining slew
 misses. The trunk and the branches use M4 to M7 and are estimated on
 M5. Each table gets its own ``BUFx16f`` beside its clock pin, fed from
 the net above its nearest leaf whose arrival plus 80 ps (the buffer stage
-with its feed wire) comes closest to that leaf's arrival. The tree builder pads the ungated register branch with a chain
-of delay buffers to meet the gated branches. The chain is then shortened
-until the mean latency of that branch's ``clk_core`` sinks meets that of
-the gated ``clk_core`` sinks.
+with its feed wire) comes closest to that leaf's arrival. The tree builder pads the ungated register branch and the gate tree with
+chains of delay buffers to meet the gated branches.
+
+After the builder's tree, the tree stage makes the following changes,
+each found by query:
+
+* The four divided-clock gates are moved onto a ``BUFx16f`` beside the
+  root multiplexer. Those of the shallow domains (``half_north``,
+  ``half_south`` and ``quarter``) are fed through a short ``BUFx12f``
+  chain that brings their mean latency to that of ``half_link``.
+* The 80 um repeater rule runs next, then every leaf whose registers span
+  more than 40 um (width plus height) is split into clusters of at most
+  10 registers within 40 um, each on its own ``BUFx8`` fed from the old
+  leaf's input, so that its registers keep their number of stages.
+* Each table buffer is placed beside the driver of its feed net.
+* The builder's delay buffers are taken out from the root down while the
+  earliest sink below each stays within 70 ps of the latest arrival that
+  no trimming can lower.
+
+The stage reads the whole SDC once the builder has finished, so that
+arrivals are clocked ones and not those of ``test_mode`` through the
+multiplexer's select. Run ``cts_3`` gives the figures of these changes at
+the tree stage.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 Run cts_3: the divided-clock gates on a branch of their own, after the tree
-==========================================================================
+===========================================================================
 
 This trial stopped at the clock tree stage, on the placed database of run
 ``route_7`` (RTL ``635734c``, flow ``e9b0a0e``), which is the same as

@@ -10,8 +10,9 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_3``, written by ``signoff run signoff/rct_slice.toml --record``;
-later runs are compared with it.
+``route_7``, written by ``signoff run signoff/rct_slice.toml --record``;
+later runs are compared with it. ``route_7`` is read the same way as
+``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,25 @@ later runs are compared with it.
      - 67,761 after placement
      - 9,552 after placement
      - ``route_6.rst``
+   * - cts_3
+     - clock tree stage (trial: divided-clock gates on their own branch
+       after the tree, wide leaves split, delay buffers trimmed)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - ``cts_3.rst``
+   * - route_7
+     - ``make signoff`` from a clean checkout of ``e9b0a0e``: routed, ECO,
+       GDS, views and the whole sign-off run
+     - -11.2
+     - -18.9
+     - SS met, FF -3.3
+     - 0
+     - 0 router violations; sign-off fails on the patches that the ECO lost
+     - 79,243 after routing
+     - 11,060 after routing
+     - ``route_7.rst``

@@ -11,39 +11,30 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_3` after detailed routing and
-fill: the link receivers and staging at the west edge, the crossbar, the
-wall of twenty tables, then the tower grid, isolation, selection and sort
-beside the two rank tables at the east edge. The current RTL places the
-same way.
+The picture is the block of run `route_7` after detailed routing, the ECO
+and fill: the link receivers and staging at the west edge, the crossbar,
+the wall of twenty tables, then the tower grid, isolation, selection and
+sort beside the two rank tables at the east edge.
 
-**Status: not signed off, and the current RTL is not yet routed.** The
-RTL changes after the freeze, each for a timing report (below), were
-taken through placement, the clock tree and global routing in run
-`route_5` (RTL of `635734c`, flow of `f86bdb9`): global routing cleared
-overflow, and its last repair session ended with SS setup at +0.9 ps and
-hold at +13.2 ps at SS and +11.3 ps at FF on global-route parasitics,
-with 22 clock pins over the slew limit. Its detailed routing did not
-converge: it had 704 violations after twelve passes (`route_3` had 0),
-most of them in one 20 um square of the crossbar's core bank where the
-one-hot select nets and their buffers meet the and-or of all twenty
-tables (`runs/route_5.rst`). Run `route_6` (flow of `d2c887b`) places
-at a density of 0.60 instead of 0.65 and splits the widest clock
-branches: global routing cleared overflow, with SS setup at +2.7 ps,
-hold at +10.6 ps at SS and +17.6 ps at FF, 7 clock pins over the slew
-limit, and no square of the core bank busier than the busiest of
-`route_3` (`runs/route_6.rst`). Its detailed routing had 20,959 violations
-after two passes (`route_3`: 19,859) and was still running when this
-was written. So no routed database, GDS or sign-off run of
-the current RTL exists. The last routed
-block is that of run `route_3`, on the frozen RTL (`fa8e3e8`): it routed
-with no violations, and the whole `signoff run` on it ended in SIGNOFF
-OPEN, with 26 checks passed and slack (SS setup -193.0 ps across the
-table wall), electrical (slew) and clocks open. What is open stands in
-`signoff/pending`, the project's own scripts under keys without a colon.
-`make ci` passed on a fresh clone of `89d0725` with an empty HOME in
-17.2 minutes at its default 8 threads on an otherwise idle machine (the
-aim is 20).
+**Status: not signed off.** Run `route_7` is `make signoff` on a clean
+checkout of `e9b0a0e` (RTL `635734c`), the first routed block of the
+current RTL. The flow took 4 h 32 min to GDS and the router converged to
+0 violations, but the sign-off run ended in SIGNOFF FAIL. The ECO saved
+its database after an extraction that dropped the router's patches, so
+the router's rule check, the DRC deck and the layout check fail on metal
+missing from the routes (minimum area, corner spacing, V1 enclosure). The
+ECO now saves first, which has not been run. The other open items are SS
+setup (-11.2 ps on 4 endpoints in the crossbar's per-table selects), FF
+hold (-3.3 ps on one half-to-core crossing), slew (114 pins at SS, 97 of
+them scan enable pins) and the clock trees (13 of the clock report's 26
+figures, and 789 clock pins over 60 ps at TT). Each stands in
+`signoff/pending` with its cause (`runs/route_7.rst`), the project's own
+scripts under keys without a colon. The gate-level simulation passed on
+the routed netlist (24 of 24 items). A tree-stage trial of a redesigned
+clock tree (`cts_3`) takes the clock report's misses from 9 to 7 at that
+stage, and its script is the flow's tree stage from `ac4ef95` on, not
+yet routed. `make ci` passed in continuous integration on `e9b0a0e` in
+16.3 minutes (the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -68,44 +59,38 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL: `route_5` and
-`route_6` are the current RTL (`635734c`), `route_6` with the current
-flow, and `route_3` the frozen one (`fa8e3e8`).
+Each figure names its run and the commit of its RTL. `route_7` is the
+routed block of the current RTL (`635734c`), read by the whole `signoff
+run` unless another tool is named. Its placement is that of `route_6`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | 48 in all 48 runs (12 runs, each from all ones and three random starts), link skews 0, 4 and mixed | `route_3`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | placement +63.8 ps; global route +2.7 ps | `route_6` |
-| | | routed: -193.0 ps, TNS -4,589 ps, 106 of 21,368 endpoints | `route_3`, `signoff run` |
-| Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` |
-| Hold, 8 ps uncertainty | met at SS and FF | global route: SS +10.6 ps, FF +17.6 ps | `route_6` |
-| | | routed: SS met; FF -4.7 ps on 9 endpoints (12 in shift) | `route_3`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | tree stage, SS: latest 597.7, 519.3, 465.1 ps (core, half, quarter), mean 487.5, 465.8, 461.5; FF latest 397.7, 344.1, 294.0 | `route_6`, clock report |
-| Skew within a domain | 80 ps | tree stage, SS: 158.6 (core), 69.7 (half), 7.4 (quarter) | `route_6`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | tree stage, SS: 81.0 (core and half), 40.0 (core and quarter) | `route_6`, clock report |
-| | | tree stage, SS: 51.8 (core and half), 74.3 (core and quarter) | `route_5`, clock report |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_7`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | -11.2 ps, TNS -18.9 ps, 4 of 21,792 endpoints (crossbar per-table selects) | `route_7`, `signoff run` |
+| Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
+| Hold, 8 ps uncertainty | met at SS and FF | SS met; FF -3.3 ps on 1 endpoint (half to core), in func and shift | `route_7`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | SS latest 566.5, 520.5, 435.4 ps (core, half, quarter), mean 459.3, 434.7, 428.4; FF latest 359.4, 337.1, 258.8 | `route_7`, clock report |
+| Skew within a domain | 80 ps | SS 164.8 (core), 106.5 (half), 9.8 (quarter); FF 120.6, 92.7, 6.5 | `route_7`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | SS 89.6 (core and half), 26.5 (core and quarter); FF 70.8, 24.0 | `route_7`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 54.3% for the current netlist in that outline, taps included | floorplan check, `route_6` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_6` |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_6` |
-| SLVT share | at most 35% of cells | 8.6% of standard cells after placement | `route_6` |
-| Placed instances | about 50,000 | 67,761 after placement | `route_6` |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_7` |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_7` |
+| SLVT share | at most 35% of cells | 7.6% of standard cells after routing | `route_7`, final report |
+| Placed instances | about 50,000 | 67,761 after placement; 79,243 after routing (73,043 standard cells, 6,178 taps, 22 macros) | `route_7` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (the survivor cannot be seen at the outputs, see the weaknesses) | function checks on the current RTL |
-| Global routing overflow | none | 0, after 11 extra passes | `route_6` |
-| Detailed routing and antennas | clean | 0 router violations after 12 passes, 0 antenna violations | `route_3` |
-| | | 704 router violations after 12 passes, not converged | `route_5` |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 76 of 378 windows drawn by the command) | `route_3`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | 7.46 mV, 1.07% (estimate: typical-only SRAM view) | `route_3`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | global route, SS: 7 clock pins over 320 ps, worst 557.2 ps | `route_6` |
-| | | routed: data 826 pins over at SS, worst 560 ps; clock 1,209 pins over at TT, worst 367.7 ps | `route_3`, `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% of all and 90.0% of control mutants killed by the design's own bench (one survivor, see the weaknesses) | `route_7`, `signoff run` |
+| Global routing overflow | none | 0, after 11 extra passes | `route_7` |
+| Detailed routing and antennas | clean | 0 router violations after 10 passes and after the ECO's 9, 0 antenna violations (router's check) | `route_7` |
+| DRC and LVS | no class of error beyond a stock block's | fail: the GDS lacks the router's patches, which the ECO's extraction dropped (V1 enclosure by M2 23,491 markers in 76 of 378 windows, M2 and M3 corner spacing); LVS: 10 M2 shapes of the database missing from the GDS | `route_7`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%) (estimate: typical-only SRAM view) | `route_7`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | 114 pins over 320 ps at SS (97 scan enable pins), worst 363.5 ps; clock 789 of 10,437 pins over 60 ps at TT, worst 300.2 ps | `route_7`, `signoff run` |
 
-The clock figures of `route_5` and `route_6` come from `scripts/clock_report.sh
---estimate` on the tree stage's database (placement parasitics), and
-those of `route_3` from the same script on the routed block with
-parasitics extracted by OpenRCX. The tables' timing rests on the SRAM's
-typical-only view with a 10% derate.
+The clock figures come from `scripts/clock_report.sh` on the routed
+database with parasitics extracted by OpenRCX, each corner in its own
+session. The tables' timing rests on the SRAM's typical-only view with a
+10% derate.
 
 The first placement (`place_1`) had 96,161 instances. The crossbar was
 then rebuilt as a one-hot AND-OR select, which gave `place_2`. At the
@@ -118,49 +103,59 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and on the frozen RTL's routed netlist (48 in all 48 gate-level runs); not yet run on a routed netlist of the current RTL | bench on the current RTL; `route_3`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met on the last routed block (clk_core and clk_half 124.6 ps at SS, 102.8 ps at FF); at the tree stage of the current RTL 81.0 and 71.3 ps, with skew inside clk_core still 158.6 ps (`route_5`: 51.8 and 64.0 ps, 198.9 ps) | `route_3`, `route_5` and `route_6`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met: SIGNOFF OPEN on the frozen RTL's block; no sign-off run of the current RTL | `route_3`, `signoff run` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of `route_7`'s routed netlist (24 of 24 items) | bench on the current RTL; `route_7`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 89.6 ps at SS (70.8 ps at FF); clk_core and clk_quarter 26.5 and 24.0 ps | `route_7`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met: SIGNOFF FAIL on the routed block of the current RTL (routing, drc and lvs fail on the lost patches; slack, clocks and electrical open) | `route_7`, `signoff run` |
 
 ## Views and release
 
 `make views` builds the chip's views from the final routed database, and
 `views/` holds the committed abstract, timing models and pin table. The
-committed views were generated from run `route_3`, the frozen RTL's
-routed block, because no routed block of the current RTL exists yet; the
-sign-off run's `rebuilt` check will compare them with views rebuilt from
-the current RTL and fail until they are generated again. Release 1.0 has
-not been made: it needs a routed database of the current RTL, and the
-release bars admit no open item.
+committed views were generated from run `route_7` and equal the rebuilt
+ones (`rebuilt`, 5 of 5, in the recording run). Release 1.0 has not been
+made: `signoff run signoff/rct_slice.toml --release` on `route_7` @@RELEASE@@,
+since the release bars admit no open item.
 
 ## Known weaknesses
 
 - The clock tree misses insertion at SS on every clock and the skew
-  inside clk_core (run `route_6` at the tree stage: latest registers 598,
-  519 and 465 ps against 350 and 420, clk_core skew 158.6 ps against 80).
-  The tree builder still pads the ungated register branch with delay
-  buffers to match the data-path and divided-clock gates, which sit under
-  four levels of the gate tree, and the table clock pins are the earliest
-  clk_core sinks. Giving the gates their own branch from the root
-  multiplexer, or cloning them beside their registers, is the next change;
-  the plan's Clocking section gives the budget.
-- Global routing lays some clock nets longer than the tree's estimate.
-  The repeaters on the widest branches took the clock pins over the
-  320 ps slew limit at SS from 22 (`route_5`) to 7 (`route_6`, up to
-  557.2 ps), on staging registers behind the frame gates, whose leaves
-  the 80 um rule does not reach. The ECO splits clock nets that still
-  miss, which has not yet run on a routed block. Hold at FF needed 5,589
-  delay cells on the global routes (8,726 hold cells in all, against
-  6,323 in `route_3`).
-- Detailed routing of `route_6` started with SS setup at +2.7 ps on
-  global-route parasitics, short of the +30 ps asked for before detailed
-  routing, with the clock slew misses above and the clock report failing
-  9 figures at the tree stage.
+  inside clk_core and clk_half (run `route_7` routed: latest registers
+  566.5, 520.5 and 435.4 ps against 350 and 420, clk_core skew 164.8 ps
+  against 80). The tree builder pads the ungated register branch with
+  delay buffers to match the divided-clock gates, which sit under four
+  levels of the gate tree. The tree stage of trial `cts_3` moves those
+  gates onto a branch of their own after the tree, splits wide leaves and
+  trims the builder's delay buffers, which takes the misses at that stage
+  from 9 to 7, but leaves 17 table clock pins over 60 ps at TT and has
+  not been routed. It also found that the tree stage reads only the
+  clocks of the SDC, so that an arrival from `test_mode` through the root
+  multiplexer inflated the ungated branch's mean in the trimming.
+- Setup at global routing was +3.5 ps in `route_7`, short of the +30 ps
+  asked for before detailed routing, and the routes took it to -52.1 ps
+  before the ECO. The worst paths run from the one-hot select registers
+  through the crossbar's and-or to the per-table selected words, in the
+  busiest part of the core bank.
+- The ECO's routing reads every guide of the block and takes it through
+  the router's passes again (78 minutes in `route_7`), and the ECO
+  repairs the slow corner only, so the FF hold miss of one half-to-core
+  path is left. Its repair sees the changed nets on wire-load models
+  (EST-0027), and the routes then took 13.7 ps of the setup it gained.
+- The scan enable tree's leaf nets carry up to 141 loads, and their SE
+  pins are over the 320 ps slew limit at every corner (97 pins at SS in
+  `route_7`). The flow's slew repair does not buffer them.
+- The GDS of `route_7` lacks 10 short M2 shapes of the database at wire
+  ends beside scan flop pins (sign-off's `lvs` check, `gds/wires`). The
+  cause is not yet found.
+- From global routing on, `route_7` did not repeat `route_6`, although
+  every input and the thread count were the same. Placement and the tree
+  stage repeated exactly.
 - The placement density also sizes the floorplan's east region, so the
   change from 0.65 to 0.60 moved the wall 2.5 um west. The two were not
   tried apart.
 - One mutant survives the design's own bench and its extra runs: the map
-  decode gate's enable in the crossbar with its valid term stuck at 1. It
+  decode gate's enable in the crossbar with its valid term stuck at 1
+  (`crossing_valid[1] && phase >= 5'd6` in `rtl/ring_crossbar.sv`, drawn
+  again by `route_7`'s sign-off run). It
   only adds clock pulses to the one-hot select registers outside the read
   window, which are reloaded before every use, so no output can show it.
 - The timing models are written against clk_core alone, because the tool
@@ -228,4 +223,4 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 Each flow stage is rerun only when the content of its inputs changes.
 `build/` may be a link to a cache folder. The flow runs at a fixed 8
 threads (`THREADS`) and the detailed router at 14 (`ROUTE_THREADS`), since
-results repeat only at one thread count.
+placement repeats only at one thread count.
