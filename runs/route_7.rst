@@ -6,7 +6,7 @@ This run is ``make signoff`` on a clean checkout of ``e9b0a0e`` (RTL
 detailed router at 14. It has the flow of ``route_6`` and is the first
 routed block of the current RTL. It started at 12:00:25. The flow to
 GDS took 4 h 32 min (16,338 s), the views 17 min and the sign-off run
-56 min; @@TOTAL@@.
+56 min.
 
 Placement and the tree
 ----------------------
@@ -210,4 +210,3 @@ The project's own steps of ``make signoff`` on this block:
      - passed (29 s)
    * - clock report at SS and FF on the routed database
      - failed, 13 of 26 figures (629 s), an open item
-@@STEPS2@@
