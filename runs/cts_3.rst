@@ -251,6 +251,36 @@ over 60 ps in b or c. A second buffer beside each table, with the feed
 level chosen for the longer stage, would keep both gains. It was not
 tried.
 
+Repair after the tree
+---------------------
+
+The flow's own tree, restitch and repair stages later ran this script at
+8 threads on the same placement, started by a ``make`` target of the
+sign-off steps after the script was committed, and were stopped in global
+routing. The tree stage's log gave the same figures as above. The repair
+after the tree read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair after the tree
+     - route_7 (reference tree)
+     - cts_3
+   * - SS setup before and after repair
+     - -50.3, +1.6 ps
+     - -91.4, +45.2 ps
+   * - SS hold after repair
+     - -3.9 ps
+     - +8.1 ps
+   * - FF hold before repair
+     - -31.6 ps
+     - -45.4 ps
+   * - hold cells (SS, FF)
+     - 1,654 and 1,483
+     - 560 and 2,263
+
+That database was not read further.
+
 Not checked
 -----------
 

@@ -210,3 +210,18 @@ The project's own steps of ``make signoff`` on this block:
      - passed (29 s)
    * - clock report at SS and FF on the routed database
      - failed, 13 of 26 figures (629 s), an open item
+   * - clock report with one clk_half register 150 ps late, and the final
+       report with a 1% SLVT limit
+     - not run by ``make signoff``, see below; run by hand on this
+       block afterwards: the clock report failed on the late register (clk_core and clk_half 190.4 ps at SS on its pair, against 89.6), and the final report failed on the 1% SLVT limit (7.6%), both as they must
+
+The tree script and the ECO script were committed to the checkout while
+``make signoff`` was still running. The last two steps are ``make``
+targets that depend on the final stage, so they started the flow again
+from the tree stage with the new script. They were stopped in global
+routing, before any stage after it, and ``make signoff`` ended at
+18:23:06 with ``signoff: 6 passed, 4 failed`` (the sign-off run, the
+clock report and these two steps), 6 h 23 min after it started. The
+routed database, the GDS and the views of this run were not touched.
+Both checks were then run by their own commands on this run's final
+database, outside ``make``.

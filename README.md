@@ -18,8 +18,9 @@ sort beside the two rank tables at the east edge.
 
 **Status: not signed off.** Run `route_7` is `make signoff` on a clean
 checkout of `e9b0a0e` (RTL `635734c`), the first routed block of the
-current RTL. The flow took 4 h 32 min to GDS and the router converged to
-0 violations, but the sign-off run ended in SIGNOFF FAIL. The ECO saved
+current RTL. The flow took 4 h 32 min to GDS, the views and the sign-off
+run another 73 min, and the router converged to 0 violations, but the
+sign-off run ended in SIGNOFF FAIL. The ECO saved
 its database after an extraction that dropped the router's patches, so
 the router's rule check, the DRC deck and the layout check fail on metal
 missing from the routes (minimum area, corner spacing, V1 enclosure). The
