@@ -225,3 +225,16 @@ clock report and these two steps), 6 h 23 min after it started. The
 routed database, the GDS and the views of this run were not touched.
 Both checks were then run by their own commands on this run's final
 database, outside ``make``.
+
+Release run
+-----------
+
+After the views of this run were committed (``ee0dcbb``) and its figures
+recorded, ``signoff run signoff/rct_slice.toml --release`` took 55
+minutes at ``-j 10``::
+
+   SIGNOFF FAIL rct_slice (not signed off): 24 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` (5 of 5) and ``record`` (20 of 20) passed. Release 1.0 was
+not made.
+

@@ -114,8 +114,10 @@ tree and hold repair add.
 `views/` holds the committed abstract, timing models and pin table. The
 committed views were generated from run `route_7` and equal the rebuilt
 ones (`rebuilt`, 5 of 5, in the recording run). Release 1.0 has not been
-made: the sign-off run of `route_7` fails, and the release bars admit no
-open item.
+made. `signoff run signoff/rct_slice.toml --release` on `route_7` (views
+of `ee0dcbb`) ended in SIGNOFF FAIL: 24 checks passed, `record` among
+them, and routing, drc, lvs, slack, clocks and electrical failed, since
+the release bars admit no open item.
 
 ## Known weaknesses
 
