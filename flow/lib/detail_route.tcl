@@ -2,7 +2,6 @@ source [file dirname [info script]]/common.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 source $::env(BLOCK_DIR)/route.tcl
 
-# the slow corner is loaded for the ECO that follows in this session
 set ::clock_tree_built 1
 open_stage global_route detail_route slow
 
@@ -14,8 +13,3 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 save_stage detail_route
-
-# The router routes again only what changed while it holds its state; in a
-# new session it takes every guided net as new and routes it over the old
-# wires, so the ECO runs here.
-source [file dirname [info script]]/eco.tcl

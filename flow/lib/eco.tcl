@@ -1,25 +1,36 @@
-# setup and slew at SS on parasitics extracted from the routing, in the
-# detailed router's session; hold at FF was repaired on the global routes,
-# and hold at SS is repaired here after the setup repair and the clock
-# repeaters
-set stage eco
+# The ECO on the routed database, one corner a session, on parasitics
+# extracted from the routing: at SS the clock repeaters, the split of wide
+# nets, slew, setup and then hold repair; at FF, in a second session on the
+# first one's result, hold repair alone, which the global-route repair left
+# 3.3 ps short on one path in route_7. Only the nets that a session changes
+# keep route guides, so the router routes those and leaves every other wire
+# as it is.
+source [file dirname [info script]]/common.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+source $::env(BLOCK_DIR)/route.tcl
+set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set stage $::env(ECO_TO)
+set ::clock_tree_built 1
 file mkdir $build_dir/$stage
-set corner slow
+open_stage $from $stage $corner
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
 
-# the timer reads extracted parasitics only from SPEF; nets that repair
-# changes then fall back to wire load models (EST-0027) until the end
+# The timer reads extracted parasitics only from SPEF; nets that repair
+# changes then fall back to wire load models (EST-0027) until the end. The
+# routed database is extracted in a session of its own, since extraction
+# drops the router's patches from the database that it works on.
 define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set spef $::build_dir/$::stage/${::design}_$name.spef
-  write_spef $spef
-  read_spef $spef
-}
+set spef $build_dir/$stage/${design}_routed.spef
+set ::env(EXTRACT_FROM) $from
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -threads $threads -exit [file dirname [info script]]/extract.tcl \
+  >@ stdout 2>@ stderr
+read_spef $spef
 
 proc report_stage {title} {
   puts "\n$title, $::corner corner"
@@ -59,7 +70,7 @@ proc net_pins {} {
 # loads spread over 156 um); repair_design leaves clock nets alone. Each such
 # net gets a repeater of its driver's size halfway to the centre of its loads
 # that lie beyond half the farthest load's distance.
-proc clock_slew_nets {} {
+proc slew_nets {type} {
   with_output_to_variable report { report_check_types -max_slew -violators }
   set nets {}
   foreach line [split $report "\n"] {
@@ -69,11 +80,11 @@ proc clock_slew_nets {} {
     # the report drops the escapes of bracketed names, which odb keeps
     set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
     if {![llength $found]} {
-      puts "clock slew: pin $pin not found"
+      puts "slew: pin $pin not found"
       continue
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $found]]
-    if {[$net getSigType] eq "CLOCK" && $net ni $nets} {
+    if {[$net getSigType] eq $type && $net ni $nets} {
       lappend nets $net
     }
   }
@@ -87,7 +98,7 @@ proc inst_centre {inst} {
 
 proc split_clock_wires {} {
   set count 0
-  foreach net [clock_slew_nets] {
+  foreach net [slew_nets CLOCK] {
     set name [$net getName]
     set driver [driver_iterm $net]
     if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
@@ -142,16 +153,88 @@ proc split_clock_wires {} {
   puts "$count clock repeaters"
 }
 
-extract routed
+# Signal nets with many loads spread over a bin can miss the slew limit at
+# their far loads once routed, and repair_design leaves them (route_7: 97 of
+# 114 pins over 320 ps at SS were scan enable pins on nets of 80 to 141 loads
+# behind one BUFx24). Each such net driven by a buffer gets its loads split by
+# halves of their bounding box into groups of at most max_group, each behind
+# a buffer of the driver's size at the group's centre.
+set max_group 32
+
+proc split_loads {loads} {
+  if {[llength $loads] <= $::max_group} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_loads [lrange $sorted $half end]]]
+}
+
+proc split_wide_nets {} {
+  set count 0
+  foreach net [slew_nets SIGNAL] {
+    set name [$net getName]
+    set driver [driver_iterm $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+      }
+    }
+    if {[llength $loads] <= $::max_group} {
+      continue
+    }
+    if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+      puts "wide net $name: no buffer drives its [llength $loads] loads, left as is"
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set groups [split_loads $loads]
+    foreach group $groups {
+      set buffer [odb::dbInst_create $::block $master eco_split_buffer_$count]
+      set output [odb::dbNet_create $::block eco_split_net_$count]
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      [input_iterm $buffer] connect $net
+      [output_iterm $buffer] connect $output
+      $buffer setLocation [dbu [expr {$sx / $n - [$master getWidth] / 2000.0}]] [dbu [expr {$sy / $n}]]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    puts [format "wide net %s: %d loads in %d groups behind %s" $name [llength $loads] [llength $groups] [$master getName]]
+  }
+  puts "$count split buffers"
+}
+
 report_stage "after detailed routing"
 set before [cell_states]
 set pins_before [net_pins]
 
 global_route -start_incremental
-split_clock_wires
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
-repair_timing -hold
+if {$corner eq "slow"} {
+  split_clock_wires
+  split_wide_nets
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+  repair_timing -hold
+} else {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+  set_dont_use $hold_cells
+}
 
 # only new and resized cells move in legalization
 set kept {}
@@ -197,17 +280,20 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
-# The router can stop on a pin without access (DRT-1231) on a net that it
-# was not asked to route. Every wire is then routed again on the guides
-# that this session holds.
-if {[catch {detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "ECO routing stopped: $message"
+# every other net loses its guides, which the router takes as the nets to
+# route; their wires stay as the detailed router left them
+if {[dict size $touched]} {
+  set cleared 0
   foreach net [$block getNets] {
-    if {[routed_net $net] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
     }
   }
+  puts "route guides cleared on $cleared nets, kept on [dict size $touched]"
   detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "no net changed, nothing to route"
 }
 check_antennas -report_file $build_dir/$stage/antenna.rpt
 if {![design_is_routed]} {
@@ -217,6 +303,9 @@ if {![design_is_routed]} {
 # extraction drops the router's patches from the database, so it is saved
 # first (route_7 lost 172,979 patches and broke V1 enclosure in the GDS)
 save_stage $stage
-extract repaired
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/$stage/${design}_repaired.spef
+write_spef $spef
+read_spef $spef
 report_stage "after repair"
 report_design_area
