@@ -76,19 +76,18 @@ global_route: cts_repair
 	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
 	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
+# the ECO at SS runs in the detailed router's session, the one at FF in a
+# session of its own; only the nets that an ECO changes keep route guides, so
+# the router routes those alone
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
-	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl \
-	  --outputs $(call DB,detail_route) -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
+	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
+	  --outputs $(call DB,detail_route) $(call DB,eco_slow) -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
 
-# the ECO on the routed database, a session for SS and one for FF: only the
-# nets that a session changes keep route guides, so the router routes those
 eco: detail_route
-	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/eco --inputs $(call DB,detail_route) $(FLOW_SDC) $(LIB) \
-	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
-	  --outputs $(call DB,eco) -- bash -c "mkdir -p $(BUILD)/eco_slow \
-	  && ECO_CORNER=slow ECO_FROM=detail_route ECO_TO=eco_slow $(ROUTE_OPENROAD) flow/lib/eco.tcl \
-	  && ECO_CORNER=fast ECO_FROM=eco_slow ECO_TO=eco $(ROUTE_OPENROAD) flow/lib/eco.tcl"
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=fast ECO_FROM=eco_slow ECO_TO=eco $(RUN) $(BUILD)/eco \
+	  --inputs $(call DB,eco_slow) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl \
+	  flow/lib/eco.tcl flow/lib/extract.tcl --outputs $(call DB,eco) -- $(ROUTE_OPENROAD) flow/lib/eco.tcl
 
 final: eco
 	$(RUN) $(BUILD)/final --inputs $(call DB,eco) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \

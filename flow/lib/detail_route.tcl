@@ -13,3 +13,9 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 save_stage detail_route
+
+# the ECO at SS runs in this session, on the database just saved
+set eco_corner slow
+set eco_from detail_route
+set eco_to eco_slow
+source [file dirname [info script]]/eco.tcl

@@ -5,15 +5,25 @@
 # 3.3 ps short on one path in route_7. Only the nets that a session changes
 # keep route guides, so the router routes those and leaves every other wire
 # as it is.
-source [file dirname [info script]]/common.tcl
-source $::env(BLOCK_DIR)/clock.tcl
-source $::env(BLOCK_DIR)/route.tcl
-set corner $::env(ECO_CORNER)
-set from $::env(ECO_FROM)
-set stage $::env(ECO_TO)
-set ::clock_tree_built 1
+#
+# The SS session is the detailed router's own (detail_route.tcl sources this
+# file with the routed database loaded): a new session in which the router
+# met the nets without guides stopped on a pin without access (DRT-1231, on
+# route_7's routed database), and the router's session of route_7 did not.
+if {![info exists eco_corner]} {
+  source [file dirname [info script]]/common.tcl
+  source $::env(BLOCK_DIR)/clock.tcl
+  source $::env(BLOCK_DIR)/route.tcl
+  set eco_corner $::env(ECO_CORNER)
+  set eco_from $::env(ECO_FROM)
+  set eco_to $::env(ECO_TO)
+  set ::clock_tree_built 1
+  open_stage $eco_from $eco_to $eco_corner
+}
+set corner $eco_corner
+set from $eco_from
+set stage $eco_to
 file mkdir $build_dir/$stage
-open_stage $from $stage $corner
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -281,8 +291,12 @@ puts "cells [dict size $before] before, [dict size $after] after, [dict size $to
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
 # every other net loses its guides, which the router takes as the nets to
-# route; their wires stay as the detailed router left them
+# route, and their wires stay as the detailed router left them. Should the
+# router stop on a pin without access (DRT-1231) all the guides come back and
+# every net is taken through the router again, as in route_7 (78 minutes).
 if {[dict size $touched]} {
+  set all_guides $build_dir/$stage/all.guide
+  write_guides $all_guides
   set cleared 0
   foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
@@ -291,7 +305,12 @@ if {[dict size $touched]} {
     }
   }
   puts "route guides cleared on $cleared nets, kept on [dict size $touched]"
-  detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[catch {detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO routing of the changed nets stopped: $message"
+    puts "every guide restored, every net routed again"
+    read_guides $all_guides
+    detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 } else {
   puts "no net changed, nothing to route"
 }
