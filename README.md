@@ -212,10 +212,10 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
 | `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the ECO in the router's session, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the SS ECO in the router's session, the FF ECO, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
-| `make eco` | the ECO on the routed database (extraction, repeaters on clock nets over the slew limit, slew, setup and hold repair at SS, routing again of the changed nets), which runs in the detailed router's session and is in the chain to `final` |
+| `make eco` | the ECO on the routed database, in the chain to `final`. At SS, in the detailed router's session: repeaters on clock nets over the slew limit, wide signal nets over it split into groups of at most 32 loads, slew, setup and hold repair. At FF, in a session of its own: hold repair. Each extracts the routes in a separate session, which keeps the router's patches, and routes again only the nets that it changed |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
 | `bash tests/scan_shift/run.sh [--broken \| --swapped] [--chains RECORD] NETLIST` | the scan shift simulation through all 16 chains against the restitch stage's chain record (Icarus, about 3 minutes); the broken and swapped copies must fail |
 | `bash tests/cases/corner_mix/run.sh` | the small case that shows the timer taking SS delays for a generated clock's capture path at FF when both corners are loaded |
