@@ -205,9 +205,9 @@ selects ``clk_scan`` when ``test_mode`` is high. Its output ``clk_root``
 feeds three trees: the trunk of the ungated core registers, the gate tree
 that reaches every clock gate, and the 22 table clock pins. The four
 divided-clock gates (``ICGx4``, LVT) and the 227 data-path gates
-(``ICGx1``, LVT) are sinks of the gate tree, and 80 more data-path gates
-hang behind ``u_half_link_gate``. Every clock gate is resized to these
-cells before the tree is built.
+(``ICGx1``, LVT) are sinks of the gate tree, and the 80 frame gates
+(``ICGx4``, LVT) hang behind ``u_half_link_gate``. Every clock gate is
+resized to these cells before the tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +246,12 @@ hold at most 10 flops within 20 um, for the 60 ps clock-pin slew at TT.
 The tree builder does not cluster the 18 flops behind each frame gate,
 and those leaves, up to 146 um wide, carry most of the remaining slew
 misses. The trunk and the branches use M4 to M7 and are estimated on
-M5. Each table gets its own ``BUFx16f`` beside its clock pin, fed from
-the net above its nearest leaf whose arrival plus 80 ps (the buffer stage
-with its feed wire) comes closest to that leaf's arrival. The tree builder pads the ungated register branch and the gate tree with
-chains of delay buffers to meet the gated branches.
+M5. Each table clock pin is driven by a ``BUFx16f`` beside the table,
+behind a second ``BUFx16f`` on the net above its nearest leaf whose
+arrival plus 80 ps (both buffers with the run between them) comes closest
+to that leaf's arrival. The tree builder pads the ungated register branch
+and the gate tree with chains of delay buffers to meet the gated
+branches.
 
 After the builder's tree, the tree stage makes the following changes,
 each found by query:
@@ -262,7 +264,15 @@ each found by query:
   more than 40 um (width plus height) is split into clusters of at most
   10 registers within 40 um, each on its own ``BUFx8`` fed from the old
   leaf's input, so that its registers keep their number of stages.
-* Each table buffer is placed beside the driver of its feed net.
+* Behind each frame gate, the clusters of the split leaves hang on the one
+  ``BUFx12f`` that the builder placed beside the gate, up to nine of them
+  over 150 um. That buffer is replaced by copies in its place, one for
+  each group of at most 4 clusters within 60 um, so that every run carries
+  only its own group and the frame's registers keep their number of
+  stages. Any other such buffer that is the only load of its net is
+  treated the same way.
+* Each table clock pin gets a buffer beside the driver of its feed net,
+  which drives the run to a second buffer beside the table.
 * The builder's delay buffers are taken out from the root down while the
   earliest sink below each stays within 70 ps of the latest arrival that
   no trimming can lower.
@@ -312,10 +322,14 @@ at its far end.
      - ``ICGx1`` LVT
      - 2 to 3 fF
      - 27 to 33
+   * - frame gate
+     - ``ICGx4`` LVT
+     - 5 to 10 fF, two to four ``BUFx12f``
+     - 32 to 37
    * - table clock pin
-     - ``BUFx16f`` LVT
+     - two ``BUFx16f`` LVT
      - 25 fF pin
-     - 80 with the feed wire
+     - 80 with the run between them
    * - delay buffer of the tree builder
      - ``BUFx12f`` LVT
      - 2.4 fF
@@ -340,19 +354,19 @@ at the following latencies.
      - four gate-tree levels, ``ICGx4``, six levels
      - 53 + 58 + 122 + 37 + 160 = 430
    * - half behind a frame gate
-     - four gate-tree levels, ``ICGx4``, three levels, ``ICGx1``, two
+     - four gate-tree levels, ``ICGx4``, three levels, ``ICGx4``, two
        levels
-     - 53 + 58 + 122 + 37 + 80 + 30 + 55 = 435
+     - 53 + 58 + 122 + 37 + 80 + 35 + 55 = 440
 
 The 420 ps of the divided clocks is therefore missed before any
 balancing, by the four gate-tree levels (122 ps) that the divided-clock
 gates sit below. The half-domain flops exchange data with core flops
 (staging to the core bank, link records to the record bank), which must
-then sit within 80 ps of them, at 355 ps or later, so the 350 ps of
+then sit within 80 ps of them, at 360 ps or later, so the 350 ps of
 ``clk_core`` cannot be met at those pairs either. Both targets need the
 divided-clock gates on a branch of their own from the multiplexer, one
 ``BUFx16f`` (about 40 ps with 130 um of wire) in place of the four levels.
-That gives about 350 ps for the half domain, and the ungated core trunk is
+That gives about 360 ps for the half domain, and the ungated core trunk is
 then padded from 276 ps to within 80 ps of it rather than to the latest
 gated branch.
 

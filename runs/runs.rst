@@ -154,3 +154,14 @@ later runs are compared with it. ``route_7`` is read the same way as
      - 79,243 after routing
      - 11,060 after routing
      - ``route_7.rst``
+   * - cts_4
+     - clock tree stage (trial: copies of the frame feed buffers, a
+       second buffer at each table), global routes without repair
+     - not read
+     - not read
+     - not read
+     - 0 on its global routes
+     - not routed
+     - not read
+     - not read
+     - ``cts_4.rst``

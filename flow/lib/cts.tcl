@@ -310,7 +310,52 @@ proc merge {first second} {
   return [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
 }
 
+proc bounds {loads} {
+  lassign [centre [[lindex $loads 0] getInst]] x y
+  set box [list $x $y $x $y]
+  foreach load $loads {
+    lassign [centre [$load getInst]] x y
+    set box [merge $box [list $x $y $x $y]]
+  }
+  return $box
+}
+
+# nearest pair of groups first
+proc group_loads {loads limit size_limit} {
+  set groups {}
+  set boxes {}
+  foreach load $loads {
+    lassign [centre [$load getInst]] x y
+    lappend groups [list $load]
+    lappend boxes [list $x $y $x $y]
+  }
+  while {1} {
+    set best ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        if {[llength [lindex $groups $i]] + [llength [lindex $groups $j]] > $size_limit} {
+          continue
+        }
+        set size [span [merge [lindex $boxes $i] [lindex $boxes $j]]]
+        if {$size <= $limit && ($best eq "" || $size < [lindex $best 0])} {
+          set best [list $size $i $j]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best size i j
+    lset groups $i [concat [lindex $groups $i] [lindex $groups $j]]
+    lset boxes $i [merge [lindex $boxes $i] [lindex $boxes $j]]
+    set groups [lreplace $groups $j $j]
+    set boxes [lreplace $boxes $j $j]
+  }
+  return [list $groups $boxes]
+}
+
 set limit [dbu $clock_leaf_span]
+set feeds {}
 set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set splits 0
 set clusters 0
@@ -341,45 +386,13 @@ foreach net [$block getNets] {
   if {[llength $loads] < 2} {
     continue
   }
-  set groups {}
-  set boxes {}
-  foreach load $loads {
-    lassign [centre [$load getInst]] x y
-    lappend groups [list $load]
-    lappend boxes [list $x $y $x $y]
-  }
-  set whole [lindex $boxes 0]
-  foreach box $boxes {
-    set whole [merge $whole $box]
-  }
+  set whole [bounds $loads]
   if {[span $whole] <= $limit} {
     continue
   }
-
-  # nearest pair of clusters first
-  while {1} {
-    set best ""
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
-        if {[llength [lindex $groups $i]] + [llength [lindex $groups $j]] > $clock_sink_clustering} {
-          continue
-        }
-        set size [span [merge [lindex $boxes $i] [lindex $boxes $j]]]
-        if {$size <= $limit && ($best eq "" || $size < [lindex $best 0])} {
-          set best [list $size $i $j]
-        }
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best size i j
-    lset groups $i [concat [lindex $groups $i] [lindex $groups $j]]
-    lset boxes $i [merge [lindex $boxes $i] [lindex $boxes $j]]
-    set groups [lreplace $groups $j $j]
-    set boxes [lreplace $boxes $j $j]
-  }
+  lassign [group_loads $loads $limit $clock_sink_clustering] groups boxes
   set input [[input_iterm [$driver getInst]] getNet]
+  lappend feeds $input
   foreach group $groups box $boxes {
     lassign $box x0 y0 x1 y1
     set leaf [new_buffer $leaf_master cluster_$clusters $input [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
@@ -399,6 +412,45 @@ foreach net [$block getNets] {
   incr splits
 }
 puts "$splits wide leaves split into $clusters clusters"
+
+# wide feeds
+# Behind a frame gate, the old leaves' feed is one BUFx12f beside the gate, and
+# with the clusters it drove five to nine of them over up to 150 um (width plus
+# height). On global routes those nets reached 720 ps at SS, since a Steiner
+# tree over loads on every side of its driver reaches some of them only by way
+# of the others. Such a buffer is replaced by copies in its place, one for each
+# group of nearby loads, so that every register keeps its number of stages and
+# each run carries only its own group. The copies are kept to the only load of
+# a net, since on a branch net their pins would slow the other branches.
+set limit [dbu $clock_feed_span]
+set copies 0
+foreach feed [lsort -unique $feeds] {
+  set loads [loads_of $feed]
+  if {[span [bounds $loads]] <= $limit} {
+    continue
+  }
+  set inst [[driver_iterm $feed] getInst]
+  set above [[input_iterm $inst] getNet]
+  if {[llength [loads_of $above]] != 1} {
+    puts [format "clock feed %s: %d loads over %.1f um, left on %s" [$feed getName] [llength $loads] \
+      [um [span [bounds $loads]]] [$above getName]]
+    continue
+  }
+  lassign [group_loads $loads $limit $clock_feed_loads] groups boxes
+  set x [lindex [centre $inst] 0]
+  foreach group $groups {
+    set copy [new_buffer [$inst getMaster] feed_$copies $above $x [[$inst getBBox] yMin]]
+    foreach load $group {
+      $load disconnect
+      $load connect $copy
+    }
+    incr copies
+  }
+  puts [format "clock feed %s: %d loads over %.1f um on %d copies of its buffer" [$feed getName] [llength $loads] \
+    [um [span [bounds $loads]]] [llength $groups]]
+  prune $feed
+}
+puts "$copies feed buffers"
 
 # table clock pins on the register tree
 proc leaf_nets {net} {
@@ -453,8 +505,9 @@ proc feed_net {net} {
 # table is clocked with its registers. It is placed beside the driver of that
 # net and drives the run to the table itself. Placed beside the table, it hung
 # up to 100 um of wire on a branch of the register tree, which delayed the
-# other leaves of that branch by up to 40 ps. Note that the long run slows the
-# edge at the table's clock pin, to 200 ps at TT on placement parasitics.
+# other leaves of that branch by up to 40 ps. The run ends on a second buffer
+# beside the table, which drives the clock pin. On the run alone, the edge at
+# the pin was up to 200 ps at TT on placement parasitics.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -491,15 +544,16 @@ foreach {inst name} $macro_clocks {
     set error $above_error
   }
 
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
   lassign [centre [[driver_iterm $feed] getInst]] feed_x feed_y
-  $buffer setLocation [expr {$feed_x - [$macro_buffer getWidth] / 2}] $feed_y
-  $buffer setPlacementStatus PLACED
+  set run [new_buffer $macro_buffer macro_$index $feed $feed_x $feed_y]
+  set box [$inst getBBox]
+  set offset [expr {[dbu 1.0] + [$macro_buffer getWidth] / 2}]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    set pin_x [expr {[$box xMax] + $offset}]
+  } else {
+    set pin_x [expr {[$box xMin] - $offset}]
+  }
+  $pin connect [new_buffer $macro_buffer macro_pin_$index $run $pin_x $y]
   puts [format "%s/%s on clkbuf_macro_%d, fed from %s, leaf at %.1f ps, %.1f ps off" [$inst getName] $macro_clock_pin $index [$feed getName] $target $error]
   incr index
 }

@@ -21,8 +21,14 @@ set clock_divided_stages 8
 set clock_leaf_buffer BUFx8_ASAP7_75t_$primary_vt
 set clock_leaf_span 40
 
-# table clock pins, each on its own buffer; the stage is the buffer's delay
-# at SS with its wire to the table, in ps
+# a split leaf's feed buffer that is the only load of its net is replaced by
+# copies in its place, each driving at most this many loads within this span
+# (width plus height, in um)
+set clock_feed_span 60
+set clock_feed_loads 4
+
+# table clock pins, each behind a buffer at its feed and one beside the table;
+# the stage is the delay at SS of the two with the run between them, in ps
 set clock_macro_buffer BUFx16f_ASAP7_75t_$primary_vt
 set clock_macro_stage 80
 
@@ -38,12 +44,14 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # clock path cells fixed in the RTL, resized ahead of the tree: the root
-# multiplexer and the divided-clock gates drive whole subtrees, and every
-# other gate moves to the clock buffers' flavour
+# multiplexer and the divided-clock gates drive whole subtrees, the frame
+# gates drive the copies of their feed buffer, and every other gate moves to
+# the clock buffers' flavour
 set clock_cell_sizes {
   *u_root_mux.u_cell         AO22x2_ASAP7_75t_L
   *u_half_*_gate.u_icg       ICGx4_ASAP7_75t_L
   *u_quarter_gate.u_icg      ICGx4_ASAP7_75t_L
+  *gen_frame*.u_gate.u_icg   ICGx4_ASAP7_75t_L
   *                          ICGx1_ASAP7_75t_L
 }
 
