@@ -291,9 +291,12 @@ puts "cells [dict size $before] before, [dict size $after] after, [dict size $to
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
 # every other net loses its guides, which the router takes as the nets to
-# route, and their wires stay as the detailed router left them. Should the
-# router stop on a pin without access (DRT-1231) all the guides come back and
-# every net is taken through the router again, as in route_7 (78 minutes).
+# route, and their wires stay as the detailed router left them. That routing
+# gets eight passes: in route_8 ten shorts stayed from the sixth pass on,
+# most likely against wires of nets without guides, which it cannot move.
+# If the router stops on a pin without access (DRT-1231) or leaves any
+# violation, all the guides come back and every net is taken through the
+# router again, as in route_7 (78 minutes).
 if {[dict size $touched]} {
   set all_guides $build_dir/$stage/all.guide
   write_guides $all_guides
@@ -305,9 +308,14 @@ if {[dict size $touched]} {
     }
   }
   puts "route guides cleared on $cleared nets, kept on [dict size $touched]"
-  if {[catch {detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $build_dir/$stage/route_drc_changed.rpt -droute_end_iter 8 -verbose 1} message]} {
     puts "ECO routing of the changed nets stopped: $message"
-    puts "every guide restored, every net routed again"
+    set left -1
+  } else {
+    set left [drt::detailed_route_num_drvs]
+  }
+  if {$left != 0} {
+    puts "$left violations left by the routing of the changed nets, every guide restored, every net routed again"
     read_guides $all_guides
     detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
   }
