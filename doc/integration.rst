@@ -45,9 +45,9 @@ aligned by the same strobe.
 The block's tree starts at the ``clk_core`` pin, passes the test-mode
 multiplexer and reaches the table clock pins, the divided-clock gates and
 every register. On the routed block of the current RTL with extracted
-parasitics (run ``route_7``), its mean insertion delay is 459, 435 and
-428 ps at SS and 273, 259 and 254 ps at FF for clk_core, clk_half and
-clk_quarter, with registers from 402 to 567 ps at SS, against targets of
+parasitics (run ``route_8``), its mean insertion delay is 375, 389 and
+350 ps at SS and 222, 231 and 206 ps at FF for clk_core, clk_half and
+clk_quarter, with registers from 339 to 687 ps at SS, against targets of
 350 ps for clk_core and 420 ps for the divided clocks. The chip's tree
 must allow for these figures until the block's tree meets its targets.
 
@@ -126,7 +126,7 @@ follows ``make final``. The abstract, the three timing models and the pin
 order table are also committed in ``views/``. ``make update-views`` copies
 them there from ``build/views/``, and the sign-off run compares the
 committed copies with the rebuilt ones. The copies now in ``views/`` come
-from run ``route_7``.
+from run ``route_8``.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +231,8 @@ sign-off constraints, and source ``sdc.tcl`` of the sign-off tool for
 The chip applies them as follows:
 
 * Timed alone with the netlist, the SPEF and the kit's Liberty, the SDC
-  gives the block's sign-off timing. On ``route_7``, the sign-off run
-  read -11.2 ps of setup slack at SS and -3.3 ps of hold slack at FF in
+  gives the block's sign-off timing. On ``route_8``, the sign-off run
+  read -11.2 ps of setup slack at SS and -118.9 ps of hold slack at FF in
   func mode.
 * The port delays are the budgets outside the block of the port timing
   table above. The chip's paths to and from the block must meet them
@@ -256,6 +256,6 @@ from the database.
 
 ``clock_report.txt`` is the clock report of ``scripts/clock_report.sh`` on
 the routed block at SS and FF, each corner in its own session. It keeps
-the report's own verdict. On ``route_7`` the insertion and skew targets
+the report's own verdict. On ``route_8`` the insertion and skew targets
 are missed as the clocking section gives, and ``make views`` still writes
 the report, since those misses are open items.

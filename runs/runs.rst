@@ -10,9 +10,9 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_7``, written by ``signoff run signoff/rct_slice.toml --record``;
-later runs are compared with it. ``route_7`` is read the same way as
-``route_3``.
+``route_8``, written by ``signoff run signoff/rct_slice.toml --record``;
+later runs are compared with it. ``route_7`` and ``route_8`` are read the
+same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,18 @@ later runs are compared with it. ``route_7`` is read the same way as
      - 79,243 after routing
      - 11,060 after routing
      - ``route_7.rst``
+   * - route_8
+     - ``make signoff`` at ``df6d27c`` from global routing on, ``cts_3``
+       tree; the ECO's routing stalled and was stopped, GDS, views and
+       the whole sign-off run made from the database before the ECO
+     - -11.2
+     - -14.4
+     - SS -33.9, FF -118.9
+     - 0
+     - 0 router violations; routing, DRC and LVS checks passed
+     - 79,177 after routing
+     - 11,024 after routing
+     - ``route_8.rst``
    * - cts_4
      - clock tree stage (trial: copies of the frame feed buffers, a
        second buffer at each table), global routes without repair

@@ -11,31 +11,35 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_7` after detailed routing, the ECO
-and fill: the link receivers and staging at the west edge, the crossbar,
+The picture is the block of run `route_8` after detailed routing and
+fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
 
-**Status: not signed off.** Run `route_7` is `make signoff` on a clean
-checkout of `e9b0a0e` (RTL `635734c`), the first routed block of the
-current RTL. The flow took 4 h 32 min to GDS, the views and the sign-off
-run another 73 min, and the router converged to 0 violations, but the
-sign-off run ended in SIGNOFF FAIL. The ECO saved
-its database after an extraction that dropped the router's patches, so
-the router's rule check, the DRC deck and the layout check fail on metal
-missing from the routes (minimum area, corner spacing, V1 enclosure). The
-ECO now saves first, which has not been run. The other open items are SS
-setup (-11.2 ps on 4 endpoints in the crossbar's per-table selects), FF
-hold (-3.3 ps on one half-to-core crossing), slew (114 pins at SS, 97 of
-them scan enable pins) and the clock trees (13 of the clock report's 26
-figures, and 789 clock pins over 60 ps at TT). Each stands in
-`signoff/pending` with its cause (`runs/route_7.rst`), the project's own
-scripts under keys without a colon. The gate-level simulation passed on
-the routed netlist (24 of 24 items). A tree-stage trial of a redesigned
-clock tree (`cts_3`) takes the clock report's misses from 9 to 7 at that
-stage, and its script is the flow's tree stage from `ac4ef95` on, not
-yet routed. `make ci` passed in continuous integration on `e9b0a0e` in
-16.3 minutes (the aim is 20).
+**Status: not signed off.** The latest routed block is run `route_8`
+(`runs/route_8.rst`): `make signoff` at `df6d27c` (RTL `635734c`) on the
+build of `route_7` from global routing on, with the clock tree of trial
+`cts_3`. Detailed routing converged to 0 violations, but the ECO's
+routing of the nets that it changed stalled at ten shorts and was
+stopped, so the block was finished, its views built and the whole
+sign-off run made from the database before the ECO. That run ended in
+SIGNOFF FAIL only because the pending rows for routing, DRC and LVS
+still stood when nothing failed under them: the router's rule check, the
+DRC deck and the layout check all passed, so the router's patches now
+reach the GDS. The open items are setup at SS (-11.2 ps on 2 endpoints
+in the crossbar's per-table selects), hold (-33.9 ps at SS and -118.9 ps
+at FF, into staging registers behind the frame clocks), slew (252 pins
+at SS, 66 of them inputs of the frame clocks' cluster buffers up to
+810.1 ps, 94 scan enable pins), the port registers' spread on clk_core
+and clk_half, and 13 of the clock report's 26 figures. Each stands in
+`signoff/pending` with its cause, the project's own scripts under keys
+without a colon. The frame-clock misses come from the `cts_3` tree,
+which trial `cts_4` fixes at the tree stage (flow from `10be291`, not
+routed), and the ECO now falls back to routing every net when the
+routing of the changed nets leaves a violation (`cb83d04`, not run).
+The gate-level simulation passed on the routed netlist (24 of 24 items).
+`make ci` passed in continuous integration at the last landing in 18.3
+minutes (the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -60,33 +64,35 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_7` is the
-routed block of the current RTL (`635734c`), read by the whole `signoff
-run` unless another tool is named. Its placement is that of `route_6`.
+Each figure names its run and the commit of its RTL. `route_8` is the
+latest routed block of the current RTL (`635734c`), read by the whole
+`signoff run` unless another tool is named, and finished without the
+ECO. `route_7` is the block with the ECO. Both have the placement of
+`route_6`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_7`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | -11.2 ps, TNS -18.9 ps, 4 of 21,792 endpoints (crossbar per-table selects) | `route_7`, `signoff run` |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_8` and `route_7`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | -11.2 ps, TNS -14.4 ps, 2 of 21,792 endpoints (crossbar per-table selects); `route_7` -11.2 ps on 4 | `route_8`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | SS met; FF -3.3 ps on 1 endpoint (half to core), in func and shift | `route_7`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | SS latest 566.5, 520.5, 435.4 ps (core, half, quarter), mean 459.3, 434.7, 428.4; FF latest 359.4, 337.1, 258.8 | `route_7`, clock report |
-| Skew within a domain | 80 ps | SS 164.8 (core), 106.5 (half), 9.8 (quarter); FF 120.6, 92.7, 6.5 | `route_7`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | SS 89.6 (core and half), 26.5 (core and quarter); FF 70.8, 24.0 | `route_7`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | SS -33.9 ps, TT -85.5 ps, FF -118.9 ps on 30 endpoints (staging registers behind the frame clocks' cluster buffers), in func and shift; `route_7` with the ECO: SS met, FF -3.3 ps on 1 | `route_8`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | SS latest 492.3, 687.4, 355.1 ps (core, half, quarter), mean 375.4, 388.7, 350.2; FF latest 310.0, 483.3, 208.6 | `route_8`, clock report |
+| Skew within a domain | 80 ps | SS 153.3 (core), 339.3 (half), 7.4 (quarter); FF 114.5, 280.4, 5.2 | `route_8`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | SS 286.5 (core and half), 52.5 (core and quarter); FF 240.9, 41.9 | `route_8`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 54.3% for the current netlist in that outline, taps included | floorplan check, `route_6` |
 | Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_7` |
 | Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_7` |
-| SLVT share | at most 35% of cells | 7.6% of standard cells after routing | `route_7`, final report |
-| Placed instances | about 50,000 | 67,761 after placement; 79,243 after routing (73,043 standard cells, 6,178 taps, 22 macros) | `route_7` |
+| SLVT share | at most 35% of cells | 7.4% of standard cells after routing | `route_8`, final report |
+| Placed instances | about 50,000 | 67,761 after placement; 79,177 after routing (72,977 standard cells, 6,178 taps, 22 macros) | `route_8` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% of all and 90.0% of control mutants killed by the design's own bench (one survivor, see the weaknesses) | `route_7`, `signoff run` |
-| Global routing overflow | none | 0, after 11 extra passes | `route_7` |
-| Detailed routing and antennas | clean | 0 router violations after 10 passes and after the ECO's 9, 0 antenna violations (router's check) | `route_7` |
-| DRC and LVS | no class of error beyond a stock block's | fail: the GDS lacks the router's patches, which the ECO's extraction dropped (V1 enclosure by M2 23,491 markers in 76 of 378 windows, M2 and M3 corner spacing); LVS: 10 M2 shapes of the database missing from the GDS | `route_7`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%) (estimate: typical-only SRAM view) | `route_7`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | 114 pins over 320 ps at SS (97 scan enable pins), worst 363.5 ps; clock 789 of 10,437 pins over 60 ps at TT, worst 300.2 ps | `route_7`, `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% of all and 90.0% of control mutants killed by the design's own bench (one survivor, see the weaknesses) | `route_8`, `signoff run` |
+| Global routing overflow | none | 0, after 7 extra passes | `route_8` |
+| Detailed routing and antennas | clean | 0 router violations after 22 passes, 0 antenna violations (router's check); the router's rule check in sign-off passed | `route_8` |
+| DRC and LVS | no class of error beyond a stock block's | passed in the 76 windows drawn, and the layout check traced every wire of the database in the GDS (`route_7` failed on the patches its ECO lost) | `route_8`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | passed (estimate: typical-only SRAM view); `route_7`: VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%) | `route_8` and `route_7`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | 252 pins over 320 ps at SS (66 frame cluster buffer inputs, 94 scan enable pins), worst 810.1 ps; clock 1 of 10,437 register pins over 60 ps at TT, 69.6 ps | `route_8`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -104,20 +110,19 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of `route_7`'s routed netlist (24 of 24 items) | bench on the current RTL; `route_7`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 89.6 ps at SS (70.8 ps at FF); clk_core and clk_quarter 26.5 and 24.0 ps | `route_7`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met: SIGNOFF FAIL on the routed block of the current RTL (routing, drc and lvs fail on the lost patches; slack, clocks and electrical open) | `route_7`, `signoff run` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlists of `route_7` and `route_8` (24 of 24 items each) | bench on the current RTL; `route_8`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 286.5 ps at SS and 240.9 at FF, behind the frame clocks' cluster buffers (`route_7`: 89.6 and 70.8); clk_core and clk_quarter 52.5 and 41.9 ps | `route_8`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met: SIGNOFF FAIL on the routed block of the current RTL (routing, drc and lvs only on stale pending rows, since removed; slack, clocks and electrical open) | `route_8`, `signoff run` |
 
 ## Views and release
 
 `make views` builds the chip's views from the final routed database, and
 `views/` holds the committed abstract, timing models and pin table. The
-committed views were generated from run `route_7` and equal the rebuilt
-ones (`rebuilt`, 5 of 5, in the recording run). Release 1.0 has not been
-made. `signoff run signoff/rct_slice.toml --release` on `route_7` (views
-of `ee0dcbb`) ended in SIGNOFF FAIL: 24 checks passed, `record` among
-them, and routing, drc, lvs, slack, clocks and electrical failed, since
-the release bars admit no open item.
+committed views were generated from run `route_8` and equal the rebuilt
+ones (`rebuilt`, 5 of 5). Release 1.0 has not been made: the release
+bars admit no open item, and `route_8` has open slack, clock and
+electrical items. The last release run, on `route_7` (views of
+`ee0dcbb`), ended in SIGNOFF FAIL with 24 checks passed.
 
 ## Known weaknesses
 
@@ -129,26 +134,36 @@ the release bars admit no open item.
   levels of the gate tree. The tree stage of trial `cts_3` moves those
   gates onto a branch of their own after the tree, splits wide leaves and
   trims the builder's delay buffers, which takes the misses at that stage
-  from 9 to 7, but leaves 17 table clock pins over 60 ps at TT and has
-  not been routed. It also found that the tree stage reads only the
-  clocks of the SDC, so that an arrival from `test_mode` through the root
-  multiplexer inflated the ungated branch's mean in the trimming.
-- Setup at global routing was +3.5 ps in `route_7`, short of the +30 ps
-  asked for before detailed routing, and the routes took it to -52.1 ps
-  before the ECO. The worst paths run from the one-hot select registers
-  through the crossbar's and-or to the per-table selected words, in the
-  busiest part of the core bank.
-- The ECO's routing reads every guide of the block and takes it through
-  the router's passes again (78 minutes in `route_7`), and the ECO
-  repairs the slow corner only, so the FF hold miss of one half-to-core
-  path is left. Its repair sees the changed nets on wire-load models
-  (EST-0027), and the routes then took 13.7 ps of the setup it gained.
+  from 9 to 7. Routed in `route_8`, its split frame leaves hang on one
+  buffer beside each frame gate, and 47 cluster buffer inputs were over
+  320 ps at SS on the global routes (up to 720.3 ps) and 66 after
+  detailed routing (up to 810.1 ps). Trial `cts_4` replaces those buffers
+  by copies, one per group of at most four clusters, and puts a second
+  buffer beside each table: no clock buffer input over 320 ps and no
+  table clock pin over 60 ps at TT on its global routes, still 7 misses
+  of the clock report at the tree stage. Its tree stage is the flow's
+  from `10be291` on and has not been routed.
+- Setup at global routing was +3.5 ps in `route_7` and +5.7 ps in
+  `route_8`, short of the +30 ps asked for before detailed routing, and
+  the routes took it to -52.1 and -11.2 ps. The worst paths run from the
+  one-hot select registers through the crossbar's and-or to the per-table
+  selected words, in the busiest part of the core bank.
+- The ECO has not yet finished in its current form. In `route_8` the
+  routing of the nets that it changed, with the other nets' guides
+  cleared, left ten shorts from its sixth pass on and was stopped after
+  58 minutes, so that block carries none of the ECO's repairs. From
+  `cb83d04` on that routing gets eight passes, and any violation it
+  leaves brings every guide back for a routing of every net, as in
+  `route_7` (78 minutes). A new session with the guides cleared stopped
+  on a pin without access (DRT-1231), so the SS ECO stays in the
+  router's session. The FF hold ECO, in a session of its own, has not
+  run. The repair sees the changed nets on wire-load models (EST-0027),
+  and in `route_7` the routes then took 13.7 ps of the setup it gained.
 - The scan enable tree's leaf nets carry up to 141 loads, and their SE
   pins are over the 320 ps slew limit at every corner (97 pins at SS in
-  `route_7`). The flow's slew repair does not buffer them.
-- The GDS of `route_7` lacks 10 short M2 shapes of the database at wire
-  ends beside scan flop pins (sign-off's `lvs` check, `gds/wires`). The
-  cause is not yet found.
+  `route_7`, 94 after detailed routing in `route_8`). The ECO splits such
+  nets into groups of at most 32 loads behind copies of their driver,
+  which `route_8` did on four nets but did not finish.
 - From global routing on, `route_7` did not repeat `route_6`, although
   every input and the thread count were the same. Placement and the tree
   stage repeated exactly.
