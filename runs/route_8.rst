@@ -193,7 +193,9 @@ s), the broken and swapped copies failed as they must, the four-state
 simulation passed, the clock report with one clk_half register 150 ps
 late failed as it must, and so did the final report with a 1% SLVT limit
 (7.4%). A second sign-off run without ``--record``, with the pending rows
-removed, was started at 00:27.
+removed, took 34 minutes at ``-j 14``::
+
+   SIGNOFF OPEN rct_slice (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
 
 Not done
 --------

@@ -26,7 +26,8 @@ sign-off run made from the database before the ECO. That run ended in
 SIGNOFF FAIL only because the pending rows for routing, DRC and LVS
 still stood when nothing failed under them: the router's rule check, the
 DRC deck and the layout check all passed, so the router's patches now
-reach the GDS. The open items are setup at SS (-11.2 ps on 2 endpoints
+reach the GDS. With those rows removed, a second run ended in SIGNOFF
+OPEN (27 checks passed, `record` among them). The open items are setup at SS (-11.2 ps on 2 endpoints
 in the crossbar's per-table selects), hold (-33.9 ps at SS and -118.9 ps
 at FF, into staging registers behind the frame clocks), slew (252 pins
 at SS, 66 of them inputs of the frame clocks' cluster buffers up to
@@ -112,7 +113,7 @@ tree and hold repair add.
 |---|---|---|
 | 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlists of `route_7` and `route_8` (24 of 24 items each) | bench on the current RTL; `route_8`, `signoff run` |
 | 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 286.5 ps at SS and 240.9 at FF, behind the frame clocks' cluster buffers (`route_7`: 89.6 and 70.8); clk_core and clk_quarter 52.5 and 41.9 ps | `route_8`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met: SIGNOFF FAIL on the routed block of the current RTL (routing, drc and lvs only on stale pending rows, since removed; slack, clocks and electrical open) | `route_8`, `signoff run` |
+| 3. Sign-off in both modes | not met: SIGNOFF OPEN on the routed block of the current RTL, 27 checks passed, slack, clocks and electrical open | `route_8`, `signoff run` |
 
 ## Views and release
 
