@@ -35,9 +35,17 @@ at SS, 66 of them inputs of the frame clocks' cluster buffers up to
 and clk_half, and 13 of the clock report's 26 figures. Each stands in
 `signoff/pending` with its cause, the project's own scripts under keys
 without a colon. The frame-clock misses come from the `cts_3` tree,
-which trial `cts_4` fixes at the tree stage (flow from `10be291`, not
-routed), and the ECO now falls back to routing every net when the
-routing of the changed nets leaves a violation (`cb83d04`, not run).
+which trial `cts_4` fixes at the tree stage.
+
+Run `route_9` (`runs/route_9.rst`) is `make signoff` at `ef491d2` from
+an empty build folder, with the `cts_4` tree. It reached detailed
+routing with no clock pin over the slew limit, and the router converged
+to 0 violations in 13 passes. The SS ECO repaired setup (-24.2 ps before
+it) and split seven scan enable nets, but the routing of its changed
+nets left 12 shorts on M2 against wires of nets that kept no guide, so
+the fallback of `cb83d04` routed every net again. That routing was still
+running when the session ended, so `route_9` has no sign-off verdict
+yet, and every figure below is still `route_8`'s.
 The gate-level simulation passed on the routed netlist (24 of 24 items).
 `make ci` passed in continuous integration at the last landing in 18.3
 minutes (the aim is 20).
@@ -144,9 +152,10 @@ electrical items. The last release run, on `route_7` (views of
   table clock pin over 60 ps at TT on its global routes, still 7 misses
   of the clock report at the tree stage. Its tree stage is the flow's
   from `10be291` on and has not been routed.
-- Setup at global routing was +3.5 ps in `route_7` and +5.7 ps in
-  `route_8`, short of the +30 ps asked for before detailed routing, and
-  the routes took it to -52.1 and -11.2 ps. The worst paths run from the
+- Setup at global routing was +3.5 ps in `route_7`, +5.7 ps in
+  `route_8` and +13.1 ps in `route_9`, short of the +30 ps asked for
+  before detailed routing, and the routes took it to -52.1, -11.2 and
+  -24.2 ps. The worst paths run from the
   one-hot select registers through the crossbar's and-or to the per-table
   selected words, in the busiest part of the core bank.
 - The ECO has not yet finished in its current form. In `route_8` the
@@ -155,7 +164,10 @@ electrical items. The last release run, on `route_7` (views of
   58 minutes, so that block carries none of the ECO's repairs. From
   `cb83d04` on that routing gets eight passes, and any violation it
   leaves brings every guide back for a routing of every net, as in
-  `route_7` (78 minutes). A new session with the guides cleared stopped
+  `route_7` (78 minutes). In `route_9` the eight passes left 12 shorts
+  on M2, each between a changed net and a wire of a net without a guide,
+  five of them on the footprint of a cell that legalization moved under
+  such wires, so that fallback ran. A new session with the guides cleared stopped
   on a pin without access (DRT-1231), so the SS ECO stays in the
   router's session. The FF hold ECO, in a session of its own, has not
   run. The repair sees the changed nets on wire-load models (EST-0027),
