@@ -9,8 +9,9 @@ swap file was added on the machine before it, since the router's session
 had reached 46.3 GB of the 47 in ``route_8``; no stage used it up to the
 point recorded here.
 
-The run had not ended when this record was written (see the last
-section), so it has no sign-off verdict.
+The run had not ended when this record was written: it was stopped in
+the FF ECO stage at the session's end, so it has no sign-off verdict
+(see the last section).
 
 Stages up to global routing
 ---------------------------
@@ -118,3 +119,42 @@ This confirms the cause that ``route_8`` could only suspect. As
 ``cb83d04`` provides, every guide was then restored and every net taken
 through the router again in the same session, from 05:52, with 25 GB in
 use at its start.
+
+The routing of every net did not remove them. It ran 61 passes in 1 h 3
+min (peak 33.9 GB, 778,822 um of wire)::
+
+   pass         0     1      2     3     4    5    6   7   8   9   10  11  12  13 ... 60
+   violations   9502  10092  2771  2285  737  289  163 76  47  43  24  19  13  13 ... 12
+
+and ended with the same 12 shorts at the same places as the routing of
+the changed nets (``route_drc.rpt`` of the stage equals
+``route_drc_changed.rpt`` line for line). The stage saved that database
+and ended without an error, since it checks only that every net is
+routed, so the detailed routing stage (16,946 s with the ECO) hands a
+block with 12 shorts to the FF ECO. In ``route_7`` the same routing of
+every net, in a new session, ended clean. The likely cause is that the
+router's second and third runs in one session keep the wires that it
+holds from its first, but that was not checked.
+
+On the extraction of that database at SS, setup was -7.3 ps (TNS
+-8.8 ps), hold at SS +2.4 ps, and 20 pins were over the slew limit (worst
+396.2 ps on ``place7915/A``, none a scan enable or clock pin).
+
+Fix for the next run
+--------------------
+
+The routing after an ECO will, first, give the nets named in the
+remaining violations their guides back and destroy their wires, then
+route again for eight passes, and only then hand the block to a routing
+of every net in a new session of its own, which also frees the 25 to
+46 GB that the router's session holds. That change was written and its
+parts (the net names of the violation report, reading the guides back)
+tried on this run's database, but it is not in the flow yet, since it
+would make the stamped detailed routing stage of this run run again.
+
+State at the end of the session
+-------------------------------
+
+The detailed routing stage (with the SS ECO) was stamped at 07:07, and
+the FF ECO stage (``make eco``) was running when the session ended. Fill,
+GDS, views, the sign-off run and the project's scripts were not reached.

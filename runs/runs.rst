@@ -179,14 +179,14 @@ same way as ``route_3``.
      - ``cts_4.rst``
    * - route_9
      - ``make signoff`` at ``ef491d2`` from an empty build folder,
-       ``cts_4`` tree; detailed routing clean, the SS ECO's routing of
-       its changed nets left 12 shorts and its routing of every net was
-       still running at the session's end, so no sign-off verdict
-     - -24.2 after detailed routing (+13.1 at global routing)
-     - -68.7 after detailed routing
-     - SS +3.4 after detailed routing; FF -1.6 at global routing
+       ``cts_4`` tree; detailed routing clean, the SS ECO's routing
+       left 12 shorts, which its routing of every net kept; stopped in
+       the FF ECO at the session's end, so no sign-off verdict
+     - -7.3 after the SS ECO (-24.2 before it, +13.1 at global routing)
+     - -8.8 after the SS ECO
+     - SS +2.4 after the SS ECO; FF -1.6 at global routing
      - 0
-     - 0 router violations before the ECO
-     - 79,300 before the ECO
+     - 0 router violations before the ECO, 12 shorts after it
+     - 79,388 after the SS ECO
      - not read
      - ``route_9.rst``

@@ -42,9 +42,10 @@ an empty build folder, with the `cts_4` tree. It reached detailed
 routing with no clock pin over the slew limit, and the router converged
 to 0 violations in 13 passes. The SS ECO repaired setup (-24.2 ps before
 it) and split seven scan enable nets, but the routing of its changed
-nets left 12 shorts on M2 against wires of nets that kept no guide, so
-the fallback of `cb83d04` routed every net again. That routing was still
-running when the session ended, so `route_9` has no sign-off verdict
+nets left 12 shorts on M2 against wires of nets that kept no guide, and
+the fallback of `cb83d04`, a routing of every net in the same session,
+kept the same 12 shorts (SS setup -7.3 ps after it). The run was stopped
+in the FF ECO at the session's end, so `route_9` has no sign-off verdict
 yet, and every figure below is still `route_8`'s.
 The gate-level simulation passed on the routed netlist (24 of 24 items).
 `make ci` passed in continuous integration at the last landing in 18.3
@@ -167,7 +168,8 @@ electrical items. The last release run, on `route_7` (views of
   `route_7` (78 minutes). In `route_9` the eight passes left 12 shorts
   on M2, each between a changed net and a wire of a net without a guide,
   five of them on the footprint of a cell that legalization moved under
-  such wires, so that fallback ran. A new session with the guides cleared stopped
+  such wires, so that fallback ran, and it kept the same 12 shorts
+  through 61 passes in the router's own session. A new session with the guides cleared stopped
   on a pin without access (DRT-1231), so the SS ECO stays in the
   router's session. The FF hold ECO, in a session of its own, has not
   run. The repair sees the changed nets on wire-load models (EST-0027),
