@@ -10,7 +10,7 @@ had reached 46.3 GB of the 47 in ``route_8``; no stage used it up to the
 point recorded here.
 
 The run had not ended when this record was written: it was stopped in
-the FF ECO stage at the session's end, so it has no sign-off verdict
+the FF ECO stage near the session's end, so it has no sign-off verdict
 (see the last section).
 
 Stages up to global routing
@@ -156,5 +156,6 @@ State at the end of the session
 -------------------------------
 
 The detailed routing stage (with the SS ECO) was stamped at 07:07, and
-the FF ECO stage (``make eco``) was running when the session ended. Fill,
-GDS, views, the sign-off run and the project's scripts were not reached.
+the FF ECO stage (``make eco``), three minutes in, was stopped at 07:15
+so that the work could land within the session. Fill, GDS, views, the
+sign-off run and the project's scripts were not reached.
