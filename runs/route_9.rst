@@ -156,6 +156,6 @@ State at the end of the session
 -------------------------------
 
 The detailed routing stage (with the SS ECO) was stamped at 07:07, and
-the FF ECO stage (``make eco``), three minutes in, was stopped at 07:15
+the FF ECO stage (``make eco``), eight minutes in, was stopped at 07:15
 so that the work could land within the session. Fill, GDS, views, the
 sign-off run and the project's scripts were not reached.
