@@ -19,7 +19,7 @@ LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	cts scan_restitch cts_repair global_route detail_route eco final views update-views route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
+	cts scan_restitch cts_repair global_route detail_route eco eco_setup final views update-views route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
 	check-floorplan-bad ci-flow early signoff clean
 
 all: reports
@@ -76,21 +76,28 @@ global_route: cts_repair
 	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
 	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
-# the ECO at SS runs in the detailed router's session, the one at FF in a
-# session of its own; only the nets that an ECO changes keep route guides, so
-# the router routes those alone
+# the SS ECO runs in the detailed router's session and routes the nets that
+# it changed; the FF ECO repairs hold in a session of its own and routes every
+# net from the existing wires; SS setup is then repaired by threshold voltage
+# swaps, which keep the routes
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
 	  --outputs $(call DB,detail_route) $(call DB,eco_slow) -- $(ROUTE_OPENROAD) flow/lib/detail_route.tcl
 
 eco: detail_route
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_CORNER=fast ECO_FROM=eco_slow ECO_TO=eco $(RUN) $(BUILD)/eco \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_slow ECO_TO=eco $(RUN) $(BUILD)/eco \
 	  --inputs $(call DB,eco_slow) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl \
-	  flow/lib/eco.tcl flow/lib/extract.tcl --outputs $(call DB,eco) -- $(ROUTE_OPENROAD) flow/lib/eco.tcl
+	  flow/lib/eco_hold.tcl flow/lib/extract.tcl --outputs $(call DB,eco) $(BUILD)/eco/$(DESIGN)_repaired.spef \
+	  -- $(ROUTE_OPENROAD) flow/lib/eco_hold.tcl
 
-final: eco
-	$(RUN) $(BUILD)/final --inputs $(call DB,eco) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
+eco_setup: eco
+	ECO_FROM=eco ECO_TO=eco_setup $(RUN) $(BUILD)/eco_setup --inputs $(call DB,eco) $(BUILD)/eco/$(DESIGN)_repaired.spef \
+	  $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/eco_setup.tcl \
+	  --outputs $(call DB,eco_setup) -- $(OPENROAD) flow/lib/eco_setup.tcl
+
+final: eco_setup
+	$(RUN) $(BUILD)/final --inputs $(call DB,eco_setup) $(LIB) $(BLOCK_DIR)/finish.tcl flow/lib/finish.tcl \
 	  --outputs $(call DB,final) $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
 	  -- $(OPENROAD) flow/lib/finish.tcl
 

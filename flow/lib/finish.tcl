@@ -3,7 +3,7 @@ source $::env(BLOCK_DIR)/finish.tcl
 set out_dir $build_dir/final
 
 # the database is written before extraction, which drops the router's patches
-read_db [stage_db eco]
+read_db [stage_db eco_setup]
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
