@@ -26,8 +26,25 @@ step() {
   fi
 }
 
+finish() {
+  for name in "${failures[@]}"; do
+    echo "failed step: $name"
+  done
+  echo "signoff: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+}
+
+# without a routed block and its views every later step would fail, and the
+# make targets among them would start the flow again, so the run ends here
 step flow make final route-reports THREADS="$threads"
-step views make views THREADS="$threads"
+[ "$failed" -eq 0 ] && step views make views THREADS="$threads"
+if [ "$failed" -ne 0 ]; then
+  echo "the later steps did not run"
+  failures+=("not run: signoff scan_shift fourstate clock_report clock_report_bad slvt_bad")
+  finish
+fi
+
 # SIGNOFF_FLAGS adds flags to the sign-off run, such as --record
 read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 step signoff signoff run signoff/rct_slice.toml -j "$threads" --out "$out" "${flags[@]}"
@@ -39,8 +56,4 @@ step clock_report bash scripts/clock_report.sh "$final/rct_slice.odb"
 step clock_report_bad make check-clock-report-bad THREADS="$threads"
 step slvt_bad make check-slvt-bad THREADS="$threads"
 
-for name in "${failures[@]}"; do
-  echo "failed step: $name"
-done
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
