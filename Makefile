@@ -78,8 +78,8 @@ global_route: cts_repair
 
 # the SS ECO runs in the detailed router's session and routes the nets that
 # it changed; the FF ECO repairs hold in a session of its own and routes every
-# net from the existing wires; SS setup is then repaired by threshold voltage
-# swaps, which keep the routes
+# net again (it stops on DRT-1231 on route_9's database); SS setup is then
+# repaired by threshold voltage swaps, which keep the routes
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl flow/lib/extract.tcl \

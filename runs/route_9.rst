@@ -159,3 +159,64 @@ The detailed routing stage (with the SS ECO) was stamped at 07:07, and
 the FF ECO stage (``make eco``), eight minutes in, was stopped at 07:15
 so that the work could land within the session. Fill, GDS, views, the
 sign-off run and the project's scripts were not reached.
+
+FF ECO in a new session (``0904b44``)
+-------------------------------------
+
+The next session left the stamped stages of this run in place and
+replaced the FF ECO: hold repair at FF in a session of its own, then a
+routing of every net with every guide, which must end without a router
+or antenna violation, and a new stage that repairs SS setup by threshold
+voltage swaps alone (``eco_setup``). ``make signoff`` at ``0904b44``
+skipped every stage up to detailed routing as unchanged. The FF view of
+the SS ECO's database, on its extraction::
+
+   worst slack max 286.81
+   worst slack min -5.61      (rank_write_data[8]/D)
+   place7915/A   320.00  321.38   -1.38 (VIOLATED)
+
+Hold repair with the 20 ps margin found 588 endpoints under it and
+ended at +11.1 ps; legalization placed 581 new cells, by at most
+10.2 um, and 1,157 nets were marked to be routed again. 340 routed nets
+had no guide in the database and got theirs back from the SS ECO's copy.
+
+The router of the new session did not start from the existing wires, as
+the script assumed: it assigned tracks for every guide afresh (460,057
+vertical and 348,039 horizontal wires) and stopped 20% into its first
+pass::
+
+   [ERROR DRT-1231] Pin readback_table\[0\]/SE does not have access point
+   Error: eco_hold.tcl, 132 DRT-1231
+
+The stage failed after 848 s, and again after 801 s when it was run
+alone. A router started in a new session on the SS ECO's database as it
+is, without the FF repair, stopped on the same pin at the same point, so
+the repair is not the cause. The flop's row holds the same cells at the
+same places in the detailed routing database, in the SS ECO's and after
+the FF repair, so no moved or new neighbour is either. In the detailed
+router's own session the same flop was routed without a violation. This
+is the DRT-1231 that the ECO's comments record from ``route_7``; that
+record shows that ``route_7``'s routing of every net ran in the
+router's own session, so the note above that it ran in a new session is
+wrong.
+
+A routed database of this block can therefore be routed again only in
+the detailed router's own session. The FF hold miss (-5.6 ps on one
+endpoint) and the SS ECO's 12 shorts stay open on this database.
+
+``make signoff`` did not stop after the failed flow step: its sign-off
+run found no database, and its clock report check started the flow again
+through ``make``. The sign-off run's ``--record`` rewrote the run table's
+sign-off record with the missing files, which was not kept.
+``scripts/signoff.sh`` now ends after a failed flow or views step
+(``a8d66d8``). The ``eco_setup`` stage has not run.
+
+Next fix
+--------
+
+Both ECO routings must stay in the detailed router's session: the SS
+ECO with the neighbour nets of its remaining violations routed again (see
+above), and FF hold repaired without moving a wire, by swaps to a slower
+threshold voltage on the hold paths, whose routes stay valid because the
+R, L and SL cells share their outline and pins. That needs a change to
+the ECO script, so detailed routing (2 h 20 min) runs again.

@@ -180,11 +180,12 @@ same way as ``route_3``.
    * - route_9
      - ``make signoff`` at ``ef491d2`` from an empty build folder,
        ``cts_4`` tree; detailed routing clean, the SS ECO's routing
-       left 12 shorts, which its routing of every net kept; stopped in
-       the FF ECO at the session's end, so no sign-off verdict
+       left 12 shorts, which its routing of every net kept; the FF ECO
+       of ``0904b44`` in a new session stopped on DRT-1231, so no
+       sign-off verdict
      - -7.3 after the SS ECO (-24.2 before it, +13.1 at global routing)
      - -8.8 after the SS ECO
-     - SS +2.4 after the SS ECO; FF -1.6 at global routing
+     - SS +2.4 and FF -5.6 after the SS ECO; FF -1.6 at global routing
      - 0
      - 0 router violations before the ECO, 12 shorts after it
      - 79,388 after the SS ECO

@@ -2,8 +2,11 @@
 # new session. A routing of the changed nets alone, with the other nets'
 # guides cleared, left M2 shorts against wires that it could not move
 # (route_8: 10, route_9: 12), and a second routing of every net in that
-# same session kept them through 61 passes (route_9). Every net therefore
-# keeps its guide here, and the router starts from the existing wires.
+# same session kept them through 61 passes (route_9), so every net keeps
+# its guide here. On route_9's database the router of a new session
+# assigns tracks for every guide afresh and stops in its first pass on
+# DRT-1231 (no access point on readback_table[0]/SE), with or without the
+# repair, so this stage does not yet reach its end.
 source [file dirname [info script]]/common.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 source $::env(BLOCK_DIR)/route.tcl

@@ -44,9 +44,13 @@ to 0 violations in 13 passes. The SS ECO repaired setup (-24.2 ps before
 it) and split seven scan enable nets, but the routing of its changed
 nets left 12 shorts on M2 against wires of nets that kept no guide, and
 the fallback of `cb83d04`, a routing of every net in the same session,
-kept the same 12 shorts (SS setup -7.3 ps after it). The run was stopped
-in the FF ECO at the session's end, so `route_9` has no sign-off verdict
-yet, and every figure below is still `route_8`'s.
+kept the same 12 shorts (SS setup -7.3 ps after it, FF hold -5.6 ps on
+one endpoint). The FF ECO of `0904b44`, a hold repair and a routing of
+every net in a new session, stopped in the router's first pass on
+DRT-1231 (no access point on `readback_table[0]/SE`), which a new
+session's router also reports on the SS ECO's database as it is. So
+`route_9` has no sign-off verdict, and every figure below is still
+`route_8`'s.
 The gate-level simulation passed on the routed netlist (24 of 24 items).
 `make ci` passed in continuous integration at the last landing in 18.3
 minutes (the aim is 20).
@@ -136,6 +140,14 @@ electrical items. The last release run, on `route_7` (views of
 
 ## Known weaknesses
 
+- A detailed router started in a new session on a routed database of
+  this block stops in its first pass on DRT-1231 (no access point on
+  `readback_table[0]/SE`), although the router's own session routed that
+  pin (`route_9`, `route_7`). So the FF ECO stage, which routes in a new
+  session, does not reach its end, and the FF branch of
+  `flow/lib/eco.tcl` is no longer used by the flow; it stays until that
+  script is changed next, since it is an input of the stamped detailed
+  routing stage.
 - The clock tree misses insertion at SS on every clock and the skew
   inside clk_core and clk_half (run `route_7` routed: latest registers
   566.5, 520.5 and 435.4 ps against 350 and 420, clk_core skew 164.8 ps
@@ -242,10 +254,11 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
 | `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the SS ECO in the router's session, the FF ECO, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the SS ECO in the router's session, the FF ECO, the SS threshold voltage swaps, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
-| `make eco` | the ECO on the routed database, in the chain to `final`. At SS, in the detailed router's session: repeaters on clock nets over the slew limit, wide signal nets over it split into groups of at most 32 loads, slew, setup and hold repair. At FF, in a session of its own: hold repair. Each extracts the routes in a separate session, which keeps the router's patches, and routes again only the nets that it changed |
+| `make eco` | the ECO on the routed database, in the chain to `final`. At SS, in the detailed router's session: repeaters on clock nets over the slew limit, wide signal nets over it split into groups of at most 32 loads, slew, setup and hold repair, and a routing of the nets that it changed. At FF, in a session of its own: hold repair and a routing of every net, which must end with no router or antenna violation (on `route_9`'s database this router stops on DRT-1231 in its first pass). Each extracts the routes in a separate session, which keeps the router's patches |
+| `make eco_setup` | SS setup repair on the routed database by threshold voltage swaps alone, which keep every route, on the extraction of the FF ECO's routes (not yet run) |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
 | `bash tests/scan_shift/run.sh [--broken \| --swapped] [--chains RECORD] NETLIST` | the scan shift simulation through all 16 chains against the restitch stage's chain record (Icarus, about 3 minutes); the broken and swapped copies must fail |
 | `bash tests/cases/corner_mix/run.sh` | the small case that shows the timer taking SS delays for a generated clock's capture path at FF when both corners are loaded |
