@@ -1,25 +1,12 @@
-# The ECO on the routed database, one corner a session, on parasitics
-# extracted from the routing: at SS the clock repeaters, the split of wide
-# nets, slew, setup and then hold repair; at FF, in a second session on the
-# first one's result, hold repair alone, which the global-route repair left
-# 3.3 ps short on one path in route_7. Only the nets that a session changes
-# keep route guides, so the router routes those and leaves every other wire
-# as it is.
-#
-# The SS session is the detailed router's own (detail_route.tcl sources this
-# file with the routed database loaded): a new session in which the router
-# met the nets without guides stopped on a pin without access (DRT-1231, on
-# route_7's routed database), and the router's session of route_7 did not.
-if {![info exists eco_corner]} {
-  source [file dirname [info script]]/common.tcl
-  source $::env(BLOCK_DIR)/clock.tcl
-  source $::env(BLOCK_DIR)/route.tcl
-  set eco_corner $::env(ECO_CORNER)
-  set eco_from $::env(ECO_FROM)
-  set eco_to $::env(ECO_TO)
-  set ::clock_tree_built 1
-  open_stage $eco_from $eco_to $eco_corner
-}
+# The SS ECO on the routed database, in the detailed router's own session
+# (detail_route.tcl sources this file with the routed database loaded), on
+# parasitics extracted from the routing: clock repeaters, the split of wide
+# nets, slew, setup and then hold repair. Only the nets that it changes keep
+# route guides, so the router routes those and leaves every other wire as it
+# is. A router in a new session on a routed database assigns tracks for
+# every guide afresh and stopped in its first pass on a pin without access
+# (DRT-1231) on route_7's and route_9's databases; the router's own session
+# did not. The FF hold repair is the stage of eco_hold.tcl.
 set corner $eco_corner
 set from $eco_from
 set stage $eco_to
@@ -234,17 +221,11 @@ set before [cell_states]
 set pins_before [net_pins]
 
 global_route -start_incremental
-if {$corner eq "slow"} {
-  split_clock_wires
-  split_wide_nets
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
-  repair_timing -hold
-} else {
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-  set_dont_use $hold_cells
-}
+split_clock_wires
+split_wide_nets
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+repair_timing -hold
 
 # only new and resized cells move in legalization
 set kept {}
@@ -290,39 +271,129 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
-# every other net loses its guides, which the router takes as the nets to
-# route, and their wires stay as the detailed router left them. That routing
-# gets eight passes: in route_8 ten shorts stayed from the sixth pass on,
-# most likely against wires of nets without guides, which it cannot move.
-# If the router stops on a pin without access (DRT-1231) or leaves any
-# violation, all the guides come back and every net is taken through the
-# router again, as in route_7 (78 minutes).
+# Nets named by the router: the sources of each violation in its report
+# ("srcs: net:NAME iterm:INST/PIN inst:NAME ..."), and the pin of a stop on a
+# pin without access (DRT-1231). Supply nets are left out. A report that
+# cannot be read, or violations without a signal net among their sources,
+# stop the stage.
+proc pin_net {name} {
+  set iterm [$::block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "router names pin $name, which the database does not hold"
+  }
+  return [$iterm getNet]
+}
+
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set nets [dict create]
+  set markers 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr markers
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach token [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $token -> name]} {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          error "router report names net $name, which the database does not hold"
+        }
+      } elseif {[regexp {^iterm:(.+)$} $token -> name]} {
+        set net [pin_net $name]
+      } else {
+        continue
+      }
+      if {$net ne "NULL" && [routed_net $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $stream
+  if {$markers && ![dict size $nets]} {
+    error "$markers violations in $report name no signal or clock net"
+  }
+  puts "$markers violations in $report name [dict size $nets] signal and clock nets"
+  return $nets
+}
+
+# Only the nets to route keep their guides; the router takes those as the
+# nets to route and leaves every other wire as the detailed router left it.
+# A round gets eight passes. In route_8 and route_9 that left 10 and 12 M2
+# shorts, each between a changed net and a wire of a net without a guide
+# (five of route_9's on a crossbar cell that legalization moved), which the
+# router cannot move; a routing of every net in the same session then kept
+# route_9's 12 shorts through 61 passes. So the nets named in the violations
+# left (and the net of a pin without access, DRT-1231) lose their wires,
+# get their guides back and join the next round, up to four rounds; the
+# stage stops, with its database saved, on any violation left after them.
+set max_rounds 4
 if {[dict size $touched]} {
   set all_guides $build_dir/$stage/all.guide
   write_guides $all_guides
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+  set reroute $touched
+  set round 0
+  while {1} {
+    incr round
+    foreach net [$block getNets] {
       $net clearGuides
-      incr cleared
     }
-  }
-  puts "route guides cleared on $cleared nets, kept on [dict size $touched]"
-  if {[catch {detailed_route -output_drc $build_dir/$stage/route_drc_changed.rpt -droute_end_iter 8 -verbose 1} message]} {
-    puts "ECO routing of the changed nets stopped: $message"
-    set left -1
-  } else {
-    set left [drt::detailed_route_num_drvs]
-  }
-  if {$left != 0} {
-    puts "$left violations left by the routing of the changed nets, every guide restored, every net routed again"
     read_guides $all_guides
-    detailed_route -output_drc $build_dir/$stage/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![dict exists $reroute [$net getName]] && [llength [$net getGuides]]} {
+        $net clearGuides
+        incr cleared
+      }
+    }
+    puts "ECO routing round $round: guides kept on [dict size $reroute] nets, cleared on $cleared"
+    set report $build_dir/$stage/route_drc_round$round.rpt
+    file delete -force $report
+    set named [dict create]
+    if {[catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]} {
+      puts "ECO routing round $round stopped: $message"
+      if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        error "ECO routing round $round stopped: $message"
+      }
+      set net [pin_net $pin]
+      dict set named [$net getName] $net
+      set left -1
+    } else {
+      set left [drt::detailed_route_num_drvs]
+      if {$left} {
+        set named [marker_nets $report]
+      }
+    }
+    puts "ECO routing round $round: $left violations left"
+    if {$left == 0} {
+      break
+    }
+    if {$round == $max_rounds} {
+      save_stage $stage
+      error "$left router violations left after $round ECO routing rounds"
+    }
+    set added 0
+    dict for {name net} $named {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![dict exists $reroute $name]} {
+        incr added
+      }
+      dict set reroute $name $net
+    }
+    puts "ECO routing round $round: wires of [dict size $named] named nets destroyed, $added of them new to the routing"
   }
 } else {
   puts "no net changed, nothing to route"
 }
-check_antennas -report_file $build_dir/$stage/antenna.rpt
+set antennas [check_antennas -report_file $build_dir/$stage/antenna.rpt]
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
@@ -330,6 +401,9 @@ if {![design_is_routed]} {
 # extraction drops the router's patches from the database, so it is saved
 # first (route_7 lost 172,979 patches and broke V1 enclosure in the GDS)
 save_stage $stage
+if {$antennas} {
+  error "$antennas antenna violations left after the ECO"
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/$stage/${design}_repaired.spef
 write_spef $spef
