@@ -77,9 +77,9 @@ global_route: cts_repair
 	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
 # the SS ECO runs in the detailed router's session and routes the nets that
-# it changed; the FF ECO repairs hold in a session of its own and routes every
-# net again (it stops on DRT-1231 on route_9's database); SS setup is then
-# repaired by threshold voltage swaps, which keep the routes
+# it changed; FF hold and then SS setup are repaired in sessions of their own
+# by threshold voltage swaps alone, which keep the routes (a router in a new
+# session stopped on DRT-1231 on route_9's database)
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl flow/lib/extract.tcl \

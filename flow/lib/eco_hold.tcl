@@ -1,12 +1,18 @@
-# FF hold repair on the routed block, then a routing of every net in this
-# new session. A routing of the changed nets alone, with the other nets'
-# guides cleared, left M2 shorts against wires that it could not move
-# (route_8: 10, route_9: 12), and a second routing of every net in that
-# same session kept them through 61 passes (route_9), so every net keeps
-# its guide here. On route_9's database the router of a new session
-# assigns tracks for every guide afresh and stops in its first pass on
-# DRT-1231 (no access point on readback_table[0]/SE), with or without the
-# repair, so this stage does not yet reach its end.
+# FF hold repair on the routed block by threshold voltage swaps alone, in a
+# session of its own. The R, L and SL versions of a cell share their outline
+# and pin shapes (read in the kit's LEFs), so a swap keeps every route and
+# the block needs no new routing. Route_9 showed why no routing is done
+# here: a router in a new session on a routed database assigns tracks for
+# every guide afresh and stopped in its first pass on a pin without access
+# (DRT-1231, readback_table[0]/SE), with or without a hold repair.
+#
+# Each endpoint under the target at FF gets the cells of its worst hold path
+# swapped, from the endpoint back, to the next slower threshold voltage
+# (SL to L, L to R), one at a time, until it meets the target or no cell of
+# that path is left to slow. Swapped cells are marked dont_touch, so that
+# the SS setup repair by swaps that follows leaves them; an endpoint that
+# the swaps cannot mend is listed, and the stage goes on: the sign-off run
+# judges hold.
 source [file dirname [info script]]/common.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 source $::env(BLOCK_DIR)/route.tcl
@@ -16,33 +22,13 @@ set stage $::env(ECO_TO)
 file mkdir $build_dir/$stage
 open_stage $from $stage fast
 set_propagated_clock [all_clocks]
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set block [ord::get_db_block]
 
-proc routed_net {net} {
-  return [expr {[$net getSigType] in {SIGNAL CLOCK}}]
-}
-
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [$::block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $states
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[routed_net $net]} {
-      set names [lmap iterm [$net getITerms] { $iterm getName }]
-      dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] { $bterm getName }]]]
-    }
-  }
-  return $pins
-}
+# the hold target at FF in ps: the sign-off limit is 0
+# 3 ps above the limit, for the difference between this extraction and the
+# sign-off run's
+set hold_target 3.0
+set max_swaps 400
 
 proc report_stage {title} {
   puts "\n$title, fast corner"
@@ -53,24 +39,7 @@ proc report_stage {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# guides of the SS ECO
-# an SS ECO whose own routing came out clean saved guides only on the nets
-# that it changed, so the others come back from its copy of every guide
-set unguided 0
-foreach net [$block getNets] {
-  if {[routed_net $net] && ![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  puts "$unguided routed nets without a guide, every guide read from $from"
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  read_guides $build_dir/$from/all.guide
-}
-
-# parasitics of the routes
+# parasitics of the routes, which the swaps keep
 define_process_corner -ext_model_index 0 X
 set spef $build_dir/$stage/${design}_routed.spef
 set ::env(EXTRACT_FROM) $from
@@ -80,72 +49,116 @@ exec openroad -no_init -no_splash -threads $threads -exit [file dirname [info sc
 read_spef $spef
 report_stage "after the SS ECO"
 
-# hold repair
-set before [cell_states]
-set pins_before [net_pins]
-global_route -start_incremental
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin -max_buffer_percent 10
-set_dont_use $hold_cells
+# the next slower threshold voltage of a master, or "" if there is none
+proc slower_cell {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set next [dict get {SL L L R R ""} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$stem$next]
+  if {![llength $cells]} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
 
-# only new and resized cells move in legalization
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+proc min_slack {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {![llength $ends]} {
+    error "no hold path ends at [get_full_name $pin]"
   }
+  return [get_property [lindex $ends 0] slack]
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# wires of changed nets
-set touched [dict create]
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-dict for {name state} [cell_states] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [routed_net $net]} {
-      dict set touched [$net getName] $net
+# combinational cells of the worst hold path into pin, endpoint first
+proc hold_path_cells {pin} {
+  set end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+  set cells {}
+  foreach point [lreverse [get_property $end points]] {
+    set p [get_property $point pin]
+    if {[get_property $p direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $p]]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $p lib_pin_name]] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {$name ni $cells} {
+      lappend cells $name
     }
   }
+  return $cells
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+set swapped {}
+set swaps 0
+set unmended {}
+set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+  -slack_max $hold_target]
+puts "[llength $ends] endpoints under $hold_target ps of hold slack at FF"
+# a swap updates the timing and frees the path ends found before it, so the
+# endpoints are kept by name
+set endpoints [lmap end $ends { get_full_name [get_property $end endpoint] }]
+foreach pin_name $endpoints {
+  set pin [get_pins $pin_name]
+  set slack [min_slack $pin]
+  set start $slack
+  while {$slack < $hold_target} {
+    set changed 0
+    foreach name [hold_path_cells $pin] {
+      set inst [get_cells $name]
+      set slower [slower_cell [get_property [get_lib_cells -of_objects $inst] name]]
+      if {$slower eq "" || $swaps >= $max_swaps} {
+        continue
+      }
+      set dbinst [$block findInst $name]
+      if {[$dbinst isDoNotTouch]} {
+        # a cell that an earlier endpoint slowed may be slowed again
+        if {$name ni $swapped} {
+          continue
+        }
+        unset_dont_touch $inst
+      }
+      set master [$dbinst getMaster]
+      replace_cell $inst $slower
+      set new [[$block findInst $name] getMaster]
+      if {[$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]} {
+        error "$name: [$master getName] swapped to [$new getName], another outline"
+      }
+      set_dont_touch $inst
+      if {$name ni $swapped} {
+        lappend swapped $name
+      }
+      incr swaps
+      set changed 1
+      break
+    }
+    if {!$changed} {
+      break
+    }
+    set slack [min_slack $pin]
+  }
+  if {$slack < $hold_target} {
+    lappend unmended [format "%s %.2f" $pin_name $slack]
+  }
+  if {$slack != $start} {
+    puts [format "hold %s: %.2f ps -> %.2f ps" $pin_name $start $slack]
   }
 }
-puts "[dict size $touched] nets changed by the hold repair"
-global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
-
-# routing of every net
-detailed_route -output_drc $build_dir/$stage/route_drc.rpt -drc_report_iter_step 4 \
-  -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $build_dir/$stage/antenna.rpt]
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+puts "$swaps swaps to a slower threshold voltage on [llength $swapped] cells"
+foreach line $unmended {
+  puts "hold under the target after the swaps: $line ps"
 }
 
-# saved ahead of extraction, which drops the router's patches
 save_stage $stage
-if {$violations || $antennas} {
-  error "$violations router and $antennas antenna violations remain"
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$stage/${design}_repaired.spef
-read_spef $build_dir/$stage/${design}_repaired.spef
-report_stage "after the FF ECO"
+file copy -force $spef $build_dir/$stage/${design}_repaired.spef
+report_stage "after the FF swaps"
 report_design_area
