@@ -24,9 +24,8 @@ open_stage $from $stage fast
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# the hold target at FF in ps: the sign-off limit is 0
-# 3 ps above the limit, for the difference between this extraction and the
-# sign-off run's
+# the hold target at FF in ps: 3 ps above the sign-off limit of 0, for the
+# difference between this extraction and the sign-off run's
 set hold_target 3.0
 set max_swaps 400
 
