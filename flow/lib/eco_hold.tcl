@@ -1,18 +1,8 @@
-# FF hold repair on the routed block by threshold voltage swaps alone, in a
-# session of its own. The R, L and SL versions of a cell share their outline
-# and pin shapes (read in the kit's LEFs), so a swap keeps every route and
-# the block needs no new routing. Route_9 showed why no routing is done
-# here: a router in a new session on a routed database assigns tracks for
-# every guide afresh and stopped in its first pass on a pin without access
-# (DRT-1231, readback_table[0]/SE), with or without a hold repair.
-#
-# Each endpoint under the target at FF gets the cells of its worst hold path
-# swapped, from the endpoint back, to the next slower threshold voltage
-# (SL to L, L to R), one at a time, until it meets the target or no cell of
-# that path is left to slow. Swapped cells are marked dont_touch, so that
-# the SS setup repair by swaps that follows leaves them; an endpoint that
-# the swaps cannot mend is listed, and the stage goes on: the sign-off run
-# judges hold.
+# FF hold is repaired by threshold voltage swaps alone. The R, L and SL
+# versions of a cell share outline and pin shapes, so the routes stay, and
+# no router runs here: in a new session on a routed database it stopped on
+# DRT-1231 (route_9). Swapped cells are marked dont_touch, so that the SS
+# setup swaps after this stage leave them.
 source [file dirname [info script]]/common.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 source $::env(BLOCK_DIR)/route.tcl
@@ -72,7 +62,7 @@ proc min_slack {pin} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# combinational cells of the worst hold path into pin, endpoint first
+# combinational cells of the worst hold path, endpoint first
 proc hold_path_cells {pin} {
   set end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
   set cells {}
