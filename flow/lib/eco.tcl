@@ -6,7 +6,8 @@
 # is. A router in a new session on a routed database assigns tracks for
 # every guide afresh and stopped in its first pass on a pin without access
 # (DRT-1231) on route_7's and route_9's databases; the router's own session
-# did not. The FF hold repair is the stage of eco_hold.tcl.
+# did not. What its routing leaves is routed by eco_route.tcl, and FF hold
+# is repaired by eco_hold.tcl.
 set corner $eco_corner
 set from $eco_from
 set stage $eco_to
@@ -16,6 +17,7 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+source [file dirname [info script]]/route_nets.tcl
 
 # The timer reads extracted parasitics only from SPEF; nets that repair
 # changes then fall back to wire load models (EST-0027) until the end. The
@@ -46,9 +48,6 @@ proc cell_states {} {
   return $states
 }
 
-proc routed_net {net} {
-  return [expr {[$net getSigType] in {SIGNAL CLOCK}}]
-}
 
 proc net_pins {} {
   set pins [dict create]
@@ -271,139 +270,48 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
-# Nets named by the router: the sources of each violation in its report
-# ("srcs: net:NAME iterm:INST/PIN inst:NAME ..."), and the pin of a stop on a
-# pin without access (DRT-1231). Supply nets are left out. A report that
-# cannot be read, or violations without a signal net among their sources,
-# stop the stage.
-proc pin_net {name} {
-  set iterm [$::block findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "router names pin $name, which the database does not hold"
-  }
-  return [$iterm getNet]
-}
-
-proc marker_nets {report} {
-  if {![file exists $report]} {
-    error "router report $report is missing"
-  }
-  set nets [dict create]
-  set markers 0
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-      incr markers
-      continue
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach token [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $token -> name]} {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} {
-          error "router report names net $name, which the database does not hold"
-        }
-      } elseif {[regexp {^iterm:(.+)$} $token -> name]} {
-        set net [pin_net $name]
-      } else {
-        continue
-      }
-      if {$net ne "NULL" && [routed_net $net]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $stream
-  if {$markers && ![dict size $nets]} {
-    error "$markers violations in $report name no signal or clock net"
-  }
-  puts "$markers violations in $report name [dict size $nets] signal and clock nets"
-  return $nets
-}
-
-# Only the nets to route keep their guides; the router takes those as the
-# nets to route and leaves every other wire as the detailed router left it.
-# A round gets eight passes. In route_8 and route_9 that left 10 and 12 M2
-# shorts, each between a changed net and a wire of a net without a guide
-# (five of route_9's on a crossbar cell that legalization moved), which the
-# router cannot move; a routing of every net in the same session then kept
-# route_9's 12 shorts through 61 passes. So the nets named in the violations
-# left (and the net of a pin without access, DRT-1231) lose their wires,
-# get their guides back and join the next round, up to four rounds; the
-# stage stops, with its database saved, on any violation left after them.
-set max_rounds 4
+# Only the nets that changed keep their guides; the router takes those as
+# the nets to route and leaves every other wire as it is. Eight passes left
+# 15 shorts in route_10, each between a changed net and a net without a
+# guide. Later rounds in this session, with both nets' wires destroyed and
+# their guides back, kept the same shorts at the same places (route_10, as
+# route_9's routing of every net did), so what is left goes to the routing
+# stage of eco_route.tcl, in a new session, with the report of this one.
+set report $build_dir/$stage/route_drc.rpt
+file delete -force $report
+write_guides $build_dir/$stage/all.guide
 if {[dict size $touched]} {
-  set all_guides $build_dir/$stage/all.guide
-  write_guides $all_guides
-  set reroute $touched
-  set round 0
-  while {1} {
-    incr round
-    foreach net [$block getNets] {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
       $net clearGuides
+      incr cleared
     }
-    read_guides $all_guides
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![dict exists $reroute [$net getName]] && [llength [$net getGuides]]} {
-        $net clearGuides
-        incr cleared
-      }
+  }
+  puts "ECO routing: guides kept on [dict size $touched] nets, cleared on $cleared"
+  if {[catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "ECO routing stopped: $message"
     }
-    puts "ECO routing round $round: guides kept on [dict size $reroute] nets, cleared on $cleared"
-    set report $build_dir/$stage/route_drc_round$round.rpt
-    file delete -force $report
-    set named [dict create]
-    if {[catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]} {
-      puts "ECO routing round $round stopped: $message"
-      if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-        error "ECO routing round $round stopped: $message"
-      }
-      set net [pin_net $pin]
-      dict set named [$net getName] $net
-      set left -1
-    } else {
-      set left [drt::detailed_route_num_drvs]
-      if {$left} {
-        set named [marker_nets $report]
-      }
-    }
-    puts "ECO routing round $round: $left violations left"
-    if {$left == 0} {
-      break
-    }
-    if {$round == $max_rounds} {
-      save_stage $stage
-      error "$left router violations left after $round ECO routing rounds"
-    }
-    set added 0
-    dict for {name net} $named {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {![dict exists $reroute $name]} {
-        incr added
-      }
-      dict set reroute $name $net
-    }
-    puts "ECO routing round $round: wires of [dict size $named] named nets destroyed, $added of them new to the routing"
+    # the pin's net goes to the next stage as if the report named it
+    set net [pin_net $pin]
+    set channel [open $report w]
+    puts $channel "violation type: no access point\n\tsrcs: net:[$net getName]"
+    close $channel
+    puts "ECO routing stopped on $pin without access: $message"
+  } else {
+    puts "ECO routing: [drt::detailed_route_num_drvs] violations left"
   }
 } else {
   puts "no net changed, nothing to route"
 }
-set antennas [check_antennas -report_file $build_dir/$stage/antenna.rpt]
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+if {![file exists $report]} {
+  close [open $report w]
 }
 
 # extraction drops the router's patches from the database, so it is saved
 # first (route_7 lost 172,979 patches and broke V1 enclosure in the GDS)
 save_stage $stage
-if {$antennas} {
-  error "$antennas antenna violations left after the ECO"
-}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/$stage/${design}_repaired.spef
 write_spef $spef
