@@ -1,5 +1,5 @@
-# The violations that the SS ECO's routing left are routed again in a
-# session of its own, since the router of that session kept its shorts
+# The violations that the SS ECO's routing left, and the nets that it left
+# without a wire, are routed again in a session of its own, since the router of that session kept its shorts
 # through later rounds (route_10). The nets named in its report lose their
 # wires and keep their guides; every other net keeps its wires and no guide.
 # A router in a new session can stop on a pin without access (DRT-1231) on a
@@ -30,6 +30,20 @@ if {[file exists $access_nets]} {
   }
   close $channel
 }
+
+# In route_10 the SS ECO's session left 407 nets without a wire, most
+# likely neighbours of its violations whose wires its router ripped up and
+# could not route again without a guide; they are routed here as well.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[routed_net $net] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![dict exists $nets [$net getName]]} {
+    dict set nets [$net getName] $net
+    incr unrouted
+  }
+}
+puts "$unrouted nets without a wire"
 
 set left 0
 if {[dict size $nets]} {
@@ -74,10 +88,8 @@ if {[dict size $nets]} {
 }
 
 set antennas [check_antennas -report_file $build_dir/$stage/antenna.rpt]
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
+set routed [design_is_routed -verbose]
 save_stage $stage
-if {$left || $antennas} {
-  error "$left router and $antennas antenna violations remain"
+if {$left || $antennas || !$routed} {
+  error "$left router and $antennas antenna violations remain, every net routed: $routed"
 }
