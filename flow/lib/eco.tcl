@@ -6,7 +6,7 @@
 # is. A router in a new session on a routed database assigns tracks for
 # every guide afresh and stopped in its first pass on a pin without access
 # (DRT-1231) on route_7's and route_9's databases; the router's own session
-# did not. What its routing leaves is routed by eco_route.tcl, and FF hold
+# did not. The nets that it changes are routed by eco_route.tcl, and FF hold
 # is repaired by eco_hold.tcl.
 set corner $eco_corner
 set from $eco_from
@@ -270,51 +270,11 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
-# Only the nets that changed keep their guides; the router takes those as
-# the nets to route and leaves every other wire as it is. Eight passes left
-# 15 shorts in route_10, each between a changed net and a net without a
-# guide. Later rounds in this session, with both nets' wires destroyed and
-# their guides back, kept the same shorts at the same places (route_10, as
-# route_9's routing of every net did), so what is left goes to the routing
-# stage of eco_route.tcl, in a new session, with the report of this one.
-set report $build_dir/$stage/route_drc.rpt
-file delete -force $report
+# The changed nets are routed by eco_route.tcl in a new session. The router
+# of this session, given only the changed nets' guides, left shorts against
+# the wires of nets without a guide that later rounds with both nets'
+# wires destroyed kept at the same places, and it left 407 nets beside them
+# without a wire (route_10); given every guide, it kept route_9's shorts
+# through 61 passes. A router in a new session routed such nets clean.
 write_guides $build_dir/$stage/all.guide
-if {[dict size $touched]} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "ECO routing: guides kept on [dict size $touched] nets, cleared on $cleared"
-  if {[catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      error "ECO routing stopped: $message"
-    }
-    # the pin's net goes to the next stage as if the report named it
-    set net [pin_net $pin]
-    set channel [open $report w]
-    puts $channel "violation type: no access point\n\tsrcs: net:[$net getName]"
-    close $channel
-    puts "ECO routing stopped on $pin without access: $message"
-  } else {
-    puts "ECO routing: [drt::detailed_route_num_drvs] violations left"
-  }
-} else {
-  puts "no net changed, nothing to route"
-}
-if {![file exists $report]} {
-  close [open $report w]
-}
-
-# extraction drops the router's patches from the database, so it is saved
-# first (route_7 lost 172,979 patches and broke V1 enclosure in the GDS)
 save_stage $stage
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/$stage/${design}_repaired.spef
-write_spef $spef
-read_spef $spef
-report_stage "after repair"
-report_design_area
