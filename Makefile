@@ -76,10 +76,9 @@ global_route: cts_repair
 	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
 	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
-# the SS ECO runs in the detailed router's session, and the nets that it
-# changed are routed in a new session, which is started again when it
-# stops on a pin without access (exit code 3). FF hold and then SS setup
-# are repaired by threshold voltage swaps alone, which keep the routes
+# the SS ECO runs in the detailed router's session, and every net is then
+# routed again in a new session. FF hold and then SS setup are repaired by
+# threshold voltage swaps alone, which keep the routes
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl flow/lib/route_nets.tcl \
@@ -90,7 +89,7 @@ eco_route: detail_route
 	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_slow ECO_TO=eco_route $(RUN) $(BUILD)/eco_route \
 	  --inputs $(call DB,eco_slow) $(BUILD)/eco_slow/all.guide $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/route_nets.tcl flow/lib/eco_route.tcl \
-	  flow/lib/eco_route.sh --outputs $(call DB,eco_route) -- bash flow/lib/eco_route.sh $(ROUTE_OPENROAD) flow/lib/eco_route.tcl
+	  --outputs $(call DB,eco_route) -- $(ROUTE_OPENROAD) flow/lib/eco_route.tcl
 
 eco: eco_route
 	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_route ECO_TO=eco $(RUN) $(BUILD)/eco \

@@ -1,13 +1,9 @@
 # The SS ECO on the routed database, in the detailed router's own session
 # (detail_route.tcl sources this file with the routed database loaded), on
 # parasitics extracted from the routing: clock repeaters, the split of wide
-# nets, slew, setup and then hold repair. Only the nets that it changes keep
-# route guides, so the router routes those and leaves every other wire as it
-# is. A router in a new session on a routed database assigns tracks for
-# every guide afresh and stopped in its first pass on a pin without access
-# (DRT-1231) on route_7's and route_9's databases; the router's own session
-# did not. The nets that it changes are routed by eco_route.tcl, and FF hold
-# is repaired by eco_hold.tcl.
+# nets, slew, setup and then hold repair. The changed nets lose their wires
+# and get global routes, and eco_route.tcl routes every net again in a new
+# session. FF hold is repaired by eco_hold.tcl.
 set corner $eco_corner
 set from $eco_from
 set stage $eco_to
@@ -270,11 +266,6 @@ dict for {name net} $touched {
 puts "cells [dict size $before] before, [dict size $after] after, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 
-# The changed nets are routed by eco_route.tcl in a new session. The router
-# of this session, given only the changed nets' guides, left shorts against
-# the wires of nets without a guide that later rounds with both nets'
-# wires destroyed kept at the same places, and it left 407 nets beside them
-# without a wire (route_10); given every guide, it kept route_9's shorts
-# through 61 passes. A router in a new session routed such nets clean.
+# no routing here: see eco_route.tcl
 write_guides $build_dir/$stage/all.guide
 save_stage $stage
