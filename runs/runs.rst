@@ -191,3 +191,19 @@ same way as ``route_3``.
      - 79,388 after the SS ECO
      - not read
      - ``route_9.rst``
+   * - route_10
+     - ``make signoff`` at ``d40ae8c`` from an empty build folder on a
+       new machine, ECO of ``c8e0636``; detailed routing clean in 14
+       passes (55 min); the SS ECO's routing rounds kept 8 shorts and
+       left 407 nets without a wire, so the flow stopped there. Trials of
+       ``eco_route`` in a new session: 18 nets clean, 425 nets 206
+       violations after 14 passes, 213 nets stopped on DRT-1231. No
+       sign-off verdict
+     - -23.7 after detailed routing, +15.9 at global routing
+     - -91.2 after detailed routing
+     - SS +1.4 after detailed routing; FF +18.3 at global routing
+     - 0
+     - 0 router violations after detailed routing, 20 after the SS ECO
+     - 79,509 after the SS ECO
+     - not read
+     - ``route_10.rst``

@@ -49,8 +49,20 @@ one endpoint). The FF ECO of `0904b44`, a hold repair and a routing of
 every net in a new session, stopped in the router's first pass on
 DRT-1231 (no access point on `readback_table[0]/SE`), which a new
 session's router also reports on the SS ECO's database as it is. So
-`route_9` has no sign-off verdict, and every figure below is still
-`route_8`'s.
+`route_9` has no sign-off verdict.
+
+Run `route_10` (`runs/route_10.rst`) is `make signoff` at `d40ae8c` from
+an empty build folder on a new machine, with routing rounds in the SS
+ECO (`c8e0636`). Global routing ended at +15.9 ps setup at SS and FF
+hold +18.3 ps after its FF session; detailed routing converged to 0
+violations in 14 passes in 55 minutes. The SS ECO's rounds kept 8 shorts
+at the same places through four rounds and left 407 neighbour nets
+without a wire, so the flow stopped there after 2 h 54 min. Trials of a
+routing of the changed nets alone in a new session either converged
+slowly or stopped on DRT-1231, and the flow now routes every net again
+in a new session after the SS ECO (`642a10f`), which has not yet been
+run to its end. `route_10` has no sign-off verdict either, and every
+figure below is still `route_8`'s.
 The gate-level simulation passed on the routed netlist (24 of 24 items).
 `make ci` passed in continuous integration at the last landing in 18.3
 minutes (the aim is 20).
@@ -141,13 +153,10 @@ electrical items. The last release run, on `route_7` (views of
 ## Known weaknesses
 
 - A detailed router started in a new session on a routed database of
-  this block stops in its first pass on DRT-1231 (no access point on
-  `readback_table[0]/SE`), although the router's own session routed that
-  pin (`route_9`, `route_7`). So the FF ECO stage, which routes in a new
-  session, does not reach its end, and the FF branch of
-  `flow/lib/eco.tcl` is no longer used by the flow; it stays until that
-  script is changed next, since it is an input of the stamped detailed
-  routing stage.
+  this block, with other nets' wires kept, can stop on DRT-1231 (a pin
+  without access point): `readback_table[0]/SE` in `route_9`,
+  `u_ring_crossbar.bank[155]/SE` in `route_10`. The `eco_route` stage
+  therefore keeps no wire.
 - The clock tree misses insertion at SS on every clock and the skew
   inside clk_core and clk_half (run `route_7` routed: latest registers
   566.5, 520.5 and 435.4 ps against 350 and 420, clk_core skew 164.8 ps
@@ -171,21 +180,23 @@ electrical items. The last release run, on `route_7` (views of
   -24.2 ps. The worst paths run from the
   one-hot select registers through the crossbar's and-or to the per-table
   selected words, in the busiest part of the core bank.
-- The ECO has not yet finished in its current form. In `route_8` the
-  routing of the nets that it changed, with the other nets' guides
-  cleared, left ten shorts from its sixth pass on and was stopped after
-  58 minutes, so that block carries none of the ECO's repairs. From
-  `cb83d04` on that routing gets eight passes, and any violation it
-  leaves brings every guide back for a routing of every net, as in
-  `route_7` (78 minutes). In `route_9` the eight passes left 12 shorts
-  on M2, each between a changed net and a wire of a net without a guide,
-  five of them on the footprint of a cell that legalization moved under
-  such wires, so that fallback ran, and it kept the same 12 shorts
-  through 61 passes in the router's own session. A new session with the guides cleared stopped
-  on a pin without access (DRT-1231), so the SS ECO stays in the
-  router's session. The FF hold ECO, in a session of its own, has not
-  run. The repair sees the changed nets on wire-load models (EST-0027),
-  and in `route_7` the routes then took 13.7 ps of the setup it gained.
+- The ECO has not yet finished on a routed block. The router's own
+  session, given only the changed nets' guides, leaves shorts between
+  changed nets and nets without a guide that no later round clears, even
+  with both nets' wires destroyed and their guides back (`route_9`: 12,
+  `route_10`: 8 of 20 violations), and it rips up neighbour nets that it
+  cannot route again without a guide (407 nets left without a wire in
+  `route_10`, which its violation report does not show). Given every
+  guide it kept `route_9`'s shorts through 61 passes. In a new session,
+  18 nets routed clean in 7 passes, while 213 to 425 nets converged slowly
+  (206 violations after 14 passes) or met DRT-1231 (see the record of
+  `route_10`). The repair sees the changed nets on wire-load models
+  (EST-0027), and in `route_7` the routes then took 13.7 ps of the setup
+  it gained. FF hold is repaired by threshold voltage swaps alone
+  (`flow/lib/eco_hold.tcl`), which keep the routes. The routing of every
+  net after the SS ECO (`eco_route`, from `642a10f`), that stage and the
+  SS setup swaps after it (`eco_setup`) have not yet run to their end on
+  a routed block.
 - The scan enable tree's leaf nets carry up to 141 loads, and their SE
   pins are over the 320 ps slew limit at every corner (97 pins at SS in
   `route_7`, 94 after detailed routing in `route_8`). The ECO splits such
@@ -254,11 +265,13 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
 | `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the SS ECO in the router's session, the FF ECO, the SS threshold voltage swaps, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the FF hold swaps, the SS setup swaps, fill, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
-| `make eco` | the ECO on the routed database, in the chain to `final`. At SS, in the detailed router's session: repeaters on clock nets over the slew limit, wide signal nets over it split into groups of at most 32 loads, slew, setup and hold repair, and a routing of the nets that it changed. At FF, in a session of its own: hold repair and a routing of every net, which must end with no router or antenna violation (on `route_9`'s database this router stops on DRT-1231 in its first pass). Each extracts the routes in a separate session, which keeps the router's patches |
-| `make eco_setup` | SS setup repair on the routed database by threshold voltage swaps alone, which keep every route, on the extraction of the FF ECO's routes (not yet run) |
+| `make detail_route` | detailed routing, then in the router's session the SS ECO on the extraction of its routes: repeaters on clock nets over the slew limit, wide signal nets over it split into groups of at most 32 loads, slew, setup and hold repair; the changed nets lose their wires |
+| `make eco_route` | every net routed again from its global route in a new session after the SS ECO; fails on any router or antenna violation or unrouted net |
+| `make eco` | FF hold repair on the routed database by swaps to a slower threshold voltage along each failing endpoint's worst hold path, which keep every route (swapped cells are kept from the SS swaps after it) |
+| `make eco_setup` | SS setup repair on the routed database by threshold voltage swaps alone, which keep every route (not yet run) |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
 | `bash tests/scan_shift/run.sh [--broken \| --swapped] [--chains RECORD] NETLIST` | the scan shift simulation through all 16 chains against the restitch stage's chain record (Icarus, about 3 minutes); the broken and swapped copies must fail |
 | `bash tests/cases/corner_mix/run.sh` | the small case that shows the timer taking SS delays for a generated clock's capture path at FF when both corners are loaded |
