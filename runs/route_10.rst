@@ -182,7 +182,7 @@ first detailed routing did (55 minutes here). No wire is fixed, so no
 pin can be closed in by one. The route_7 record has the only earlier
 routing of every net after an ECO: it ended clean in 78 minutes and took
 13.7 ps of the setup that the ECO had gained. This stage was started on
-the SS ECO's database of the probe above at 20:27.
+the SS ECO's database of the probe above (see the end of this record).
 
 State at the end of the session
 -------------------------------
@@ -205,3 +205,9 @@ Next run
 commit: about 35 minutes to global routing and 55 for detailed routing
 on this machine, the SS ECO, a second routing of every net of about the
 same length, then the swaps, fill, views and the sign-off run.
+
+The routing of every net in ``eco_route``, started at 20:27, had passed
+three passes when the session ended (60,295, 24,051 and 23,162
+violations, against 59,090, 23,124 and 22,095 in the first detailed
+routing), 44 minutes in, and was ended by the stop. Its result is not
+known.
