@@ -167,5 +167,17 @@ if {[dict size [cell_outlines]] != [dict size $before]} {
 }
 puts "$changed_cells cells swapped to another threshold voltage"
 
+# the FF stage's dont_touch marks kept its cells from the swaps above and
+# go now: global_connect in the finish stage leaves a marked cell's supply
+# pins unconnected (route_11: scan_in_11_buffer)
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr cleared
+  }
+}
+puts "$cleared dont_touch marks cleared"
+
 save_stage $stage
 report_setup "after the swaps"

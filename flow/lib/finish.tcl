@@ -7,6 +7,22 @@ read_db [stage_db eco_setup]
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
+
+# every supply pin on a supply net: global_connect leaves the pins of a
+# dont_touch instance as they are, and in route_11 the cell that the FF
+# stage had swapped and marked (scan_in_11_buffer) kept VDD and VSS
+# unconnected, which the sign-off run's IR check could not count
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
+}
 save_stage final
 write_def $out_dir/$design.def
 write_verilog -remove_cells [concat $filler_masters $tap_master] $out_dir/$design.v
