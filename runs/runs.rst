@@ -10,9 +10,9 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_8``, written by ``signoff run signoff/rct_slice.toml --record``;
-later runs are compared with it. ``route_7`` and ``route_8`` are read the
-same way as ``route_3``.
+``route_11``, written by ``signoff run signoff/rct_slice.toml --record``;
+later runs are compared with it. ``route_7``, ``route_8`` and
+``route_11`` are read the same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,19 @@ same way as ``route_3``.
      - 79,509 after the SS ECO
      - not read
      - ``route_10.rst``
+   * - route_11
+     - ``make signoff --record`` from an empty build folder at
+       ``06905c3``, finished from the SS setup stage at ``476e991``;
+       detailed routing clean in 13 passes, the SS ECO, every net routed
+       again clean in 15 passes, FF and SS swaps; SIGNOFF OPEN, 26
+       checks passed, slack (hold), clocks and electrical open
+     - +6.3 at SS, all corners met (-44.5 after the first detailed
+       routing, +4.7 at global routing)
+     - 0
+     - func FF -12.3, SS -2.2; shift SS -30.4 (input paths from
+       ``link_data``)
+     - 0
+     - 0 router violations, DRC deck passed
+     - 79,523
+     - 11,126
+     - ``route_11.rst``
