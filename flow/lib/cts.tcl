@@ -424,7 +424,10 @@ puts "$splits wide leaves split into $clusters clusters"
 # a net, since on a branch net their pins would slow the other branches.
 set limit [dbu $clock_feed_span]
 set copies 0
-foreach feed [lsort -unique $feeds] {
+# by name, since a list of database objects sorts by their addresses, which
+# change from run to run
+foreach name [lsort -unique [lmap net $feeds { $net getName }]] {
+  set feed [$block findNet $name]
   set loads [loads_of $feed]
   if {[span [bounds $loads]] <= $limit} {
     continue

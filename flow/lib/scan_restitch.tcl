@@ -175,7 +175,10 @@ close $report
 
 # buffers left on the old chains' wires
 set removed 0
-foreach net [lsort -unique $old_nets] {
+# by name, since a list of database objects sorts by their addresses, which
+# change from run to run; a net that an earlier walk removed is found no more
+foreach name [lsort -unique [lmap net $old_nets { $net getName }]] {
+  set net [$block findNet $name]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set loaded 0
     foreach iterm [$net getITerms] {
