@@ -48,6 +48,19 @@ proc read_flow_sdc {stage} {
   read_sdc $copy
 }
 
+# The SDC ties each port's delay to a register clock pin near its clock's
+# mean arrival (at_mean_arrival), chosen when the SDC is read. Read before
+# the clocks are propagated, every pin ties and the choice is arbitrary:
+# route_11's flow timed FF hold from link_data[120] to the tap register
+# gen_link[7].u_link_receiver.taps[8] at +37.0 ps, where the sign-off run,
+# and this session after a second read, had -12.3 ps. Every stage after
+# the tree reads the SDC again once its clocks are propagated and its
+# parasitics are set.
+proc reread_flow_sdc {stage} {
+  read_flow_sdc $stage
+  set_propagated_clock [all_clocks]
+}
+
 proc set_layer_parasitics {} {
   source $::platform_dir/setRC.tcl
 }

@@ -11,6 +11,7 @@ open_stage $::env(REPAIR_FROM) $::env(REPAIR_TO) $corner
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+reread_flow_sdc $::env(REPAIR_TO)
 
 puts "\nafter the tree, $corner corner"
 report_worst_slack -max

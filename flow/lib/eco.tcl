@@ -26,6 +26,7 @@ set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -threads $threads -exit [file dirname [info script]]/extract.tcl \
   >@ stdout 2>@ stderr
 read_spef $spef
+reread_flow_sdc $stage
 
 proc report_stage {title} {
   puts "\n$title, $::corner corner"

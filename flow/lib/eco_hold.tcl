@@ -36,6 +36,7 @@ set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -threads $threads -exit [file dirname [info script]]/extract.tcl \
   >@ stdout 2>@ stderr
 read_spef $spef
+reread_flow_sdc $stage
 report_stage "after the SS ECO"
 
 # the next slower threshold voltage of a master, or "" if there is none

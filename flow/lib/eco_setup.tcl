@@ -20,6 +20,7 @@ file mkdir $build_dir/$stage
 open_stage $from $stage slow
 set_propagated_clock [all_clocks]
 read_spef $build_dir/$from/${design}_repaired.spef
+reread_flow_sdc $stage
 set block [ord::get_db_block]
 
 # the setup target at SS in ps: 3 ps above the sign-off limit of 0, for the

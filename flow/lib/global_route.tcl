@@ -29,6 +29,7 @@ if {!$routed_before} {
   global_route -congestion_iterations 50 -congestion_report_file $congestion.rpt -verbose
 }
 estimate_parasitics -global_routing
+reread_flow_sdc $stage
 puts "\nat global route, $corner corner"
 report_worst_slack -max
 report_tns
@@ -44,7 +45,7 @@ proc reroute {name} {
 if {$corner eq "slow"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   reroute repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent
   reroute repair_timing
 
   # the last session also repairs hold at SS, which the routed clock wires

@@ -16,6 +16,9 @@ if {$stage eq "final"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/${design}_$stage.spef
   read_spef $out_dir/${design}_$stage.spef
+  # the port delays' reference pins are chosen again on the propagated tree
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   set parasitics "extracted parasitics, propagated clocks"
   set title "rct_slice after routing and fill"
 } else {

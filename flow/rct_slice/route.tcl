@@ -3,6 +3,15 @@
 # and longer wires go up
 set route_layer_adjustments {M2 0.60 M3 0.45 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 
+# setup at SS is repaired on the global routes with room for the detailed
+# routes. Detailed routing took 39.6 ps (route_10) and 49.2 ps (route_11)
+# from the worst endpoint, and 88.6 ps from one path of the crossbar's
+# select fan-out, whose long nets came out 15 to 25% over their estimate;
+# with the margin the repair sizes the small drivers of those nets before
+# the router sees them. On route_11's routes 117 endpoints had less than
+# 50 ps, 105 of them in the crossbar.
+set route_setup_margin 60
+
 # hold at FF is repaired last on the global routes, with room for the
 # detailed routes: route_3 lost up to 15 ps of hold slack between the two
 set route_hold_margin 20
