@@ -246,6 +246,16 @@ A run of ``--only slack,electrical,clocks`` on the same database,
 started while the views were built, gave the same items; the pending
 rows were written from it before the sign-off step read them.
 
+Release run
+-----------
+
+``signoff run signoff/rct_slice.toml --release -j 8`` on the same
+build, at ``b0a3de3`` (the committed views and pending rows of
+``66bfc3c``), ended in SIGNOFF FAIL: 27 checks passed (``record`` among
+them, 20 of 20 figures equal to ``runs/signoff.csv``), and ``slack``,
+``clocks`` and ``electrical`` failed, since the release bars admit no
+pending row. Release 1.0 is therefore not made.
+
 Why the flow missed the hold of the link inputs
 -----------------------------------------------
 
@@ -302,6 +312,17 @@ clocks are propagated added 128 delay cells in the FF session, on the
 input paths that the first reading had timed as met. Both changes, and
 the name sort of ``ba45db4``, are in the flow after this record; none of
 them has been routed.
+
+The FF and SS swap stages of ``b0a3de3`` (the SDC read again) were run
+once more on this run's second routing, in a separate build folder at 4
+threads. The FF stage now found 123 endpoints under its 3 ps target
+(the first reading: 2), among them every link input path that the
+sign-off run lists, and made 123 swaps, one on each path's input buffer,
+each worth about 2.6 ps (``taps[8]/D`` -12.28 to -9.67 ps); 107
+endpoints stayed under the target, worst -9.67 ps at FF. Swaps cannot
+mend these paths; delay cells at global routing, where the FF session
+now sees them, must. The SS setup stage after it ended at +6.31 ps
+setup and +6.85 ps hold at SS.
 
 Next run
 --------

@@ -56,8 +56,8 @@ the tree and restitch stages sort database objects by name, setup at SS
 is repaired at global routing with a 60 ps margin (+62.8 ps there,
 against +4.7 ps), and each stage after the tree reads its SDC again
 once its clocks are propagated. No routed block has them yet.
-`make ci` passed in continuous integration at the last landing in
-7.9 minutes (the aim is 20).
+`make ci` (`.ci/run` on a clean clone of `b0a3de3` with an empty HOME)
+passed in 9.1 minutes (the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -138,8 +138,9 @@ tree and hold repair add.
 committed views were generated from run `route_11` and equal the rebuilt
 ones (`rebuilt`, 5 of 5, in its sign-off run). Release 1.0 has not been
 made: the release bars admit no open item, and `route_11` has open
-slack, clock and electrical items (see `runs/route_11.rst` for the
-release run on it).
+slack, clock and electrical items. The release run on it
+(`signoff run --release` at `b0a3de3`) ended in SIGNOFF FAIL with 27
+checks passed (`record` among them) and those three failed.
 
 ## Known weaknesses
 
