@@ -9,6 +9,7 @@ export DESIGN_CONFIG := flow/$(DESIGN)/setup.tcl
 export BLOCK_DIR := flow/$(DESIGN)
 export BUILD_DIR := $(BUILD)
 export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+export SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
 
@@ -68,13 +69,18 @@ cts_repair: scan_restitch
 	  && REPAIR_CORNER=slow REPAIR_FROM=scan_restitch REPAIR_TO=cts_slow $(OPENROAD) flow/lib/cts_repair.tcl \
 	  && REPAIR_CORNER=fast REPAIR_FROM=cts_slow REPAIR_TO=cts_repair $(OPENROAD) flow/lib/cts_repair.tcl"
 
+# sessions of one corner each: setup at SS, hold at FF, hold in shift mode at
+# SS and FF, then setup and hold at SS again
 global_route: cts_repair
-	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
+	$(RUN) $(BUILD)/global_route --inputs $(call DB,cts_repair) $(FLOW_SDC) $(SHIFT_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl \
 	  $(BLOCK_DIR)/route.tcl flow/lib/global_route.tcl \
 	  --outputs $(call DB,global_route) -- bash -c "mkdir -p $(BUILD)/global_route_slow $(BUILD)/global_route_fast \
+	  $(BUILD)/global_route_shift_slow $(BUILD)/global_route_shift_fast \
 	  && REPAIR_CORNER=slow REPAIR_FROM=cts_repair REPAIR_TO=global_route_slow $(OPENROAD) flow/lib/global_route.tcl \
 	  && REPAIR_CORNER=fast REPAIR_FROM=global_route_slow REPAIR_TO=global_route_fast $(OPENROAD) flow/lib/global_route.tcl \
-	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
+	  && REPAIR_MODE=shift REPAIR_CORNER=slow REPAIR_FROM=global_route_fast REPAIR_TO=global_route_shift_slow $(OPENROAD) flow/lib/global_route.tcl \
+	  && REPAIR_MODE=shift REPAIR_CORNER=fast REPAIR_FROM=global_route_shift_slow REPAIR_TO=global_route_shift_fast $(OPENROAD) flow/lib/global_route.tcl \
+	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_shift_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
 # the SS ECO runs in the detailed router's session, and every net is then
 # routed again in a new session. FF hold and then SS setup are repaired by

@@ -219,7 +219,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 split_clock_wires
 split_wide_nets
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
 repair_timing -hold
 

@@ -15,3 +15,9 @@ set route_setup_margin 60
 # hold at FF is repaired last on the global routes, with room for the
 # detailed routes: route_3 lost up to 15 ps of hold slack between the two
 set route_hold_margin 20
+
+# slew and capacitance are repaired on the global routes to 20% under their
+# limits: route_11's detailed routes took slews repaired to 288 ps (10%
+# margin) up to 340 ps at SS on u_lut_bank.gen_table[0].u_table.write_data[14]/D
+# and on scan enable pins, against the 320 ps limit
+set route_slew_margin 20
