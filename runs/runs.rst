@@ -10,9 +10,9 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_11``, written by ``signoff run signoff/rct_slice.toml --record``;
-later runs are compared with it. ``route_7``, ``route_8`` and
-``route_11`` are read the same way as ``route_3``.
+``route_12``, written by ``signoff run signoff/rct_slice.toml --record``;
+later runs are compared with it. ``route_7``, ``route_8``, ``route_11``
+and ``route_12`` are read the same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,20 @@ later runs are compared with it. ``route_7``, ``route_8`` and
      - 79,523
      - 11,126
      - ``route_11.rst``
+   * - route_12
+     - ``make signoff --record`` from an empty build folder at
+       ``7bbc0f3``, one command, 4 h 0 min: hold in shift mode repaired
+       at global routing, setup with a 60 ps margin there; detailed
+       routing clean in 15 passes, the SS ECO, every net routed again
+       clean in 17 passes, FF and SS swaps; SIGNOFF OPEN, 26 checks
+       passed, slack (FF hold), clocks and electrical open
+     - +7.6 at SS, all corners met (-6.2 after the first detailed
+       routing, +60.2 at global routing)
+     - 0
+     - func FF -15.9, shift FF -17.3 (12 endpoints each, rank write
+       registers on two far leaves); SS and TT met in both modes
+     - 0
+     - 0 router violations, DRC deck passed
+     - 79,977
+     - 11,195
+     - ``route_12.rst``

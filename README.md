@@ -11,53 +11,55 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_11` after detailed routing and
+The picture is the block of run `route_12` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
 
-**Status: not signed off.** The latest routed block is run `route_11`
-(`runs/route_11.rst`): `make signoff --record` from an empty build
-folder at `06905c3` (RTL `635734c`, tree `cts_4`), finished from the SS
-setup stage on at `476e991` after two flow faults that it found (a
-crash of the SS setup swaps, and a swapped cell whose supply pins stayed
-on no net). Detailed routing converged to 0 violations, the SS ECO
-repaired setup, slew and the wide scan enable nets, and the routing of
-every net again after it ended with 0 router and antenna violations, so
-the block's ECO has run to its end for the first time. Its sign-off run
-ended in **SIGNOFF OPEN**: 26 checks passed (routing, DRC, LVS, IR,
+**Status: not signed off.** The latest routed block is run `route_12`
+(`runs/route_12.rst`): `make signoff --record` from an empty build
+folder at `7bbc0f3` (RTL `635734c`, tree `cts_4`), one command, 4 h 0
+min. It is the first routed run in which global routing repairs hold in
+shift mode (two sessions on the shift SDC as signed off) and setup at SS
+with a 60 ps margin, and every stage after the tree reads its SDC again
+once its clocks are propagated. Detailed routing converged to 0
+violations, the SS ECO ran in the router's session, and the routing of
+every net again ended with 0 router and antenna violations. Its sign-off
+run ended in **SIGNOFF OPEN**: 26 checks passed (routing, DRC, LVS, IR,
 gate-level simulation and `rebuilt` among them), and three are open:
 
-- `slack`: setup met in both modes at every corner (+6.3 ps at SS); hold
-  misses on the input paths from `link_data` to the link receivers' tap
-  registers, worst -12.3 ps at FF in func (108 endpoints) and -30.4 ps at
-  SS in shift (118). The flow read its SDC before the clocks were
-  propagated, so the port delays' reference pins were chosen on an ideal
-  tree and the flow saw these paths at +37 ps.
-- `electrical`: 25 data pins over 320 ps at SS (32 at FF), worst
-  340.9 ps, mostly scan enable pins (`route_8`: 252, worst 810.1 ps).
-- `clocks`: two clk_core port registers 123.3 ps from their mean at SS
-  (limit 47.1), one register clock pin at 61.9 ps at TT (limit 60).
+- `slack`: setup met in both modes at every corner (+7.6 ps at SS); hold
+  met at SS and TT in both modes, the link inputs among them (-30.4 ps
+  in shift mode in `route_11`); hold misses at FF only, -15.9 ps in func
+  and -17.3 ps in shift, 12 endpoints each, all on rank write registers
+  that hang on two leaves 105 um from their branch buffer.
+- `electrical`: 25 pins over 320 ps at SS, 53 at FF, worst 350.0 ps, on
+  scan enable nets of 39 to 103 loads that the second routing took over
+  the limit.
+- `clocks`: two clk_core port registers 148.7 ps from their mean at SS
+  (limit 47.1), on the same far leaves; the clk_half reset synchronizer
+  125.7 ps from its mean (limit 94.1); one register clock pin at 74.7 ps
+  at TT (limit 60).
 
-The clock report misses 8 of its 26 figures (`route_8`: 13). Each open
+The clock report misses 12 of its 26 figures (`route_11`: 8). Each open
 item stands in `signoff/pending` with its figure and cause, the clock
 report under a key without a colon. The project's own scripts ran in the
 same `make signoff`; see the exit criteria and the record.
 
-Runs `route_9` and `route_10` (`runs/route_9.rst`, `runs/route_10.rst`)
-had no sign-off verdict: their ECOs' routing left shorts or unrouted nets
-in the router's session, or stopped on DRT-1231 in a new one, which led
-to the routing of every net again that `route_11` ran. `route_8` is the
-last block finished without the ECO.
+`route_11` (`runs/route_11.rst`) was the first block whose ECO ran to
+its end; `route_9` and `route_10` had no sign-off verdict, since their
+ECOs' routing left shorts or unrouted nets, which led to the routing of
+every net again after the SS ECO. `route_8` is the last block finished
+without the ECO.
 
-The flow after `route_11` (HEAD) differs from the run in three changes
-judged at global routing only, on `route_11`'s tree (see the record):
-the tree and restitch stages sort database objects by name, setup at SS
-is repaired at global routing with a 60 ps margin (+62.8 ps there,
-against +4.7 ps), and each stage after the tree reads its SDC again
-once its clocks are propagated. No routed block has them yet.
-`make ci` (`.ci/run` on a clean clone of `b0a3de3` with an empty HOME)
-passed in 9.1 minutes (the aim is 20).
+The flow after `route_12` (HEAD) differs from the run in three changes
+tried on its placement or tree only (see the record): the restitch stage
+puts each scan chain's first and last flops, which are port registers,
+near their clock's mean (every chain end within 16.6 ps on `route_12`'s
+tree); the tree stage gives each side of a branch driver with far loads
+a repeater of its own; and the SS ECO splits every scan enable net of
+more than 32 loads. No routed block has them yet. The two far leaves
+are not mended by them.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -82,34 +84,34 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_11` is the
+Each figure names its run and the commit of its RTL. `route_12` is the
 latest routed block of the current RTL (`635734c`), with the ECO, read
 by the whole `signoff run` unless another tool is named; its flow is
-that of `476e991` less `ba45db4` (see the status above).
+that of `7bbc0f3`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_11`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +6.3 ps at SS (crossbar per-table selects); `route_8` -11.2 ps | `route_11`, `signoff run` |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_12`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +7.6 ps at SS (crossbar per-table selects); `route_11` +6.3 ps | `route_12`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | func: SS -2.2 ps (5 endpoints), TT -8.0 (37), FF -12.3 (108); shift: SS -30.4 (118), TT -24.8 (124), FF -24.1 (142); all worst on `link_data` to the link receivers' tap registers | `route_11`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | SS latest 503.9, 436.8, 335.9 ps (core, half, quarter), mean 377.4, 368.1, 330.4; FF latest 320.0, 267.9, 199.0 | `route_11`, clock report |
-| Skew within a domain | 80 ps | SS 156.2 (core), 95.3 (half), 8.5 (quarter); FF 120.1, 67.5, 8.6 | `route_11`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | SS 88.9 (core and half), 73.8 (core and quarter); FF 75.6, 54.1 | `route_11`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | met at SS and TT in both modes; FF: func -15.9 ps, shift -17.3 ps (12 endpoints each, rank write registers on two far leaves); `route_11` had -30.4 ps at SS in shift on the link inputs | `route_12`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | SS latest 522.1, 489.5, 326.5 ps (core, half, quarter), mean 370.1, 363.5, 321.4; FF latest 337.7, 316.3, 191.5 | `route_12`, clock report |
+| Skew within a domain | 80 ps | SS 185.3 (core), 156.4 (half), 9.9 (quarter); FF 146.3, 122.6, 9.1 | `route_12`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | SS 139.2 (core and half), 75.8 (core and quarter); FF 115.0, 56.9 | `route_12`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 54.3% for the current netlist in that outline, taps included | floorplan check, `route_6` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_11`, `signoff run` (goals) |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_11` |
-| SLVT share | at most 35% of cells | 7.5% of standard cells after routing (5.5% of their area) | `route_11`, final report |
-| Placed instances | about 50,000 | 79,523 after routing (73,323 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_11`, final report |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_12`, `signoff run` (goals) |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_12` |
+| SLVT share | at most 35% of cells | 7.5% of standard cells after routing (5.5% of their area) | `route_12`, final report |
+| Placed instances | about 50,000 | 79,977 after routing (73,777 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_12`, final report |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% of all and 90.0% of control mutants killed by the design's own bench (one survivor, see the weaknesses); 100% and 95% with the extra runs | `route_11`, `signoff run` |
-| Global routing overflow | none | 0, after 10 extra passes | `route_11` |
-| Detailed routing and antennas | clean | 0 router violations after 13 passes, and again after 15 passes of the routing of every net after the SS ECO; 0 antenna violations (router's check); the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_11` |
-| DRC and LVS | no class of error beyond a stock block's | passed in the 76 windows drawn, and the layout check traced every wire of the database in the GDS | `route_11`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_11`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | 25 pins over 320 ps at SS, 8 at TT, 32 at FF, worst 340.0 ps at SS (`u_lut_bank.gen_table[0].u_table.write_data[14]/D`) and 340.9 ps at FF (a scan enable pin); clock 1 of 10,437 register pins over 60 ps at TT, 61.9 ps | `route_11`, `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 control mutants caught in this run's draw (one survivor, see the weaknesses) | `route_12`, `signoff run` |
+| Global routing overflow | none | 0, after 11 extra passes | `route_12` |
+| Detailed routing and antennas | clean | 0 router violations after 15 passes, and again after 17 passes of the routing of every net after the SS ECO; 0 antenna violations (router's check); the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_12` |
+| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed, and the layout check traced every wire and cell of the database in the GDS | `route_12`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_12`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | 25 pins over 320 ps at SS, 23 at TT, 53 at FF, worst 341.6 ps at SS and 350.0 ps at FF, all scan enable pins (frame gates of the tower staging, map entries of the crossbar); clock 1 of 10,437 register pins over 60 ps at TT, 74.7 ps | `route_12`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -127,20 +129,21 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_11` (24 of 24 items; `route_7` and `route_8` the same) | bench on the current RTL; `route_11`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met at SS: clk_core and clk_half 88.9 ps at SS, 75.6 ps at FF (`route_8`: 286.5 and 240.9); clk_core and clk_quarter 73.8 and 54.1 ps | `route_11`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met: SIGNOFF OPEN on the routed block of the current RTL, 26 checks passed, slack (hold), clocks and electrical open | `route_11`, `signoff run` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_12` (24 of 24 items; `route_7`, `route_8` and `route_11` the same) | bench on the current RTL; `route_12`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 139.2 ps at SS, 115.0 ps at FF (`route_11`: 88.9 and 75.6); clk_core and clk_quarter 75.8 and 56.9 ps | `route_12`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met: SIGNOFF OPEN on the routed block of the current RTL, 26 checks passed, slack (FF hold), clocks and electrical open | `route_12`, `signoff run` |
 
 ## Views and release
 
 `make views` builds the chip's views from the final routed database, and
 `views/` holds the committed abstract, timing models and pin table. The
-committed views were generated from run `route_11` and equal the rebuilt
+committed views were generated from run `route_12` and equal the rebuilt
 ones (`rebuilt`, 5 of 5, in its sign-off run). Release 1.0 has not been
-made: the release bars admit no open item, and `route_11` has open
-slack, clock and electrical items. The release run on it
-(`signoff run --release` at `b0a3de3`) ended in SIGNOFF FAIL with 27
-checks passed (`record` among them) and those three failed.
+made: the release bars admit no open item, and `route_12` has open
+slack, clock and electrical items. The last release run, on `route_11`
+(`signoff run --release` at `b0a3de3`), ended in SIGNOFF FAIL with 27
+checks passed (`record` among them) and those three failed; none was
+run on `route_12`, whose open items are of the same three checks.
 
 ## Known weaknesses
 
@@ -150,27 +153,33 @@ checks passed (`record` among them) and those three failed.
   `u_ring_crossbar.bank[155]/SE` in `route_10`. The `eco_route` stage
   therefore keeps no wire.
 - The clock tree misses insertion at SS on clk_core and clk_half and
-  the skew inside both (run `route_11` routed, tree `cts_4`: latest
-  registers 503.9 and 436.8 ps against 350 and 420, clk_core skew
-  156.2 ps and clk_half 95.3 ps against 80, clk_core and clk_half 88.9 ps
-  at exchanging pairs at SS), and the two clk_core port registers of the
-  rank write bus sit 123.3 ps from their clock's mean. The tree builder
+  the skew inside both (run `route_12` routed, tree `cts_4`: latest
+  registers 522.1 and 489.5 ps against 350 and 420, clk_core skew
+  185.3 ps and clk_half 156.4 ps against 80, clk_core and clk_half
+  139.2 ps at exchanging pairs at SS; `route_11`, on a tree that differed
+  in the order of its feed buffers: 503.9, 436.8, 156.2, 95.3 and
+  88.9 ps). Eleven rank write registers, two table write index registers
+  and four commit registers, placed beside the configuration decoder at
+  the west edge, hang on two leaves 105 um from their branch buffer with
+  no ungated branch near them: they are the latest clk_core registers
+  (545 ps at SS on placement parasitics, mean 413), and they carry the FF
+  hold misses and the clk_core port register miss of `route_12`. The tree builder
   pads the ungated register branch with delay buffers to match the
   divided-clock gates, which sit under four levels of the gate tree;
   trials `cts_3` and `cts_4` moved those gates onto a branch of their
   own, split wide leaves and replaced the frame gates' feed buffers by
-  copies, which took the clock report from 13 misses (`route_8`) to 8.
-- Setup at global routing was +5.7 ps in `route_8`, +13.1 in `route_9`,
-  +15.9 in `route_10` and +4.7 in `route_11`, short of the +30 ps asked
-  for before detailed routing, and the routes took it to -11.2, -24.2,
-  -23.7 and -44.5 ps. The worst paths run from the one-hot select
-  registers through the crossbar's and-or to the per-table selected
-  words. In `route_11` the worst of them lost 88.6 ps in routing, on
-  long nets behind small drivers (two BUFx2 with 13 and 20 loads, an
-  AND4x1 on a 14 fF wire) whose routed capacitance came out 15 to 28%
-  over the estimate. HEAD repairs setup at global routing with a 60 ps
-  margin (+62.8 ps there on `route_11`'s tree, no area added); no routed
-  block has it yet.
+  copies, which took the clock report from 13 misses (`route_8`) to 8
+  (`route_11`; 12 in `route_12`).
+- Routing takes 50 to 66 ps of setup from the crossbar's select paths
+  at SS: global routing gave +5.7 ps in `route_8`, +13.1 in `route_9`,
+  +15.9 in `route_10` and +4.7 in `route_11`, which the routes took to
+  -11.2, -24.2, -23.7 and -44.5 ps. The worst paths run from the one-hot
+  select registers through the crossbar's and-or to the per-table
+  selected words; in `route_11` the worst of them lost 88.6 ps, on long
+  nets behind small drivers whose routed capacitance came out 15 to 28%
+  over the estimate. `route_12` repaired setup at global routing with a
+  60 ps margin (+60.2 ps there), and the routes took it to -6.2 ps, which
+  the SS ECO and one swap mended (+7.6 ps at sign-off).
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
@@ -186,26 +195,31 @@ checks passed (`record` among them) and those three failed.
   global router's dirty-net callback on a routed database with no
   global routes loaded (`route_11`), so the SS setup stage swaps with
   `replace_cell` along each endpoint's worst path, like the FF stage.
-- The flow times FF hold on the functional SDC only, and read it before
-  the clocks were propagated, so `at_mean_arrival` tied the port delays
-  to arbitrary register clock pins: in `route_11` the flow saw
-  `link_data[120]` to `gen_link[7].u_link_receiver.taps[8]` at +37.0 ps
-  at FF, the sign-off run at -12.3 ps, and the shift mode's hold misses
-  on the same paths (-30.4 ps) are not timed by the flow at all. HEAD
-  reads the SDC again after the clocks are propagated (on `route_11`'s
-  tree the FF session at global routing then added 128 more delay cells);
-  the shift mode is still not repaired.
-- Scan enable pins are over the 320 ps slew limit: in `route_11`, 25
-  data pins over it at SS and 32 at FF (worst 340.9 ps at FF), mostly SE
-  pins of the crossbar's table 2 and 3 select registers on nets that the
-  SS ECO did not split, and one table write data pin at 340.0 ps at SS.
-  The ECO splits nets with more than 32 loads only.
+- Shift mode is repaired for hold at global routing only, in sessions
+  that read the shift SDC with a run-time copy of the kit's sequential
+  Liberty whose clock gates' `when` conditions are taken out, as the
+  sign-off run's copy has them; with the kit's files OpenSTA passes no
+  edge through a clock gate whose `SE` is held at 1, and every gated
+  register goes untimed. The FF swaps and the SS ECO after routing time
+  the functional SDC only. Up to `route_11` the flow did not time shift
+  mode at all, and read its SDC before the clocks were propagated, so
+  that `at_mean_arrival` tied the port delays to arbitrary register clock
+  pins (the link inputs: +37.0 ps in the flow, -12.3 ps at sign-off at
+  FF; -30.4 ps at SS in shift mode). `route_12` met them in both modes.
+- Scan enable pins are over the 320 ps slew limit: in `route_12`, 25
+  pins at SS and 53 at FF (worst 350.0 ps), on scan enable nets of 39 to
+  103 loads behind one `BUFx24` each that met the limit after the first
+  routing and missed it after the second, so the SS ECO, which split
+  only nets over the limit, left them (`route_11`: 25 and 32, on other
+  scan enable nets). HEAD splits every scan enable net of more than 32
+  loads in the SS ECO; not yet routed.
 - Runs did not repeat from the tree stage on: the tree and restitch
   stages sorted lists of database objects, whose Tcl names hold their
   addresses, so the feed buffers went in in another order in each run
   (`route_11` against `route_10`: same placement byte for byte, global
-  routing setup +4.7 against +15.9 ps). HEAD sorts them by name; two
-  runs of those stages from one placement then gave identical databases.
+  routing setup +4.7 against +15.9 ps). They sort by name since
+  `06b4648`; two runs of those stages from one placement then gave
+  identical databases, and `route_12` is the first routed run with it.
 - The placement density also sizes the floorplan's east region, so the
   change from 0.65 to 0.60 moved the wall 2.5 um west. The two were not
   tried apart.
