@@ -60,7 +60,7 @@ cts: place
 	  --outputs $(call DB,cts) -- $(OPENROAD) flow/lib/cts.tcl
 
 scan_restitch: cts
-	$(RUN) $(BUILD)/scan_restitch --inputs $(call DB,cts) $(LIB) flow/lib/scan_restitch.tcl \
+	$(RUN) $(BUILD)/scan_restitch --inputs $(call DB,cts) $(FLOW_SDC) $(LIB) flow/lib/scan_restitch.tcl \
 	  --outputs $(call DB,scan_restitch) $(BUILD)/scan_restitch/chains.txt -- $(OPENROAD) flow/lib/scan_restitch.tcl
 
 cts_repair: scan_restitch

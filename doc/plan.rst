@@ -903,9 +903,19 @@ restitch stage keeps each chain's ports and domain, pools each domain's
 flops and orders them leaf by leaf. The leaves are taken in bands of
 10 um of alternating direction by the mean position of their flops, and
 within a leaf each next flop is the nearest one left. The ordered flops
-are then cut into the domain's chains in chain number order, with equal
-counts. The stage writes its own chain record, which the scan shift
-simulation reads. In run ``route_5`` the links between neighbors on
+are then cut into the domain's chains in chain number order, near equal
+counts. Each chain's first and last flops are port registers, which the
+sign-off holds to within 5% of the period of their clock's mean arrival,
+so each cut moves by up to a twentieth of a chain's length to the place
+where the two flops on either side of it have clock pins closest to the
+mean late arrival of their clock at SS on placement parasitics, and the
+domain's first and last flops are chosen alike by reversing the head or
+the tail of the order up to them. In run ``route_11``, with equal
+counts, the first flop of chain 11 (``rank_write_data[14]``) sat 123.3 ps
+after the ``clk_core`` mean at SS against 47.1 ps. On the tree of run
+``route_12``, a trial of the stage put every chain end within 16.6 ps of
+its clock's mean, with chains of 690 to 831 flops. The stage writes its
+own chain record, which the scan shift simulation reads. In run ``route_5`` the links between neighbors on
 different leaves fell from 8,324 to 1,283 of 10,415.
 
 Shift mode

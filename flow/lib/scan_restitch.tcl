@@ -1,6 +1,8 @@
 source [file dirname [info script]]/common.tcl
+read_corners slow
 read_db [stage_db cts]
 set block [ord::get_db_block]
+set_layer_parasitics
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -106,6 +108,90 @@ dict for {index flops} $chains {
   dict lappend domains [clock_domain [lindex $flops 0]] $index
 }
 
+# Each chain's first and last flops are port registers, which the sign-off
+# holds to within 5% of the period of their clock's mean arrival (route_11:
+# rank_write_data[14], first of chain 11, sat on a late leaf 123.3 ps after
+# the clk_core mean at SS, against 47.1). Each flop is scored by how far its
+# clock pin's late arrival at SS, on placement parasitics, lies from the
+# mean of its clock, and each cut between two chains moves within a tenth
+# of a chain's length to the place whose two flops score best. The first
+# flop of the first chain and the last flop of the last chain are chosen
+# alike, by reversing the order's head or tail up to that flop.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set clock_sums [dict create]
+set arrival [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![is_scan_flop $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set clocks [get_property $pin clocks]
+  if {$path eq "NULL" || [llength $clocks] != 1} {
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  dict set arrival [$inst getName] [list $clock [expr {[$path arrival] * 1e12}]]
+  dict lappend clock_sums $clock [expr {[$path arrival] * 1e12}]
+}
+set clock_mean [dict map {clock values} $clock_sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+dict for {clock mean} $clock_mean {
+  puts [format "%s: mean late arrival at SS %.1f ps over %d scan flops" $clock $mean [llength [dict get $clock_sums $clock]]]
+}
+
+# distance from the clock's mean in ps; a flop the timer does not clock scores worst
+proc port_score {inst} {
+  if {![dict exists $::arrival [$inst getName]]} {
+    return 1e9
+  }
+  lassign [dict get $::arrival [$inst getName]] clock time
+  return [expr {abs($time - [dict get $::clock_mean $clock])}]
+}
+
+proc best_index {order from to} {
+  set best $from
+  for {set index $from} {$index <= $to} {incr index} {
+    if {[port_score [lindex $order $index]] < [port_score [lindex $order $best]]} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+proc port_cuts {order count} {
+  set total [llength $order]
+  set window [expr {max(1, $total / $count / 20)}]
+  # first flop of the first chain
+  set head [best_index $order 0 [expr {min($window, $total - 1)}]]
+  set order [concat [lreverse [lrange $order 0 $head]] [lrange $order [expr {$head + 1}] end]]
+  # last flop of the last chain
+  set tail [best_index $order [expr {max(0, $total - 1 - $window)}] [expr {$total - 1}]]
+  set order [concat [lrange $order 0 [expr {$tail - 1}]] [lreverse [lrange $order $tail end]]]
+  set starts {0}
+  for {set part 1} {$part < $count} {incr part} {
+    set ideal [expr {$part * $total / $count}]
+    set best $ideal
+    set best_score ""
+    for {set cut [expr {$ideal - $window}]} {$cut <= $ideal + $window} {incr cut} {
+      if {$cut <= [lindex $starts end] + 1 || $cut >= $total} {
+        continue
+      }
+      set score [expr {max([port_score [lindex $order $cut-1]], [port_score [lindex $order $cut]])}]
+      if {$best_score eq "" || $score < $best_score} {
+        set best $cut
+        set best_score $score
+      }
+    }
+    lappend starts $best
+  }
+  lappend starts $total
+  return [list $order $starts]
+}
+
 set restitched [dict create]
 dict for {domain indices} $domains {
   set leaves [dict create]
@@ -131,10 +217,10 @@ dict for {domain indices} $domains {
   }
   set indices [lsort -integer $indices]
   set count [llength $indices]
-  set total [llength $order]
+  lassign [port_cuts $order $count] order starts
   for {set part 0} {$part < $count} {incr part} {
-    set first [expr {$part * $total / $count}]
-    set last [expr {($part + 1) * $total / $count - 1}]
+    set first [lindex $starts $part]
+    set last [expr {[lindex $starts $part+1] - 1}]
     dict set restitched [lindex $indices $part] [lrange $order $first $last]
   }
 }
@@ -170,6 +256,8 @@ dict for {index flops} $restitched {
   }
   [buffered_net "$scan_out_port\[$index\]" out] connect $source
   puts $report "chain $index domain [clock_domain [lindex $flops 0]] length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+  puts [format "chain %d: first flop %.1f ps and last flop %.1f ps from their clock's mean" $index \
+    [port_score [lindex $flops 0]] [port_score [lindex $flops end]]]
 }
 close $report
 
