@@ -260,7 +260,14 @@ each found by query:
   root multiplexer. Those of the shallow domains (``half_north``,
   ``half_south`` and ``quarter``) are fed through a short ``BUFx12f``
   chain that brings their mean latency to that of ``half_link``.
-* The 80 um repeater rule runs next, then every leaf whose registers span
+* The 80 um repeater rule runs next: a branch net whose farthest load
+  lies more than 80 um from its driver gets a repeater of the driver's
+  size halfway to the loads beyond half that distance, one repeater for
+  each side of the driver (east, west, north or south by the larger
+  offset) on which such loads lie. With one repeater for all sides, in
+  run ``route_11``, ``clkbuf_repeater_3`` drove a register 45 um north
+  and two leaves 63 um west of it, whose registers came out the latest
+  of ``clk_core``. Then every leaf whose registers span
   more than 40 um (width plus height) is split into clusters of at most
   10 registers within 40 um, each on its own ``BUFx8`` fed from the old
   leaf's input, so that its registers keep their number of stages.

@@ -262,34 +262,52 @@ foreach net [$block getNets] {
   if {$farthest <= $far_limit} {
     continue
   }
-  set far {}
-  set sx 0.0
-  set sy 0.0
+  # The far loads are grouped by their side of the driver, east, west, north
+  # or south by the larger offset, and each side gets its own repeater: one
+  # repeater for all of them sat between a register 45 um north and two
+  # leaves 63 um west of it (route_11, clkbuf_repeater_3), and those leaves'
+  # registers, the first flop of chain 11 among them, came out the latest of
+  # clk_core by 123 ps at SS, with the register at 61.9 ps of clock slew at TT.
+  set sides [dict create]
   foreach load $loads {
     lassign $load iterm x y distance
     if {$distance > 0.5 * $farthest} {
-      lappend far $iterm
+      if {abs($x - $dx) >= abs($y - $dy)} {
+        set side [expr {$x > $dx ? "east" : "west"}]
+      } else {
+        set side [expr {$y > $dy ? "north" : "south"}]
+      }
+      dict lappend sides $side [list $iterm $x $y]
+    }
+  }
+  foreach side [lsort [dict keys $sides]] {
+    set far [dict get $sides $side]
+    set sx 0.0
+    set sy 0.0
+    foreach load $far {
+      lassign $load iterm x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
+    set x [expr {($dx + $sx / [llength $far]) / 2.0}]
+    set y [expr {($dy + $sy / [llength $far]) / 2.0}]
+    set master [[$driver getInst] getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_repeater_$repeaters]
+    set output [odb::dbNet_create $block clknet_repeater_$repeaters]
+    $output setSigType CLOCK
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $output
+    $buffer setLocation [dbu [expr {$x - [$master getWidth] / 2000.0}]] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock net %s: %d of %d loads up to %.1f um away to the %s behind clkbuf_repeater_%d" \
+      [$net getName] [llength $far] [llength $loads] $farthest $side $repeaters]
+    incr repeaters
   }
-  set x [expr {($dx + $sx / [llength $far]) / 2.0}]
-  set y [expr {($dy + $sy / [llength $far]) / 2.0}]
-  set master [[$driver getInst] getMaster]
-  set buffer [odb::dbInst_create $block $master clkbuf_repeater_$repeaters]
-  set output [odb::dbNet_create $block clknet_repeater_$repeaters]
-  $output setSigType CLOCK
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [input_iterm $buffer] connect $net
-  [output_iterm $buffer] connect $output
-  $buffer setLocation [dbu [expr {$x - [$master getWidth] / 2000.0}]] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock net %s: %d of %d loads up to %.1f um away behind clkbuf_repeater_%d" \
-    [$net getName] [llength $far] [llength $loads] $farthest $repeaters]
-  incr repeaters
 }
 puts "$repeaters clock repeaters"
 
