@@ -168,9 +168,43 @@ proc split_loads {loads} {
     [split_loads [lrange $sorted $half end]]]
 }
 
+# Scan enable nets are split whether or not they miss the limit after the
+# first routing, since the second routing moves their slews: route_12's
+# frame gate enables, 39 loads on one BUFx24, met the limit after the first
+# routing and came out at 341.6 ps at SS after the second. A scan enable net
+# here is one whose every load is an SE pin.
+proc scan_enable_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set enables 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+          incr enables
+        }
+      }
+    }
+    if {$loads > $::max_group && $enables == $loads} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc split_wide_nets {} {
   set count 0
-  foreach net [slew_nets SIGNAL] {
+  set nets [slew_nets SIGNAL]
+  foreach net [scan_enable_nets] {
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
     set name [$net getName]
     set driver [driver_iterm $net]
     set loads {}
