@@ -280,10 +280,10 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
 | `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make final` | clock tree, scan restitching by clock leaf, repair after the tree, global routing, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the FF hold swaps, the SS setup swaps, fill, a check that every supply pin is on a net, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make final` | clock tree, scan restitching by clock leaf with chain ends near their clock's mean, repair after the tree, global routing with hold repaired in both modes, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the FF hold swaps, the SS setup swaps, fill, a check that every supply pin is on a net, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
-| `make detail_route` | detailed routing, then in the router's session the SS ECO on the extraction of its routes: repeaters on clock nets over the slew limit, wide signal nets over it split into groups of at most 32 loads, slew, setup and hold repair; the changed nets lose their wires |
+| `make detail_route` | detailed routing, then in the router's session the SS ECO on the extraction of its routes: repeaters on clock nets over the slew limit, wide signal nets over it and every scan enable net of more than 32 loads split into groups of at most 32 loads, slew (20% under the limit), setup and hold repair; the changed nets lose their wires |
 | `make eco_route` | every net routed again from its global route in a new session after the SS ECO; fails on any router or antenna violation or unrouted net |
 | `make eco` | FF hold repair on the routed database by swaps to a slower threshold voltage along each failing endpoint's worst hold path, which keep every route (swapped cells are kept from the SS swaps after it) |
 | `make eco_setup` | SS setup repair on the routed database by swaps to a faster threshold voltage along each endpoint's worst path, which keep every route; clears the FF stage's dont_touch marks |
