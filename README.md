@@ -59,7 +59,8 @@ near their clock's mean (every chain end within 16.6 ps on `route_12`'s
 tree); the tree stage gives each side of a branch driver with far loads
 a repeater of its own; and the SS ECO splits every scan enable net of
 more than 32 loads. No routed block has them yet. The two far leaves
-are not mended by them.
+are not mended by them. `make ci` (`.ci/run` on a clean clone of
+`27320c1` with an empty HOME) passed in 8.7 minutes (the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
