@@ -283,6 +283,19 @@ each found by query:
 * The builder's delay buffers are taken out from the root down while the
   earliest sink below each stays within 70 ps of the latest arrival that
   no trimming can lower.
+* A leaf whose registers arrive 60 ps or more after their domain's mean
+  and whose feed driver lies more than 50 um from it is fed instead from
+  the latest clock net under the same gate whose driver lies within 50 um
+  of it and which arrives earlier than its old feed, behind as many
+  ``BUFx12f`` delay buffers, placed along the way, as bring its registers
+  to the mean. In run ``route_12`` two leaves of ungated ``clk_core``
+  registers at x = 29 um (eleven rank write registers, two table write
+  index registers and four commit registers) hung on a branch buffer at
+  x = 134 um and arrived at 545 ps at SS against a mean of 413 ps; they
+  carried every FF hold miss of the block. On that run's placement the
+  step fed both from ``delaynet_38_clk_core`` behind two delay buffers,
+  and a probe put their registers at 428 to 429 ps against a ``clk_core``
+  mean of 443 ps (its own measure) at the tree stage.
 
 The stage reads the whole SDC once the builder has finished, so that
 arrivals are clocked ones and not those of ``test_mode`` through the

@@ -293,7 +293,7 @@ its worst figures. Not read further in this run.
 Changes for the next run, judged at the tree stage only
 -------------------------------------------------------
 
-Three changes are in the flow after this record, each tried on this
+Four changes are in the flow after this record, each tried on this
 run's placement or tree database in a separate build folder, none of
 them routed:
 
@@ -315,6 +315,15 @@ them routed:
   only those over the slew limit after the first routing. On this run's
   final database 87 such nets carry 36 to 135 loads.
 
-The far leaves, the cause of the FF hold misses and of the worst clock
-figures, need a tree that feeds them from a branch near them; that is
-not written.
+- The tree stage feeds a far leaf (registers 60 ps or more after their
+  domain's mean, feed driver over 50 um away) from the latest earlier
+  clock net under the same gate within 50 um, behind delay buffers that
+  bring it to the mean. On this run's placement it fed
+  ``clkbuf_leaf_0_clk_root_regs`` and ``clkbuf_leaf_149_clk_root_regs``
+  from ``delaynet_38_clk_core`` behind two ``BUFx12f`` each; a probe on
+  the tree stage's database put their registers at 428 to 429 ps at SS
+  (545 to 548 ps before), against a ``clk_core`` mean of 443 ps in that
+  probe's measure, and the latest core sink at the tree stage moved from
+  493.5 to 485.0 ps. The restitch and repair stages after it, run on the
+  same trial, ended at setup +32.6 ps at SS and hold +9.8 ps at FF with
+  18,406 um2 of cells (this run: +32.7 ps, +9.8 ps, 18,408 um2).

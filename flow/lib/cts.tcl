@@ -695,6 +695,135 @@ puts [format "delay buffers: %d of %d removed, latest fixed arrival %.1f ps, flo
 set latency [sink_latencies]
 report_domains "after trimming" $latency
 
+# far leaves
+# A leaf buffer whose registers arrive more than a far-leaf limit after the
+# mean of their domain, and whose feed driver lies more than the same
+# distance away, is fed instead from the clock net nearest it that has the
+# same gate above it, behind as many delay buffers as bring its registers
+# to the mean. In route_12 two leaves of ungated clk_core registers at
+# x = 29 um hung on a branch buffer at x = 134 um, 545 ps at SS against a
+# mean of 413 ps, and carried every FF hold miss of the block.
+proc gate_above {net} {
+  set path {}
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list none $path]
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return [list port $path]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer [$inst getMaster]]} {
+      return [list [$inst getName] $path]
+    }
+    lappend path [$inst getName]
+    set net [[input_iterm $inst] getNet]
+  }
+}
+
+# late arrival at a net's driver in ps, or nothing where the timer has none
+proc net_arrival {net} {
+  set driver [driver_iterm $net]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc driver_distance {net x y} {
+  lassign [centre [[driver_iterm $net] getInst]] dx dy
+  return [expr {abs($dx - $x) + abs($dy - $y)}]
+}
+
+set far_leaf_limit [dbu $clock_far_leaf_distance]
+set domain_mean [dict map {domain values} [domain_latencies $latency] { mean $values }]
+set leaf_times [dict create]
+dict for {iterm time} $latency {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend leaf_times [[$iterm getNet] getName] [list $time [sink_domain $iterm]]
+}
+set refed 0
+foreach name [lsort [dict keys $leaf_times]] {
+  set net [$block findNet $name]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set times [lmap item [dict get $leaf_times $name] { lindex $item 0 }]
+  set domain [lindex [dict get $leaf_times $name] 0 1]
+  set late [expr {([mean $times] - [dict get $domain_mean $domain]) * 1e12}]
+  if {$late < $clock_far_leaf_late} {
+    continue
+  }
+  set feed [[input_iterm $leaf] getNet]
+  lassign [centre $leaf] x y
+  if {[driver_distance $feed $x $y] <= $far_leaf_limit} {
+    continue
+  }
+  lassign [gate_above $feed] gate above
+  # candidates: clock nets of the same gate, driven by a buffer within the
+  # limit, not below this leaf, and earlier than its feed
+  set leaf_in [net_arrival $feed]
+  set best ""
+  foreach candidate [$block getNets] {
+    if {[$candidate getSigType] ne "CLOCK" || $candidate eq $feed || $candidate eq $net} {
+      continue
+    }
+    set candidate_driver [driver_iterm $candidate]
+    if {$candidate_driver eq "" || ![is_buffer [[$candidate_driver getInst] getMaster]]} {
+      continue
+    }
+    if {[driver_distance $candidate $x $y] > $far_leaf_limit} {
+      continue
+    }
+    lassign [gate_above $candidate] candidate_gate candidate_path
+    if {$candidate_gate ne $gate || [$leaf getName] in $candidate_path} {
+      continue
+    }
+    set time [net_arrival $candidate]
+    if {$time eq "" || $time >= $leaf_in} {
+      continue
+    }
+    if {$best eq "" || $time > [lindex $best 1]} {
+      set best [list $candidate $time]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "far leaf %s: %.1f ps after its domain's mean, no earlier clock net of %s within reach" $name $late $gate]
+    continue
+  }
+  lassign $best candidate time
+  # the leaf's input should arrive late by its registers' lateness less
+  set wanted [expr {$leaf_in - $late}]
+  set stages [expr {max(0, round(($wanted - $time - $clock_delay_step) / $clock_delay_step))}]
+  lassign [centre [[driver_iterm $candidate] getInst]] cx cy
+  set source $candidate
+  set delay_master [[ord::get_db] findMaster $clock_root_buffer]
+  for {set index 0} {$index < $stages} {incr index} {
+    set source [new_buffer $delay_master far_${refed}_$index $source \
+      [expr {$cx + ($x - $cx) * ($index + 1) / ($stages + 1)}] [expr {$cy + ($y - $cy) * ($index + 1) / ($stages + 1)}]]
+  }
+  set pin [input_iterm $leaf]
+  $pin disconnect
+  $pin connect $source
+  prune $feed
+  puts [format "far leaf %s: %.1f ps after its domain's mean, fed from %s (%.1f ps, %.1f um away) behind %d delay buffers" \
+    $name $late [$candidate getName] $time [um [driver_distance $candidate $x $y]] $stages]
+  incr refed
+}
+puts "$refed far leaves fed again"
+if {$refed} {
+  set latency [sink_latencies]
+  report_domains "after far leaves" $latency
+}
+
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose

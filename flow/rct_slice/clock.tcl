@@ -57,5 +57,9 @@ set clock_cell_sizes {
 
 # one delay buffer of the tree builder's chains, driving the next one, in ps
 set clock_delay_step 16.8
+# a leaf whose registers arrive this many ps after their domain's mean, and
+# whose feed driver is this many um away, is fed from a clock net near it
+set clock_far_leaf_late 60
+set clock_far_leaf_distance 50
 # delay buffers are trimmed down to this much inside the skew limit, in ps
 set clock_trim_margin 10

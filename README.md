@@ -52,14 +52,16 @@ ECOs' routing left shorts or unrouted nets, which led to the routing of
 every net again after the SS ECO. `route_8` is the last block finished
 without the ECO.
 
-The flow after `route_12` (HEAD) differs from the run in three changes
+The flow after `route_12` (HEAD) differs from the run in four changes
 tried on its placement or tree only (see the record): the restitch stage
 puts each scan chain's first and last flops, which are port registers,
 near their clock's mean (every chain end within 16.6 ps on `route_12`'s
 tree); the tree stage gives each side of a branch driver with far loads
-a repeater of its own; and the SS ECO splits every scan enable net of
-more than 32 loads. No routed block has them yet. The two far leaves
-are not mended by them. `make ci` (`.ci/run` on a clean clone of
+a repeater of its own, and feeds a leaf far from its feed and late from
+a clock net near it behind delay buffers (the two far leaves' registers
+from 545 to 429 ps at SS at the tree stage, against a mean of 443 ps in
+that probe); and the SS ECO splits every scan enable net of more than 32
+loads. No routed block has them yet. `make ci` (`.ci/run` on a clean clone of
 `27320c1` with an empty HOME) passed in 8.7 minutes (the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
