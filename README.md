@@ -62,7 +62,7 @@ a clock net near it behind delay buffers (the two far leaves' registers
 from 545 to 429 ps at SS at the tree stage, against a mean of 443 ps in
 that probe); and the SS ECO splits every scan enable net of more than 32
 loads. No routed block has them yet. `make ci` (`.ci/run` on a clean clone of
-`27320c1` with an empty HOME) passed in 8.7 minutes (the aim is 20).
+`e464e31` with an empty HOME) passed in 8.7 minutes (the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
