@@ -10,9 +10,9 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_12``, written by ``signoff run signoff/rct_slice.toml --record``;
-later runs are compared with it. ``route_7``, ``route_8``, ``route_11``
-and ``route_12`` are read the same way as ``route_3``.
+``route_13``, written by ``signoff run signoff/rct_slice.toml --record``;
+later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
+``route_12`` and ``route_13`` are read the same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,20 @@ and ``route_12`` are read the same way as ``route_3``.
      - 79,977
      - 11,195
      - ``route_12.rst``
+   * - route_13
+     - ``make signoff --record`` from an empty build folder at
+       ``ce8a09a``, one command (its step script held 2 h 14 min for a
+       probe run): far leaves fed again, chain ends at the clock mean,
+       scan enable nets over 32 loads split in the SS ECO; detailed
+       routing clean in 13 passes, every net routed again clean in 15;
+       SIGNOFF PASS, 29 checks passed; clock report 11 of 26 figures
+       missed
+     - +9.6 at SS, all corners met (-5.0 after the first detailed
+       routing, +60.4 at global routing)
+     - 0
+     - +0.4 at FF, +23.2 at SS, both modes
+     - 0
+     - 0 router violations, DRC deck passed
+     - 80,136
+     - 11,290
+     - ``route_13.rst``
