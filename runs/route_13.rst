@@ -160,6 +160,19 @@ run before the sign-off step. The final report gives 80,136 instances
 (73,936 standard cells of 11,290 um2, 6,178 taps, 22 macros) and an SLVT
 share of 7.4% of standard cells (5.4% of their area).
 
+The project's scripts
+---------------------
+
+After the sign-off run, ``make signoff`` ran the project's own steps on
+the final database, 819 s in all: the scan shift simulation through all
+16 chains passed (89 s), and failed as it should on the broken and the
+swapped chains (91 and 102 s); the four-state simulation passed (7 s);
+the clock report failed with 11 figures (202 s, below); its bad-input
+check and the SLVT share's bad-input check failed as they should (212
+and 116 s). ``make signoff`` therefore ended with 9 of 10 steps passed
+and exit status 1. The command ran from 08:13 to 13:34, 5 h 21 min, of
+which 2 h 14 min were the hold above; without it, about 3 h 7 min.
+
 Why the half reset synchronizer passed without a tree change for it
 -------------------------------------------------------------------
 
@@ -245,3 +258,13 @@ ps at SS, +10.0 ps at FF (this run: +32.6, +8.0, +9.8). Global routing
 of the tree without the third change's repeater 2 feed, at one thread,
 ended at SS setup +63.3 ps, FF hold +16.1 ps in func and +19.4 ps in
 shift.
+
+Release run
+-----------
+
+After the record was committed (``88c8f2f``), ``signoff run
+signoff/rct_slice.toml --release -j 6`` on the same build folder, with its
+own output folder, ended in **SIGNOFF PASS** in 1,103 s: 30 checks passed,
+``record`` among them (20 of 20 figures equal to ``runs/signoff.csv``),
+and ``frozen``, ``antenna``, ``levels`` and ``faults`` not applicable.
+This is release 1.0 of ``rct_slice``.

@@ -246,8 +246,9 @@ later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
        probe run): far leaves fed again, chain ends at the clock mean,
        scan enable nets over 32 loads split in the SS ECO; detailed
        routing clean in 13 passes, every net routed again clean in 15;
-       SIGNOFF PASS, 29 checks passed; clock report 11 of 26 figures
-       missed
+       SIGNOFF PASS, 29 checks passed; the release run on it at
+       ``88c8f2f`` SIGNOFF PASS, 30 passed (release 1.0); clock report 11
+       of 26 figures missed
      - +9.6 at SS, all corners met (-5.0 after the first detailed
        routing, +60.4 at global routing)
      - 0
