@@ -285,17 +285,31 @@ each found by query:
   no trimming can lower.
 * A leaf whose registers arrive 60 ps or more after their domain's mean
   and whose feed driver lies more than 50 um from it is fed instead from
-  the latest clock net under the same gate whose driver lies within 50 um
-  of it and which arrives earlier than its old feed, behind as many
-  ``BUFx12f`` delay buffers, placed along the way, as bring its registers
-  to the mean. In run ``route_12`` two leaves of ungated ``clk_core``
+  a clock net under the same gate whose driver lies within 50 um of it,
+  which carries no clock sink and arrives earlier than its old feed: the
+  latest such net that arrives by the time wanted at the leaf buffer's
+  input (its old arrival less the registers' lateness), or else the
+  earliest. ``BUFx12f`` delay buffers, placed along the way, start at one
+  delay step (16.8 ps) each; the stage then times the registers again and
+  rebuilds the chain with its count corrected by the error, up to three
+  times. In run ``route_12`` two leaves of ungated ``clk_core``
   registers at x = 29 um (eleven rank write registers, two table write
   index registers and four commit registers) hung on a branch buffer at
   x = 134 um and arrived at 545 ps at SS against a mean of 413 ps; they
-  carried every FF hold miss of the block. On that run's placement the
-  step fed both from ``delaynet_38_clk_core`` behind two delay buffers,
-  and a probe put their registers at 428 to 429 ps against a ``clk_core``
-  mean of 443 ps (its own measure) at the tree stage.
+  carried every FF hold miss of the block. In run ``route_13`` the step,
+  then without the timed correction, fed both from
+  ``delaynet_38_clk_core`` behind two delay buffers each.
+* A repeater whose registers arrive 30 ps or more after their domain's
+  mean, and whose feed driver lies more than 50 um away, is fed the same
+  way. The limit lies under the narrowest window that the sign-off gives
+  port registers about their mean (5% of the core period, 47 ps). In runs
+  ``route_12`` and ``route_13`` the status block's registers and the half
+  reset synchronizer (x = 145 to 180 um) hung behind ``clkbuf_repeater_0``
+  and ``clkbuf_repeater_1`` on level-4 buffers of the ``half_link`` tree at
+  x = 51 and 70 um, fed in turn from x = 40 um, while the ``half_link``
+  gate sits at x = 93 um; in ``route_12`` the synchronizer arrived 125.7 ps
+  after the mean of the ``clk_half`` port registers at sign-off (limit
+  94.1 ps).
 
 The stage reads the whole SDC once the builder has finished, so that
 arrivals are clocked ones and not those of ``test_mode`` through the

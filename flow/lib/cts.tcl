@@ -733,45 +733,74 @@ proc net_arrival {net} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+# late arrival at an instance pin in ps
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
 proc driver_distance {net x y} {
   lassign [centre [[driver_iterm $net] getInst]] dx dy
   return [expr {abs($dx - $x) + abs($dy - $y)}]
 }
 
 set far_leaf_limit [dbu $clock_far_leaf_distance]
-set domain_mean [dict map {domain values} [domain_latencies $latency] { mean $values }]
-set leaf_times [dict create]
-dict for {iterm time} $latency {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    continue
+
+# a chain of delay buffers from a clock net to a pin, evenly along the line
+# from the net's driver to the pin's instance; returns the buffers
+proc delay_chain {source stages x y pin} {
+  lassign [centre [[driver_iterm $source] getInst]] cx cy
+  set delay_master [[ord::get_db] findMaster $::clock_root_buffer]
+  set buffers {}
+  for {set index 0} {$index < $stages} {incr index} {
+    set source [new_buffer $delay_master far_${::refed}_$index $source \
+      [expr {$cx + ($x - $cx) * ($index + 1) / ($stages + 1)}] [expr {$cy + ($y - $cy) * ($index + 1) / ($stages + 1)}]]
+    lappend buffers [[driver_iterm $source] getInst]
   }
-  dict lappend leaf_times [[$iterm getNet] getName] [list $time [sink_domain $iterm]]
+  $pin connect $source
+  return $buffers
 }
-set refed 0
-foreach name [lsort [dict keys $leaf_times]] {
+
+proc remove_chain {buffers pin} {
+  $pin disconnect
+  foreach inst [lreverse $buffers] {
+    set output [[output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# Feeds the buffer that drives a net of clock sinks from a nearer, earlier
+# clock net when its sinks arrive at least a lateness limit after their
+# domain's mean and its feed driver is beyond the far-leaf distance.
+proc refeed {kind name sinks domain limit} {
+  set times [lmap sink $sinks { dict get $::latency $sink }]
+  set block [ord::get_db_block]
   set net [$block findNet $name]
   set driver [driver_iterm $net]
   if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
-    continue
+    return 0
   }
   set leaf [$driver getInst]
-  set times [lmap item [dict get $leaf_times $name] { lindex $item 0 }]
-  set domain [lindex [dict get $leaf_times $name] 0 1]
-  set late [expr {([mean $times] - [dict get $domain_mean $domain]) * 1e12}]
-  if {$late < $clock_far_leaf_late} {
-    continue
+  set late [expr {([mean $times] - [dict get $::domain_mean $domain]) * 1e12}]
+  if {$late < $limit} {
+    return 0
   }
   set feed [[input_iterm $leaf] getNet]
   lassign [centre $leaf] x y
-  if {[driver_distance $feed $x $y] <= $far_leaf_limit} {
-    continue
+  if {[driver_distance $feed $x $y] <= $::far_leaf_limit} {
+    return 0
   }
   lassign [gate_above $feed] gate above
-  # candidates: clock nets of the same gate, driven by a buffer within the
-  # limit, not below this leaf, and earlier than its feed
+  # candidates: clock nets of the same gate without clock sinks, driven by a
+  # buffer within the limit, not below this buffer, and earlier than its
+  # feed; the latest that arrives by the wanted time at the buffer's input,
+  # or else the earliest
   set leaf_in [net_arrival $feed]
+  set wanted [expr {[pin_arrival [input_iterm $leaf]] - $late}]
   set best ""
+  set fallback ""
   foreach candidate [$block getNets] {
     if {[$candidate getSigType] ne "CLOCK" || $candidate eq $feed || $candidate eq $net} {
       continue
@@ -780,7 +809,11 @@ foreach name [lsort [dict keys $leaf_times]] {
     if {$candidate_driver eq "" || ![is_buffer [[$candidate_driver getInst] getMaster]]} {
       continue
     }
-    if {[driver_distance $candidate $x $y] > $far_leaf_limit} {
+    if {[driver_distance $candidate $x $y] > $::far_leaf_limit} {
+      continue
+    }
+    # a leaf net, one already fed again among them, carries no branch
+    if {[llength [lmap load [loads_of $candidate] { expr {[is_clock_sink $load] ? $load : [continue]} }]]} {
       continue
     }
     lassign [gate_above $candidate] candidate_gate candidate_path
@@ -791,37 +824,120 @@ foreach name [lsort [dict keys $leaf_times]] {
     if {$time eq "" || $time >= $leaf_in} {
       continue
     }
-    if {$best eq "" || $time > [lindex $best 1]} {
+    if {$time <= $wanted && ($best eq "" || $time > [lindex $best 1])} {
       set best [list $candidate $time]
+    }
+    if {$fallback eq "" || $time < [lindex $fallback 1]} {
+      set fallback [list $candidate $time]
     }
   }
   if {$best eq ""} {
-    puts [format "far leaf %s: %.1f ps after its domain's mean, no earlier clock net of %s within reach" $name $late $gate]
-    continue
+    set best $fallback
+  }
+  if {$best eq ""} {
+    puts [format "far %s %s: %.1f ps after its domain's mean, no earlier clock net of %s within reach" $kind $name $late $gate]
+    return 0
   }
   lassign $best candidate time
-  # the leaf's input should arrive late by its registers' lateness less
-  set wanted [expr {$leaf_in - $late}]
-  set stages [expr {max(0, round(($wanted - $time - $clock_delay_step) / $clock_delay_step))}]
-  lassign [centre [[driver_iterm $candidate] getInst]] cx cy
-  set source $candidate
-  set delay_master [[ord::get_db] findMaster $clock_root_buffer]
-  for {set index 0} {$index < $stages} {incr index} {
-    set source [new_buffer $delay_master far_${refed}_$index $source \
-      [expr {$cx + ($x - $cx) * ($index + 1) / ($stages + 1)}] [expr {$cy + ($y - $cy) * ($index + 1) / ($stages + 1)}]]
-  }
+  # The buffer's input pin should arrive earlier by its sinks' lateness. The
+  # chain starts at one delay step per buffer and is rebuilt with the count
+  # corrected by the timed error, since the sharper edge of a short feed also
+  # speeds up the buffer and the tree below it (route_13's tree: four buffers
+  # for 43.9 ps brought a repeater's registers 30 ps under their mean).
   set pin [input_iterm $leaf]
+  set target [expr {[dict get $::domain_mean $domain] * 1e12}]
+  set stages [expr {max(0, round(($wanted - $time) / $::clock_delay_step))}]
   $pin disconnect
-  $pin connect $source
-  prune $feed
-  puts [format "far leaf %s: %.1f ps after its domain's mean, fed from %s (%.1f ps, %.1f um away) behind %d delay buffers" \
-    $name $late [$candidate getName] $time [um [driver_distance $candidate $x $y]] $stages]
-  incr refed
+  set tried {}
+  for {set round 0} {1} {incr round} {
+    set chain [delay_chain $candidate $stages $x $y $pin]
+    if {$round == 0} {
+      prune $feed
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set error [expr {[mean [lmap sink $sinks { pin_arrival $sink }]] - $target}]
+    lappend tried [format "%d buffers %+.1f ps" $stages $error]
+    set per [expr {$stages ? max(([pin_arrival $pin] - $time) / $stages, 8.0) : $::clock_delay_step}]
+    set change [expr {round($error / $per)}]
+    if {$change == 0 || $round == 3 || ($change > 0 && $stages == 0)} {
+      break
+    }
+    set stages [expr {max(0, $stages - $change)}]
+    remove_chain $chain $pin
+  }
+  puts [format "far %s %s: %.1f ps after its domain's mean, fed from %s (%.1f ps, %.1f um away) behind %d delay buffers (%s)" \
+    $kind $name $late [$candidate getName] $time [um [driver_distance $candidate $x $y]] $stages [join $tried ", "]]
+  incr ::refed
+  return 1
+}
+
+set domain_mean [dict map {domain values} [domain_latencies $latency] { mean $values }]
+set leaf_times [dict create]
+dict for {iterm time} $latency {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend leaf_times [[$iterm getNet] getName] [list $iterm [sink_domain $iterm]]
+}
+set refed 0
+foreach name [lsort [dict keys $leaf_times]] {
+  refeed leaf $name [lmap item [dict get $leaf_times $name] { lindex $item 0 }] \
+    [lindex [dict get $leaf_times $name] 0 1] $clock_far_leaf_late
 }
 puts "$refed far leaves fed again"
 if {$refed} {
   set latency [sink_latencies]
   report_domains "after far leaves" $latency
+}
+
+# far repeaters
+# A repeater carries a branch buffer's far loads; when the registers under it
+# arrive late by more than a smaller limit, taken below the narrowest port
+# register window (5% of the core period), the repeater is fed the same way.
+# In route_12 the status block's registers and the half reset synchronizer
+# at x = 145 um hung behind clkbuf_repeater_1 on a level-4 buffer at x = 70 um,
+# itself fed from x = 40 um, while the half_link gate sits at x = 93 um; the
+# synchronizer was 125.7 ps after its port registers' mean at sign-off.
+proc repeater_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer [$inst getMaster]]} {
+      return ""
+    }
+    if {[string match clkbuf_repeater_* [$inst getName]]} {
+      return [[output_iterm $inst] getNet]
+    }
+    set net [[input_iterm $inst] getNet]
+  }
+  return ""
+}
+set domain_mean [dict map {domain values} [domain_latencies $latency] { mean $values }]
+set branch_times [dict create]
+dict for {iterm time} $latency {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [repeater_above $iterm]
+  if {$net ne ""} {
+    dict lappend branch_times [$net getName] [list $iterm [sink_domain $iterm]]
+  }
+}
+set far_leaves $refed
+foreach name [lsort [dict keys $branch_times]] {
+  refeed repeater $name [lmap item [dict get $branch_times $name] { lindex $item 0 }] \
+    [lindex [dict get $branch_times $name] 0 1] $clock_far_branch_late
+}
+puts "[expr {$refed - $far_leaves}] far repeaters fed again"
+if {$refed > $far_leaves} {
+  set latency [sink_latencies]
+  report_domains "after far repeaters" $latency
 }
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
