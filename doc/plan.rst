@@ -311,6 +311,14 @@ each found by query:
   after the mean of the ``clk_half`` port registers at sign-off (limit
   94.1 ps).
 
+* A register that the repeater rule left on a repeater's net moves onto
+  the nearest leaf net of its gate and domain (a net of clock sinks only,
+  not driven by a repeater) whose driver lies within the cluster diameter
+  (20 um). In runs ``route_12`` and ``route_13`` table 2's address register
+  ``address_q[2]`` sat alone behind ``clkbuf_repeater_3``, 45 um from it,
+  while its siblings' leaf buffer stood 1.5 um away; in ``route_12`` its
+  clock pin was the one over the 60 ps slew limit at TT (74.7 ps).
+
 The stage reads the whole SDC once the builder has finished, so that
 arrivals are clocked ones and not those of ``test_mode`` through the
 multiplexer's select. Run ``cts_3`` gives the figures of these changes at

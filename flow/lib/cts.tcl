@@ -940,6 +940,78 @@ if {$refed > $far_leaves} {
   report_domains "after far repeaters" $latency
 }
 
+# stray registers
+# A register that the repeater rule left on a repeater's net, alone or beside
+# leaf buffers, moves onto the leaf net (a net of clock sinks only, not
+# driven by a repeater) of its gate and domain whose driver lies nearest it,
+# within the cluster diameter. In route_12 table 2's address register
+# address_q[2] sat alone behind clkbuf_repeater_3, 45 um from it, at 74.7 ps
+# of clock slew at TT (limit 60), while its nine siblings' leaf buffer stood
+# 1.5 um away; in the tree of route_13 with far repeaters fed again, a status
+# register on clknet_repeater_1 came out the earliest of clk_half.
+proc is_leaf_net {net} {
+  set loads [loads_of $net]
+  if {![llength $loads]} {
+    return 0
+  }
+  foreach load $loads {
+    if {![is_clock_sink $load]} {
+      return 0
+    }
+  }
+  set driver [driver_iterm $net]
+  return [expr {$driver ne "" && [is_buffer [[$driver getInst] getMaster]]
+                && ![string match clkbuf_repeater_* [[$driver getInst] getName]]}]
+}
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [is_leaf_net $net]} {
+    dict set leaf_nets [$net getName] [list [lindex [gate_above $net] 0] [sink_domain [lindex [loads_of $net] 0]]]
+  }
+}
+set reach [dbu $clock_cluster_diameter]
+set moved 0
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [dict keys $latency]] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || ![string match clkbuf_repeater_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set gate [lindex [gate_above $net] 0]
+  set domain [sink_domain $iterm]
+  lassign [centre $inst] x y
+  set best ""
+  dict for {name key} $leaf_nets {
+    if {$key ne [list $gate $domain]} {
+      continue
+    }
+    set leaf [$block findNet $name]
+    set distance [driver_distance $leaf $x $y]
+    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $leaf $distance]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best leaf distance
+  set from [$net getName]
+  $iterm disconnect
+  $iterm connect $leaf
+  prune $net
+  puts [format "stray register %s: from %s to leaf %s, %.1f um away" [$inst getName] $from [$leaf getName] [um $distance]]
+  incr moved
+}
+puts "$moved stray registers moved"
+if {$moved} {
+  set latency [sink_latencies]
+  report_domains "after stray registers" $latency
+}
+
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose
