@@ -299,18 +299,6 @@ each found by query:
   carried every FF hold miss of the block. In run ``route_13`` the step,
   then without the timed correction, fed both from
   ``delaynet_38_clk_core`` behind two delay buffers each.
-* A repeater whose registers arrive 30 ps or more after their domain's
-  mean, and whose feed driver lies more than 50 um away, is fed the same
-  way. The limit lies under the narrowest window that the sign-off gives
-  port registers about their mean (5% of the core period, 47 ps). In runs
-  ``route_12`` and ``route_13`` the status block's registers and the half
-  reset synchronizer (x = 145 to 180 um) hung behind ``clkbuf_repeater_0``
-  and ``clkbuf_repeater_1`` on level-4 buffers of the ``half_link`` tree at
-  x = 51 and 70 um, fed in turn from x = 40 um, while the ``half_link``
-  gate sits at x = 93 um; in ``route_12`` the synchronizer arrived 125.7 ps
-  after the mean of the ``clk_half`` port registers at sign-off (limit
-  94.1 ps).
-
 * A register that the repeater rule left on a repeater's net moves onto
   the nearest leaf net of its gate and domain (a net of clock sinks only,
   not driven by a repeater) whose driver lies within the cluster diameter
@@ -318,6 +306,20 @@ each found by query:
   ``address_q[2]`` sat alone behind ``clkbuf_repeater_3``, 45 um from it,
   while its siblings' leaf buffer stood 1.5 um away; in ``route_12`` its
   clock pin was the one over the 60 ps slew limit at TT (74.7 ps).
+* A repeater whose registers arrive 30 ps or more after their domain's
+  mean is then fed the same way as a far leaf, at any distance, since its
+  loads lie beyond half the repeater rule's distance from its feed by
+  construction. The limit lies under the narrowest window that the
+  sign-off gives port registers about their mean (5% of the core period,
+  47 ps). In runs ``route_12`` and ``route_13`` the status block's
+  registers and the half reset synchronizer (x = 145 to 180 um) hung
+  behind ``clkbuf_repeater_0`` and ``clkbuf_repeater_1`` on level-4
+  buffers of the ``half_link`` tree at x = 51 and 70 um, fed in turn from
+  x = 40 um, while the ``half_link`` gate sits at x = 93 um; in
+  ``route_12`` the synchronizer arrived 125.7 ps after the mean of the
+  ``clk_half`` port registers at sign-off (limit 94.1 ps). Table 2's
+  address registers hung behind ``clkbuf_repeater_2``, 66 ps after the
+  ``clk_core`` mean in ``route_13``'s tree.
 
 The stage reads the whole SDC once the builder has finished, so that
 arrivals are clocked ones and not those of ``test_mode`` through the

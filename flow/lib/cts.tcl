@@ -784,12 +784,14 @@ proc refeed {kind name sinks domain limit} {
   }
   set leaf [$driver getInst]
   set late [expr {([mean $times] - [dict get $::domain_mean $domain]) * 1e12}]
+  set feed [[input_iterm $leaf] getNet]
+  lassign [centre $leaf] x y
   if {$late < $limit} {
     return 0
   }
-  set feed [[input_iterm $leaf] getNet]
-  lassign [centre $leaf] x y
-  if {[driver_distance $feed $x $y] <= $::far_leaf_limit} {
+  # a repeater's loads lie more than half the repeater rule's distance from
+  # its feed driver by construction, and the repeater itself halfway there
+  if {$kind eq "leaf" && [driver_distance $feed $x $y] <= $::far_leaf_limit} {
     return 0
   }
   lassign [gate_above $feed] gate above
@@ -892,54 +894,6 @@ if {$refed} {
   report_domains "after far leaves" $latency
 }
 
-# far repeaters
-# A repeater carries a branch buffer's far loads; when the registers under it
-# arrive late by more than a smaller limit, taken below the narrowest port
-# register window (5% of the core period), the repeater is fed the same way.
-# In route_12 the status block's registers and the half reset synchronizer
-# at x = 145 um hung behind clkbuf_repeater_1 on a level-4 buffer at x = 70 um,
-# itself fed from x = 40 um, while the half_link gate sits at x = 93 um; the
-# synchronizer was 125.7 ps after its port registers' mean at sign-off.
-proc repeater_above {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![is_buffer [$inst getMaster]]} {
-      return ""
-    }
-    if {[string match clkbuf_repeater_* [$inst getName]]} {
-      return [[output_iterm $inst] getNet]
-    }
-    set net [[input_iterm $inst] getNet]
-  }
-  return ""
-}
-set domain_mean [dict map {domain values} [domain_latencies $latency] { mean $values }]
-set branch_times [dict create]
-dict for {iterm time} $latency {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set net [repeater_above $iterm]
-  if {$net ne ""} {
-    dict lappend branch_times [$net getName] [list $iterm [sink_domain $iterm]]
-  }
-}
-set far_leaves $refed
-foreach name [lsort [dict keys $branch_times]] {
-  refeed repeater $name [lmap item [dict get $branch_times $name] { lindex $item 0 }] \
-    [lindex [dict get $branch_times $name] 0 1] $clock_far_branch_late
-}
-puts "[expr {$refed - $far_leaves}] far repeaters fed again"
-if {$refed > $far_leaves} {
-  set latency [sink_latencies]
-  report_domains "after far repeaters" $latency
-}
-
 # stray registers
 # A register that the repeater rule left on a repeater's net, alone or beside
 # leaf buffers, moves onto the leaf net (a net of clock sinks only, not
@@ -1010,6 +964,58 @@ puts "$moved stray registers moved"
 if {$moved} {
   set latency [sink_latencies]
   report_domains "after stray registers" $latency
+}
+
+# far repeaters
+# A repeater carries a branch buffer's far loads; when the registers under it
+# arrive late by more than a smaller limit, taken below the narrowest port
+# register window (5% of the core period), the repeater is fed the same way,
+# without the distance test, since its loads lie beyond half the repeater
+# rule's distance from the feed driver by construction. In route_12 the
+# status block's registers and the half reset synchronizer (x = 145 to 180 um)
+# hung behind clkbuf_repeater_0 and _1 on level-4 buffers at x = 51 and 70 um,
+# fed from x = 40 um, while the half_link gate sits at x = 93 um; the
+# synchronizer was 125.7 ps after its port registers' mean at sign-off. Table
+# 2's address registers hung behind clkbuf_repeater_2, 48 um from its feed
+# and 66 ps after the clk_core mean in route_13's tree.
+proc repeater_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer [$inst getMaster]]} {
+      return ""
+    }
+    if {[string match clkbuf_repeater_* [$inst getName]]} {
+      return [[output_iterm $inst] getNet]
+    }
+    set net [[input_iterm $inst] getNet]
+  }
+  return ""
+}
+set domain_mean [dict map {domain values} [domain_latencies $latency] { mean $values }]
+set branch_times [dict create]
+dict for {iterm time} $latency {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [repeater_above $iterm]
+  if {$net ne ""} {
+    dict lappend branch_times [$net getName] [list $iterm [sink_domain $iterm]]
+  }
+}
+set far_leaves $refed
+foreach name [lsort [dict keys $branch_times]] {
+  refeed repeater $name [lmap item [dict get $branch_times $name] { lindex $item 0 }] \
+    [lindex [dict get $branch_times $name] 0 1] $clock_far_branch_late
+}
+puts "[expr {$refed - $far_leaves}] far repeaters fed again"
+if {$refed > $far_leaves} {
+  set latency [sink_latencies]
+  report_domains "after far repeaters" $latency
 }
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -62,7 +62,8 @@ set clock_delay_step 16.8
 set clock_far_leaf_late 60
 set clock_far_leaf_distance 50
 # a repeater whose registers arrive this many ps after their domain's mean is
-# fed the same way, below the core port registers' window of 47 ps
+# fed the same way at any distance, below the core port registers' window of
+# 47 ps
 set clock_far_branch_late 30
 # delay buffers are trimmed down to this much inside the skew limit, in ps
 set clock_trim_margin 10
