@@ -57,10 +57,11 @@ status block and the half reset synchronizer, and table 2's address
 registers); and each such delay chain is timed and rebuilt with its
 count corrected. On placement parasitics they took the clk_half latest
 register from 449.9 to 423.5 ps at SS and its skew from 74.7 to 48.2
-ps; global routing of that tree (one thread) ended at SS setup +63.3 ps
+ps; global routing of that tree without the feed of table 2's repeater (one
+thread) ended at SS setup +63.3 ps
 and FF hold +16.1 ps. No routed block has them yet. `make ci` (`.ci/run`
-on a clean clone of HEAD's flow with an empty HOME) passed in 7.3
-minutes (the aim is 20).
+on a clean clone of `c0d6f51` with an empty HOME) passed in 7.1 minutes
+(the aim is 20).
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
