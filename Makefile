@@ -201,6 +201,28 @@ check-floorplan-bad:
 	    echo "check_floorplan.py did not fail on the misplaced pin alone (exit $$status)"; exit 1; \
 	  fi
 
+# the proof of the crossbar's decode window must fail on a select window one
+# slot longer than the decode window, with a counterexample from reset
+check-decode-window-bad:
+	@mkdir -p $(BUILD); bash tests/decode_window/run.sh --crossbar tests/cases/decode_window_late_select.sv \
+	  > $(BUILD)/decode_window_bad.txt 2>&1; status=$$?; cat $(BUILD)/decode_window_bad.txt; \
+	  if [ $$status -ne 0 ] && grep -q "^decode_window: FAIL, counterexample from zeros" $(BUILD)/decode_window_bad.txt; then \
+	    echo "the decode window proof failed on the late select window, as it must"; \
+	  else \
+	    echo "the decode window proof did not fail on the late select window (exit $$status)"; exit 1; \
+	  fi
+
+# and on a crossbar whose one-hot select drives an output port, for that reason
+check-decode-window-structure-bad:
+	@mkdir -p $(BUILD); bash tests/decode_window/run.sh --crossbar tests/cases/decode_window_hot_output.sv \
+	  > $(BUILD)/decode_window_structure_bad.txt 2>&1; status=$$?; cat $(BUILD)/decode_window_structure_bad.txt; \
+	  if [ $$status -ne 0 ] && grep -q "^decode_window: FAIL, the crossbar's structure differs (ERROR: Assertion failed: selection is not empty: @reach o:\* %i)" \
+	    $(BUILD)/decode_window_structure_bad.txt; then \
+	    echo "the decode window proof failed on the select that drives a port, as it must"; \
+	  else \
+	    echo "the decode window proof did not fail on the select that drives a port (exit $$status)"; exit 1; \
+	  fi
+
 ci-flow: check-floorplan-bad check-floorplan
 
 early: place

@@ -187,6 +187,16 @@ its map at 63 to 70, after crossing ``n``'s map writes (51 to 60),
 and crossing ``n + 1`` writes the grid from 68, after crossing ``n``'s
 last grid read (51 at N = 8, 59 at N = 4).
 
+The crossbar's one-hot select registers of a table load at ``35 + k``
+only, and its selected-word registers at ``36 + k`` read them in the
+next cycle, each through a clock gate of its own (``decode_load`` and
+``select_load``). ``tests/decode_window/run.sh`` proves with Yosys, by
+induction on ``clock_control`` as written, that ``select_load`` is high
+only in a cycle after ``decode_load`` was high, and that the one-hot
+select registers reach nothing but the selected-word registers. A
+``decode_load`` that is high in more cycles than the read window, as in
+the mutant that sticks its valid term at 1, therefore changes no output.
+
 Paths between clocks
 --------------------
 

@@ -252,7 +252,19 @@ status above).
   (`crossing_valid[1] && phase >= 5'd6` in `rtl/ring_crossbar.sv`, drawn
   again by `route_7`'s sign-off run). It
   only adds clock pulses to the one-hot select registers outside the read
-  window, which are reloaded before every use, so no output can show it.
+  window, which are reloaded before every use, so no output can show it,
+  and no bench, which sees only the ports, can catch it. The sign-off's
+  own proof of that does not end within its time on this design, so it
+  counts the mutant as a survivor (19 of 20, against a bar of 14).
+  `tests/decode_window/run.sh` proves the two facts that make the mutant
+  harmless: by induction on `clock_control` as written, the selected-word
+  enable is high only in a cycle after the one-hot select enable was high;
+  and in the crossbar, the one-hot select registers are clocked through
+  the gate on that enable alone and reach no port, instance or register
+  but the selected-word registers. A select enable that is high in more
+  cycles therefore changes no output. The proof is the project's own, not
+  a test that kills the mutant; it runs in `make ci` and `make signoff`,
+  and fails on its two bad inputs.
 - The timing models are written against clk_core alone, because the tool
   writes no arcs against the block's own generated clocks; the chip must
   set the multicycle paths that the integration notes give.
@@ -281,7 +293,7 @@ status above).
 | `sim/` | simulation model of the SRAM macro with plain overwrite |
 | `tb/` | self-checking testbench, 17 runs selected by `+test=NAME` (12 in the bench check, 5 more in coverage and mutants), and `restart_n4` for N = 4 |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | generated run cases, the four-state and scan shift simulations, and the bad inputs of the project's checks |
+| `tests/` | generated run cases, the four-state and scan shift simulations, the crossbar decode window proof, and the bad inputs of the project's checks |
 | `constraints/` | SDC for the functional and the shift mode |
 | `flow/` | Tcl flow library (`flow/lib/`) and the block's setup, floorplan, power grid, clock, routing and finish settings (`flow/rct_slice/`) |
 | `scripts/` | floorplan and scan target check, clock tree report, CI and sign-off steps |
@@ -301,8 +313,8 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
-| `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
+| `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the crossbar decode window proof and its two bad inputs, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
+| `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, the crossbar decode window proof (and its late select window and its select that drives a port), clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
 | `make final` | clock tree, scan restitching by clock leaf with chain ends near their clock's mean, repair after the tree, global routing with hold repaired in both modes, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the FF hold swaps, the SS setup swaps, fill, a check that every supply pin is on a net, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
@@ -317,6 +329,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `bash scripts/clock_report.sh [DATABASE]` | insertion delay and skew by clock and between clocks, at SS and FF, each corner in its own session |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state simulation alone |
+| `bash tests/decode_window/run.sh [--crossbar FILE]` | Yosys proof that the crossbar's one-hot select registers are read only in the cycle after they load (seconds); `make check-decode-window-bad check-decode-window-structure-bad` runs it on its two bad inputs, which must fail |
 
 Each flow stage is rerun only when the content of its inputs changes.
 `build/` may be a link to a cache folder. The flow runs at a fixed 8
