@@ -1,4 +1,4 @@
-// bad input for tests/decode_window/run.sh: the crossbar's two enables with
+// the crossbar enables with
 // the select window one slot longer than the decode window allows, so a
 // select at phase 15 follows no decode; the proof must fail on it
 module decode_window_late_select;
