@@ -45,9 +45,9 @@ aligned by the same strobe.
 The block's tree starts at the ``clk_core`` pin, passes the test-mode
 multiplexer and reaches the table clock pins, the divided-clock gates and
 every register. On the routed block of the current RTL with extracted
-parasitics (run ``route_13``), its mean insertion delay is 391.9, 386.6
-and 346.5 ps at SS and 232.2, 226.7 and 203.9 ps at FF for clk_core,
-clk_half and clk_quarter, with registers from 360.3 to 500.1 ps at SS,
+parasitics (run ``route_14``), its mean insertion delay is 379.3, 368.5
+and 327.0 ps at SS and 223.6, 214.1 and 190.3 ps at FF for clk_core,
+clk_half and clk_quarter, with registers from 324.4 to 444.8 ps at SS,
 against targets of 350 ps for clk_core and 420 ps for the divided
 clocks. The chip's tree
 must allow for these figures until the block's tree meets its targets.
@@ -106,15 +106,15 @@ length, to keep the drop inside the block within its share.
 
 The specification allows a static drop of 3% (21 mV at 0.7 V) on each
 supply net, with each table macro drawing 2 mW. The whole sign-off run of
-``route_13`` measured a worst static drop of 6.75 mV (0.96%) on VDD and
+``route_14`` measured a worst static drop of 6.75 mV (0.96%) on VDD and
 7.46 mV (1.07%) on VSS and a total power of 126.2 mW on the workload at
 TT. Both figures rest on the SRAM's typical-only view and are estimates.
 
 The clock pins' spread matters to the chip as well. Port budgets are
 taken against the mean arrival at each clock's port registers. In
-``route_13`` they lie within 34.0 ps of their mean for ``clk_core``
-(the specification allows 5% of the period, 47.1 ps), 43.0 ps for
-``clk_half`` (94.1 ps) and 2.1 ps for ``clk_quarter`` at SS, and the
+``route_14`` they lie within 18.5 ps of their mean for ``clk_core``
+(the specification allows 5% of the period, 47.1 ps), 29.1 ps for
+``clk_half`` (94.1 ps) and 3.3 ps for ``clk_quarter`` at SS, and the
 chip's timing at those ports must allow for that spread.
 
 Views
@@ -127,7 +127,7 @@ follows ``make final``. The abstract, the three timing models and the pin
 order table are also committed in ``views/``. ``make update-views`` copies
 them there from ``build/views/``, and the sign-off run compares the
 committed copies with the rebuilt ones. The copies now in ``views/`` come
-from run ``route_13``.
+from run ``route_14``.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +232,8 @@ sign-off constraints, and source ``sdc.tcl`` of the sign-off tool for
 The chip applies them as follows:
 
 * Timed alone with the netlist, the SPEF and the kit's Liberty, the SDC
-  gives the block's sign-off timing. On ``route_13``, the sign-off run
-  read +9.6 ps of setup slack at SS and +0.4 ps of hold slack at FF in
+  gives the block's sign-off timing. On ``route_14``, the sign-off run
+  read +3.1 ps of setup slack at SS and +3.3 ps of hold slack at FF in
   both modes.
 * The port delays are the budgets outside the block of the port timing
   table above. The chip's paths to and from the block must meet them
@@ -257,6 +257,6 @@ from the database.
 
 ``clock_report.txt`` is the clock report of ``scripts/clock_report.sh`` on
 the routed block at SS and FF, each corner in its own session. It keeps
-the report's own verdict. On ``route_13`` the insertion and skew targets
+the report's own verdict. On ``route_14`` the insertion and skew targets
 are missed as the clocking section gives, and ``make views`` still writes
 the report, since those misses are open items.

@@ -10,9 +10,9 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_13``, written by ``signoff run signoff/rct_slice.toml --record``;
+``route_14``, written by ``signoff run signoff/rct_slice.toml --record``;
 later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
-``route_12`` and ``route_13`` are read the same way as ``route_3``.
+``route_12``, ``route_13`` and ``route_14`` are read the same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,20 @@ later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
      - 80,136
      - 11,290
      - ``route_13.rst``
+   * - route_14
+     - ``make signoff --record`` from an empty build folder at
+       ``dd8fdb4``, one command, 4 h 1 min: late repeaters fed from an
+       earlier net, stray registers to the nearest leaf; detailed
+       routing clean in 20 passes, every net routed again clean in 22;
+       the sign-off step failed on ``rebuilt`` (views of ``route_13``),
+       and after the views were copied a second run gave SIGNOFF PASS,
+       29 checks passed; clock report 6 of 26 figures missed
+     - +3.1 at SS, all corners met (-6.7 after the first detailed
+       routing, +61.9 at global routing)
+     - 0
+     - +3.3 at FF, +22.9 at SS, both modes
+     - 0
+     - 0 router violations, DRC deck passed
+     - 80,161
+     - 11,291
+     - ``route_14.rst``

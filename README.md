@@ -11,57 +11,51 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_13` after detailed routing and
+The picture is the block of run `route_14` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
 
-**Status: signed off (SIGNOFF PASS); release 1.0 made from run `route_13` at commit `88c8f2f`.** The latest
-routed block is run `route_13` (`runs/route_13.rst`): `make signoff` with
-`--record` from an empty build folder at `ce8a09a` (RTL `635734c`), one
-command. Its sign-off run ended in **SIGNOFF PASS**, 29 checks passed
+**Status: signed off (SIGNOFF PASS) on run `route_14`; release 1.0 was made from run `route_13` at commit `88c8f2f`.**
+The latest routed block is run `route_14` (`runs/route_14.rst`): `make
+signoff` with `--record` from an empty build folder at `dd8fdb4` (RTL
+`635734c`), one command of 4 h 1 min. Its sign-off step failed on
+`rebuilt` alone, since `views/` still held `route_13`'s timing models.
+After the built views were copied into `views/`, a second `signoff run
+--record` on the same block ended in **SIGNOFF PASS**, 29 checks passed
 (`frozen`, `antenna`, `levels` and `faults` not applicable, `record`
 written, not compared), in both modes at SS, TT and FF:
 
-- `slack`: setup +9.6 ps at SS (crossbar per-table select), hold +0.4 ps
-  at FF (a crossbar bank scan input) and +23.2 ps at SS, in both modes.
-  The FF hold misses of `route_12` (-15.9 and -17.3 ps) are gone with
-  the far leaves that caused them.
+- `slack`: setup +3.1 ps at SS (crossbar one-hot select to selected
+  word), hold +3.3 ps at FF (a table address register to its macro) and
+  +22.9 ps at SS, in both modes.
 - `electrical`: 0 pins over the slew or capacitance limits in either
-  mode at any corner (worst 303.9 ps at SS); `route_12` had 25 at SS.
-- `clocks`: port registers within 34.0 ps of their mean for clk_core
-  (limit 47.1), 43.0 ps for clk_half (94.1), 2.1 ps for clk_quarter;
-  worst clock-pin slew 51.8 ps at TT (60).
+  mode at any corner (worst 319.8 ps at SS, limit 320).
+- `clocks`: port registers within 18.5 ps of their mean for clk_core
+  (limit 47.1), 29.1 ps for clk_half (94.1), 3.3 ps for clk_quarter;
+  worst clock-pin slew 37.9 ps at TT (60).
 
-The flow's stages took 8,647 s (2 h 24 min, synthesis to the final
-reports), the views 930 s and the sign-off run 870 s. `make signoff`'s
-step script was held with SIGSTOP for 2 h 14 min between the flow and
-the views while a sign-off run of three checks read the block, so the
-command's own time for its flow step (16,574 s) includes the hold. The
-project's own scripts ran in the same `make signoff`, 9 of 10 steps passed: scan shift through all 16 chains, the four-state simulation and the bad-input checks passed, the clock report failed. The
-clock report still misses 11 of its 26 figures (insertion at SS, skew
-inside clk_core and clk_half, and between them), listed in
-`signoff/pending` under a key without a colon; the worst clk_half sinks
-are the status block's registers behind two clock repeaters.
+The flow's stages took 11,954 s (synthesis to the final reports, of
+which 9,855 s in the two detailed routings), the views 537 s and the
+sign-off step 951 s. The project's own scripts ran in the same `make
+signoff`, 8 of 10 steps passed: scan shift through all 16 chains, the
+four-state simulation and the bad-input checks passed; the sign-off step
+(above) and the clock report failed. The clock report misses 6 of its 26
+figures (`route_13`: 11), listed in `signoff/pending` under a key without
+a colon: insertion at SS of clk_core (444.8 ps) and clk_half (421.3 ps,
+limit 420), skew inside clk_core (96.6 ps at SS, 80.8 at FF) and inside
+clk_half (82.0 ps at SS), and clk_core pairs at SS (94.6 ps). The skew
+between clk_core and clk_half at exchanging pairs is met (76.9 ps at SS,
+68.7 at FF).
 
-`route_13` is the first routed run of four changes of the tree, restitch
-and ECO stages: far leaves fed from a clock net near them, one repeater
-for each side of a branch driver, scan chain ends near their clock's
-mean, and every scan enable net over 32 loads split in the SS ECO.
-
-The flow after `route_13` (HEAD) adds three changes of the tree stage,
-tried on `route_13`'s placement only (see the record): stray registers
-on a repeater's net join the nearest leaf; a repeater whose registers
-are 30 ps or more late is fed from an earlier clock net near it (the
-status block and the half reset synchronizer, and table 2's address
-registers); and each such delay chain is timed and rebuilt with its
-count corrected. On placement parasitics they took the clk_half latest
-register from 449.9 to 423.5 ps at SS and its skew from 74.7 to 48.2
-ps; global routing of that tree without the feed of table 2's repeater (one
-thread) ended at SS setup +63.3 ps
-and FF hold +16.1 ps. No routed block has them yet. `make ci` (`.ci/run`
-on a clean clone of `c0d6f51` with an empty HOME) passed in 7.1 minutes
-(the aim is 20).
+`route_14` is the first routed run of three changes of the tree stage:
+stray registers on a repeater's net join the nearest leaf, a repeater
+whose registers are 30 ps or more late is fed from an earlier clock net
+near it, and each such delay chain is timed and rebuilt with its count
+corrected. The flow after it adds the crossbar decode window proof to
+`make ci` and `make signoff` (see the weaknesses), which passed on this
+RTL. `make ci` (`.ci/run` on a clean clone of `f8fdb84` with an empty
+HOME) passed in 9.9 minutes (591 s; the aim is 20). The commit after it changes only documents.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -86,34 +80,34 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_13` is the
+Each figure names its run and the commit of its RTL. `route_14` is the
 latest routed block of the current RTL (`635734c`), with the ECO, read
 by the whole `signoff run` unless another tool is named; its flow is
-that of `ce8a09a`.
+that of `dd8fdb4`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_13`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +9.6 ps at SS (crossbar per-table select); `route_12` +7.6 ps | `route_13`, `signoff run` |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_14`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +3.1 ps at SS (crossbar per-table select); `route_13` +9.6 ps | `route_14`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | met in both modes at SS, TT and FF: +23.2 ps at SS, +0.4 ps at FF (a crossbar bank scan input); `route_12` had -15.9 ps at FF on the rank write registers of two far leaves | `route_13`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | SS latest 461.2, 500.1, 348.1 ps (core, half, quarter), mean 391.9, 386.6, 346.5; FF latest 287.7, 319.8, 205.7 | `route_13`, clock report |
-| Skew within a domain | 80 ps | SS 100.9 (core), 138.7 (half), 3.7 (quarter); FF 81.2, 108.0, 5.7 | `route_13`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | SS 128.9 (core and half), 67.8 (core and quarter); FF 104.7, 51.5 | `route_13`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | met in both modes at SS, TT and FF: +22.9 ps at SS, +3.3 ps at FF (a table address register to its macro); `route_13` +0.4 ps at FF | `route_14`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | SS latest 444.8, 421.3, 330.3 ps (core, half, quarter), mean 379.3, 368.5, 327.0; FF latest 280.0, 253.7, 192.7 | `route_14`, clock report |
+| Skew within a domain | 80 ps | SS 96.6 (core), 82.0 (half), 5.9 (quarter); FF 80.8, 56.8, 6.4 | `route_14`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | SS 76.9 (core and half), 76.5 (core and quarter); FF 68.7, 58.3 | `route_14`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 54.3% for the current netlist in that outline, taps included | floorplan check, `route_6` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_13`, `signoff run` (goals) |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_13` |
-| SLVT share | at most 35% of cells | 7.4% of standard cells after routing (5.4% of their area) | `route_13`, final report |
-| Placed instances | about 50,000 | 80,136 after routing (73,936 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_13`, final report |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_14`, `signoff run` (goals) |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_14` |
+| SLVT share | at most 35% of cells | 7.5% of standard cells after routing (5.5% of their area) | `route_14`, final report |
+| Placed instances | about 50,000 | 80,161 after routing (73,961 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_14`, final report |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 control mutants caught in this run's draw (one survivor, see the weaknesses) | `route_13`, `signoff run` |
-| Global routing overflow | none | 0, after 11 extra passes | `route_13` |
-| Detailed routing and antennas | clean | 0 router violations after 13 passes, and again after 15 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_13` |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed, and the layout check traced every wire and cell of the database in the GDS | `route_13`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_13`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | no pin over 320 ps in either mode at any corner, worst 303.9 ps at SS; clock pins at most 51.8 ps at TT (10,437 register pins); `route_12` had 25 scan enable pins over at SS | `route_13`, `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 control mutants caught in this run's draw (one survivor, see the weaknesses) | `route_14`, `signoff run` |
+| Global routing overflow | none | 0, after 10 extra passes | `route_14` |
+| Detailed routing and antennas | clean | 0 router violations after 20 passes, and again after 22 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_14` |
+| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed, and the layout check traced every wire and cell of the database in the GDS | `route_14`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_14`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | no pin over 320 ps in either mode at any corner, worst 319.8 ps at SS; clock pins at most 37.9 ps at TT (10,437 register pins); `route_12` had 25 scan enable pins over at SS | `route_14`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -131,9 +125,9 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_13` (24 of 24 items; `route_7`, `route_8`, `route_11` and `route_12` the same) | bench on the current RTL; `route_13`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 128.9 ps at SS, 104.7 ps at FF (`route_12`: 139.2 and 115.0); clk_core and clk_quarter 67.8 and 51.5 ps, met | `route_13`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | met: SIGNOFF PASS on the routed block of the current RTL in func and shift, 29 checks passed | `route_13`, `signoff run` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_14` (24 of 24 items; `route_7`, `route_8` and `route_11` to `route_13` the same) | bench on the current RTL; `route_14`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 76.9 ps at SS, 68.7 ps at FF (`route_13`: 128.9 and 104.7); clk_core and clk_quarter 76.5 and 58.3 ps | `route_14`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | met: SIGNOFF PASS on the routed block of the current RTL in func and shift, 29 checks passed | `route_14`, `signoff run` (the second run, after the views were copied) |
 
 ## Views and release
 
@@ -164,9 +158,10 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
   FF, which misses 11 of its figures (see `signoff/pending`).
 
 The release bars concern the sign-off checks; the project's clock report
-is not one of them and stays a listed miss. The flow at HEAD differs
-from the release commit in three tree-stage changes, not routed (see the
-status above).
+is not one of them and stays a listed miss. Since the release, `views/`
+holds the abstract, timing models and pin table of `route_14` (the
+abstract and pin table are unchanged); the release's own views are those
+of commit `88c8f2f`. No release has been made from `route_14`.
 
 ## Known weaknesses
 
@@ -176,21 +171,22 @@ status above).
   `u_ring_crossbar.bank[155]/SE` in `route_10`. The `eco_route` stage
   therefore keeps no wire.
 - The clock tree misses insertion at SS on clk_core and clk_half and
-  the skew inside both (run `route_13` routed: latest registers 461.2
-  and 500.1 ps against 350 and 420, clk_core skew 100.9 ps and clk_half
-  138.7 ps against 80, clk_core and clk_half 128.9 ps at exchanging pairs
-  at SS; `route_12`: 522.1, 489.5, 185.3, 156.4 and 139.2 ps). The
-  latest clk_half registers are the status block's, behind two clock
-  repeaters on level-4 buffers of the half_link tree 40 to 60 um west of
-  them; HEAD feeds those repeaters from an earlier net (not routed). The
-  latest clk_core sink at the tree stage is table 2's clock pin, matched
-  to its address registers behind a third repeater. The tree builder
-  pads the ungated register branch with delay buffers to match the
-  divided-clock gates, which sit under four levels of the gate tree;
-  trials `cts_3` and `cts_4` moved those gates onto a branch of their
-  own, split wide leaves and replaced the frame gates' feed buffers by
-  copies, which took the clock report from 13 misses (`route_8`) to 8
-  (`route_11`; 12 in `route_12`, 11 in `route_13`).
+  the skew inside both (run `route_14` routed: latest registers 444.8
+  and 421.3 ps against 350 and 420, clk_core skew 96.6 ps at SS and 80.8
+  at FF, clk_half 82.0 ps at SS, against 80; `route_13`: 461.2, 500.1,
+  100.9 and 138.7 ps). The clk_core misses come from the core bank: in
+  `route_13`'s routed block the bank gates of links 7, 9 and 0 came 26 to
+  36 ps after the clk_core mean with every register under them, one split
+  cluster of link 1's bank hung 61 um from its feed, and the crossbar's
+  map registers sat near 360 ps. At the tree stage those gates are within
+  15 ps of the mean, so a feed rule judged there does not find them. The
+  tree builder pads the ungated register branch with delay buffers to
+  match the divided-clock gates, which sit under four levels of the gate
+  tree; trials `cts_3` and `cts_4` moved those gates onto a branch of
+  their own, split wide leaves and replaced the frame gates' feed
+  buffers by copies, which took the clock report from 13 misses
+  (`route_8`) to 8 (`route_11`; 12 in `route_12`, 11 in `route_13`, 6 in
+  `route_14`).
 - Routing takes 50 to 66 ps of setup from the crossbar's select paths
   at SS: global routing gave +5.7 ps in `route_8`, +13.1 in `route_9`,
   +15.9 in `route_10` and +4.7 in `route_11`, which the routes took to
@@ -201,7 +197,9 @@ status above).
   over the estimate. `route_12` repaired setup at global routing with a
   60 ps margin (+60.2 ps there), and the routes took it to -6.2 ps, which
   the SS ECO and one swap mended (+7.6 ps at sign-off); in `route_13`
-  +60.4, -5.0 and +9.6 ps.
+  +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps.
+- The margins at sign-off of `route_14` are thin: setup +3.1 ps at SS,
+  hold +3.3 ps at FF, and the worst slew 319.8 ps at SS against 320.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
