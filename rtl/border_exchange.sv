@@ -27,13 +27,15 @@ module border_exchange (
   endfunction
 
   // slot enables: own row 0 leaves at t = 40 from the capture, own row 7 at t = 42 from grid row 8
+  // Each enable is two cycles wide, so a crossing that finishes on its old
+  // phase after a realignment still meets one edge of the new-phase half clock.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       south_launch <= 1'b0;
       north_launch <= 1'b0;
     end else begin
-      south_launch <= at_time(phase, crossing_valid, 38) && launch_open_next;
-      north_launch <= at_time(phase, crossing_valid, 40) && launch_open_next;
+      south_launch <= (at_time(phase, crossing_valid, 38) || at_time(phase, crossing_valid, 39)) && launch_open_next;
+      north_launch <= (at_time(phase, crossing_valid, 40) || at_time(phase, crossing_valid, 41)) && launch_open_next;
     end
   end
 

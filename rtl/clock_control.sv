@@ -13,11 +13,11 @@ module clock_control (
   output logic       core_reset_n,
   output logic       half_reset_n,
   output logic       quarter_reset_n,
-  output logic [4:0] phase,
+  output logic [2:0][4:0] stage_phase,
   output logic [2:0] crossing_valid,
   output logic       stage1_live,
   output logic       stage2_error,
-  output logic       crossing_boundary,
+  output logic       stage2_extra,
   output logic       realign,
   output logic       phase_error,
   output logic       launch_open_next,
@@ -35,6 +35,8 @@ module clock_control (
   } divider_state_t;
 
   logic           locked;
+  logic [4:0]     phase;
+  logic           crossing_boundary;
   logic [1:0]     divider_phase;
   divider_state_t divider_state;
   divider_state_t divider_state_next;
@@ -45,6 +47,9 @@ module clock_control (
   logic           half_south_enable;
   logic [2:0]     crossing_hit;
   logic [2:1]     crossing_marker;
+  logic [2:0]     crossing_extra;
+  logic [2:0]     stage_enter;
+  logic [2:0]     stage_end;
   logic           marker_sample;
   logic           lock;
   logic           hold_done;
@@ -191,18 +196,58 @@ module clock_control (
     end
   end
 
-  // crossings in flight, one stage per crossing period
+  // crossings in flight
+  // Every stage keeps the phase of the crossing in it. A realignment restarts
+  // only the strobe phase, so the crossings inside the block finish on their
+  // own timing, and the first new crossing enters stage 0 at the next
+  // boundary, after the old one has left. The crossing whose boundary is the
+  // realignment is not taken in; the crossing in stage 0 then carries an
+  // extra error triple for it.
+  assign stage_end = crossing_valid & {stage_phase[2] == 5'd27, stage_phase[1] == 5'd27, stage_phase[0] == 5'd27};
+  assign stage_enter = {stage_end[1:0], crossing_boundary};
+
   always_ff @(posedge clk_root) begin
     if (!core_reset_n) begin
+      stage_phase <= '0;
       crossing_valid <= 3'b000;
       crossing_hit <= 3'b000;
       crossing_marker <= 2'b00;
-    end else if (crossing_boundary) begin
-      crossing_valid <= {crossing_valid[1:0], 1'b1};
-      crossing_hit <= {crossing_hit[1:0], 1'b0};
-      crossing_marker <= {crossing_marker[1], marker_sample};
-    end else if (realign) begin
-      crossing_hit <= 3'b111;
+      crossing_extra <= 3'b000;
+    end else begin
+      for (int stage = 0; stage < 3; stage++) begin
+        if (stage_enter[stage] || stage_phase[stage] == 5'd27) begin
+          stage_phase[stage] <= 5'd0;
+        end else begin
+          stage_phase[stage] <= stage_phase[stage] + 5'd1;
+        end
+        if (stage_enter[stage]) begin
+          crossing_valid[stage] <= 1'b1;
+        end else if (stage_end[stage]) begin
+          crossing_valid[stage] <= 1'b0;
+        end
+      end
+
+      if (stage_enter[0]) begin
+        crossing_hit[0] <= 1'b0;
+        crossing_extra[0] <= 1'b0;
+      end else if (realign) begin
+        crossing_hit[0] <= 1'b1;
+        crossing_extra[0] <= 1'b1;
+      end
+      for (int stage = 1; stage < 3; stage++) begin
+        if (stage_enter[stage]) begin
+          crossing_hit[stage] <= crossing_hit[stage - 1] || realign;
+          crossing_extra[stage] <= crossing_extra[stage - 1];
+        end else if (realign) begin
+          crossing_hit[stage] <= 1'b1;
+        end
+      end
+      if (stage_enter[1]) begin
+        crossing_marker[1] <= marker_sample;
+      end
+      if (stage_enter[2]) begin
+        crossing_marker[2] <= crossing_marker[1];
+      end
     end
   end
 
@@ -216,6 +261,7 @@ module clock_control (
   assign crossing_live = crossing_valid[1:0] & ~crossing_hit[1:0];
   assign stage1_live = crossing_live[1];
   assign stage2_error = crossing_marker[2] || crossing_hit[2];
+  assign stage2_extra = crossing_extra[2];
 
   // half-domain slot and event qualifier, both two core cycles ahead of their half edge
   assign phase_pair = phase[4:1];

@@ -5,6 +5,7 @@ module config_decoder #(
   input  logic               reset_n,
   input  logic               scan_en,
   input  logic [4:0]         phase,
+  input  logic               bank_crossing_valid,
   input  logic               bank_crossing_live,
   input  logic               realign,
   input  logic [9:0][31:0]   link_records,
@@ -28,11 +29,13 @@ module config_decoder #(
 
   // rank writes follow the last rank read of the crossing
   localparam int RANK_WRITE_START = (TOWERS_PER_CYCLE == 4) ? 66 : 64;
-  localparam logic [4:0] RANK_FIRST_PHASE = 5'((RANK_WRITE_START - 1) % 28);
+  localparam int WORD2_TIME = (TOWERS_PER_CYCLE == 4) ? 80 : 72;
 
   logic [9:0][31:0] record_bank;
   logic             bank_load;
   logic             bank_clock;
+  logic [6:0]       record_time;
+  logic [6:0]       time_now;
   logic             records_live;
   logic             table_window;
   logic             rank_window;
@@ -53,7 +56,7 @@ module config_decoder #(
   logic [7:0]       readback_address_shadow;
 
   // record bank, loaded from the link records at t = 48
-  assign bank_load = phase == 5'd19;
+  assign bank_load = phase == 5'd19 && bank_crossing_valid;
 
   clock_gate u_bank_gate (
     .clock      (clock),
@@ -66,11 +69,24 @@ module config_decoder #(
     record_bank <= link_records;
   end
 
-  // a realignment drops the writes that are not yet done
+  // the bank's own crossing time, so its commits keep their edges through a realignment
+  assign time_now = bank_load ? 7'd47 : record_time;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      record_time <= 7'd0;
+    end else if (bank_load) begin
+      record_time <= 7'd48;
+    end else if (record_time != 7'd0 && record_time < 7'd96) begin
+      record_time <= record_time + 7'd1;
+    end
+  end
+
+  // a realignment drops the writes not yet done of a crossing inside the block
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       records_live <= 1'b0;
-    end else if (realign) begin
+    end else if (realign && time_now < 7'(WORD2_TIME - 1)) begin
       records_live <= 1'b0;
     end else if (bank_load) begin
       records_live <= bank_crossing_live;
@@ -81,14 +97,12 @@ module config_decoder #(
   // link is decoded two cycles ahead and its record registered one cycle
   // ahead, so the write buses to the tables across the wall leave registers.
   always_ff @(posedge clock) begin
-    table_commit <= phase >= 5'd19 || phase == 5'd0;
-    rank_commit <= phase >= RANK_FIRST_PHASE - 5'd2 && phase <= RANK_FIRST_PHASE + 5'd7;
-    if (phase >= RANK_FIRST_PHASE - 5'd2 && phase <= RANK_FIRST_PHASE + 5'd7) begin
-      commit_link <= 4'(phase + 5'd2 - RANK_FIRST_PHASE);
-    end else if (phase >= 5'd19) begin
-      commit_link <= 4'(phase - 5'd19);
+    table_commit <= time_now >= 7'd47 && time_now <= 7'd56;
+    rank_commit <= time_now >= 7'(RANK_WRITE_START - 3) && time_now <= 7'(RANK_WRITE_START + 6);
+    if (time_now >= 7'(RANK_WRITE_START - 3)) begin
+      commit_link <= 4'(time_now - 7'(RANK_WRITE_START - 3));
     end else begin
-      commit_link <= 4'(phase + 5'd9);
+      commit_link <= 4'(time_now - 7'd47);
     end
     table_window <= table_commit;
     rank_window <= rank_commit;
@@ -153,11 +167,11 @@ module config_decoder #(
       if (status_write && address == 8'd2) begin
         readback_address_shadow <= data[7:0];
       end
-      if (phase == 5'd5) begin
+      if (time_now == 7'd61) begin
         threshold_had <= threshold_had_shadow;
         threshold_quiet <= threshold_quiet_shadow;
       end
-      if (phase == 5'd7) begin
+      if (time_now == 7'd63) begin
         status_select <= status_select_shadow;
         readback_table <= readback_table_shadow;
         readback_address <= readback_address_shadow;

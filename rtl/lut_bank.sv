@@ -2,7 +2,7 @@ module lut_bank (
   input  logic               clock,
   input  logic               reset_n,
   input  logic               scan_en,
-  input  logic [4:0]         phase,
+  input  logic [2:0][4:0]    stage_phase,
   input  logic [2:0]         crossing_valid,
   input  logic [19:0][8:0]   table_source,
   input  logic [6:0]         threshold_had,
@@ -32,8 +32,8 @@ module lut_bank (
   logic [4:0]        readback_index;
   logic              readback_hit;
 
-  function automatic logic at_time(input logic [4:0] phase_now, input logic [2:0] valid, input int t);
-    at_time = phase_now == 5'(t % 28) && valid[t / 28];
+  function automatic logic at_time(input logic [2:0][4:0] phase_now, input logic [2:0] valid, input int t);
+    at_time = phase_now[t / 28] == 5'(t % 28) && valid[t / 28];
   endfunction
 
   function automatic logic hadronic_veto(input logic [6:0] em, input logic [6:0] had, input logic [6:0] threshold);
@@ -41,8 +41,8 @@ module lut_bank (
   endfunction
 
   // address registers load at t = 37 to 44 for reads, 50 to 59 for writes and 60 for the read-back
-  assign read_slot = crossing_valid[1] && phase >= 5'd8 && phase <= 5'd15;
-  assign readback_read = at_time(phase, crossing_valid, 59) && status_select == 2'd2 && readback_table < 5'd20;
+  assign read_slot = crossing_valid[1] && stage_phase[1] >= 5'd8 && stage_phase[1] <= 5'd15;
+  assign readback_read = at_time(stage_phase, crossing_valid, 59) && status_select == 2'd2 && readback_table < 5'd20;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -90,7 +90,7 @@ module lut_bank (
   end
 
   // read capture at t = 39 to 46
-  assign capture_load = crossing_valid[1] && phase >= 5'd10 && phase <= 5'd17;
+  assign capture_load = crossing_valid[1] && stage_phase[1] >= 5'd10 && stage_phase[1] <= 5'd17;
 
   clock_gate u_capture_gate (
     .clock      (clock),
@@ -112,11 +112,11 @@ module lut_bank (
 
   // read-back: address at t = 60, macro read at 61, capture at 62
   always_ff @(posedge clock) begin
-    if (at_time(phase, crossing_valid, 59)) begin
+    if (at_time(stage_phase, crossing_valid, 59)) begin
       readback_index <= readback_table;
       readback_hit <= readback_read;
     end
-    if (at_time(phase, crossing_valid, 61)) begin
+    if (at_time(stage_phase, crossing_valid, 61)) begin
       readback_word <= readback_hit ? read_data[readback_index][17:0] : 18'd0;
     end
   end

@@ -3,7 +3,7 @@ module rank_lookup #(
 ) (
   input  logic                       clock,
   input  logic                       reset_n,
-  input  logic [4:0]                 phase,
+  input  logic [2:0][4:0]            stage_phase,
   input  logic [2:0]                 crossing_valid,
   input  logic [3:0][1:0][1:0][10:0] keepers,
   input  logic [3:0]                 region_fine_grain,
@@ -34,8 +34,8 @@ module rank_lookup #(
   logic [1:0][31:0]  read_data;
   logic [1:0][7:0][5:0] rank;
 
-  function automatic logic at_time(input logic [4:0] phase_now, input logic [2:0] valid, input int t);
-    at_time = phase_now == 5'(t % 28) && valid[t / 28];
+  function automatic logic at_time(input logic [2:0][4:0] phase_now, input logic [2:0] valid, input int t);
+    at_time = phase_now[t / 28] == 5'(t % 28) && valid[t / 28];
   endfunction
 
   function automatic int read_time(input int entry);
@@ -47,7 +47,7 @@ module rank_lookup #(
     read_now = 1'b0;
     read_entry = 3'd0;
     for (int entry = 0; entry < 8; entry++) begin
-      if (at_time(phase, crossing_valid, read_time(entry) - 1)) begin
+      if (at_time(stage_phase, crossing_valid, read_time(entry) - 1)) begin
         read_now = 1'b1;
         read_entry = 3'(entry);
       end

@@ -31,11 +31,11 @@ module rct_slice #(
   logic                       core_reset_n;
   logic                       half_reset_n;
   logic                       quarter_reset_n;
-  logic [4:0]                 phase;
+  logic [2:0][4:0]            stage_phase;
   logic [2:0]                 crossing_valid;
   logic                       stage1_live;
   logic                       stage2_error;
-  logic                       crossing_boundary;
+  logic                       stage2_extra;
   logic                       realign;
   logic                       phase_error;
   logic                       launch_open_next;
@@ -117,11 +117,11 @@ module rct_slice #(
     .core_reset_n     (core_reset_n),
     .half_reset_n     (half_reset_n),
     .quarter_reset_n  (quarter_reset_n),
-    .phase            (phase),
+    .stage_phase      (stage_phase),
     .crossing_valid   (crossing_valid),
     .stage1_live      (stage1_live),
     .stage2_error     (stage2_error),
-    .crossing_boundary(crossing_boundary),
+    .stage2_extra     (stage2_extra),
     .realign          (realign),
     .phase_error      (phase_error),
     .launch_open_next (launch_open_next),
@@ -163,7 +163,7 @@ module rct_slice #(
     .reset_n          (core_reset_n),
     .half_reset_n     (half_reset_n),
     .scan_en          (scan_en),
-    .phase            (phase),
+    .phase            (stage_phase[1]),
     .crossing_valid   (crossing_valid),
     .phase_error      (phase_error),
     .link_count_enable(link_count_enable),
@@ -183,7 +183,8 @@ module rct_slice #(
     .clock                 (clk_root),
     .reset_n               (core_reset_n),
     .scan_en               (scan_en),
-    .phase                 (phase),
+    .phase                 (stage_phase[1]),
+    .bank_crossing_valid   (crossing_valid[1]),
     .bank_crossing_live    (stage1_live),
     .realign               (realign),
     .link_records          (link_records),
@@ -209,7 +210,7 @@ module rct_slice #(
     .clock          (clk_root),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
-    .phase          (phase),
+    .phase          (stage_phase[1]),
     .crossing_valid (crossing_valid),
     .staging        (staging),
     .map_write      (map_write),
@@ -222,7 +223,7 @@ module rct_slice #(
     .clock              (clk_root),
     .reset_n            (core_reset_n),
     .scan_en            (scan_en),
-    .phase              (phase),
+    .stage_phase        (stage_phase),
     .crossing_valid     (crossing_valid),
     .table_source       (table_source),
     .threshold_had      (threshold_had),
@@ -246,7 +247,7 @@ module rct_slice #(
     .south_clock     (clk_half_south),
     .reset_n         (core_reset_n),
     .half_reset_n    (half_reset_n),
-    .phase           (phase),
+    .phase           (stage_phase[1]),
     .crossing_valid  (crossing_valid),
     .launch_open_next(launch_open_next),
     .north_in        (north_in),
@@ -265,9 +266,8 @@ module rct_slice #(
     .clock         (clk_root),
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
-    .phase         (phase),
+    .phase         (stage_phase[1]),
     .crossing_valid(crossing_valid),
-    .realign       (realign),
     .capture_row   (capture_row),
     .north_row     (north_row),
     .south_row     (south_row),
@@ -291,7 +291,7 @@ module rct_slice #(
 
   region_sum u_region_sum (
     .clock            (clk_root),
-    .phase            (phase),
+    .phase            (stage_phase[1]),
     .row_crossing_valid(crossing_valid[1]),
     .capture_et       (capture_et),
     .capture_overflow (capture_overflow),
@@ -319,7 +319,7 @@ module rct_slice #(
   ) u_rank_lookup (
     .clock                 (clk_root),
     .reset_n               (core_reset_n),
-    .phase                 (phase),
+    .stage_phase           (stage_phase),
     .crossing_valid        (crossing_valid),
     .keepers               (keepers),
     .region_fine_grain     (region_fine_grain),
@@ -343,10 +343,10 @@ module rct_slice #(
     .quarter_clock    (clk_quarter),
     .reset_n          (core_reset_n),
     .quarter_reset_n  (quarter_reset_n),
-    .phase            (phase),
+    .phase            (stage_phase[2]),
     .crossing_valid   (crossing_valid),
     .stage_error      (stage2_error),
-    .crossing_boundary(crossing_boundary),
+    .stage_extra      (stage2_extra),
     .realign          (realign),
     .quarter_enable   (quarter_enable),
     .launch_open_next (launch_open_next),

@@ -8,7 +8,7 @@ module result_output #(
   input  logic [4:0]            phase,
   input  logic [2:0]            crossing_valid,
   input  logic                  stage_error,
-  input  logic                  crossing_boundary,
+  input  logic                  stage_extra,
   input  logic                  realign,
   input  logic                  quarter_enable,
   input  logic                  launch_open_next,
@@ -30,9 +30,11 @@ module result_output #(
     logic [63:0] data;
   } word_t;
 
-  word_t [2:0]      queue;
-  word_t [2:0]      queue_next;
-  logic             words_staged;
+  word_t [5:0]      queue;
+  word_t [5:0]      queue_next;
+  word_t [5:0]      shifted;
+  word_t [5:0]      staged;
+  logic [2:0]       queue_count;
   logic             stage_now;
   logic             launch_open;
   logic             advance;
@@ -66,23 +68,35 @@ module result_output #(
     assign word_regions = region_fields;
   end
 
-  // each crossing is staged once, even when a realignment repeats its phase
-  assign stage_now = at_time(phase, crossing_valid, STAGE_TIME - 1) && !words_staged;
+  assign stage_now = at_time(phase, crossing_valid, STAGE_TIME - 1);
   assign advance = quarter_enable && launch_open;
   assign crossing_error_now = stage_error || realign;
 
+  // a crossing that carries the triple of the realigning crossing stages six words
+  assign staged[0] = {1'b1, 1'b1, 1'b0, word_status[15:0], sorted[0]};
+  assign staged[1] = {1'b1, 1'b0, 1'b0, word_status[31:16], sorted[1]};
+  assign staged[2] = {1'b1, 1'b0, 1'b1, 15'd0, crossing_error_now, word_regions};
+  assign staged[3] = {1'b1, 1'b1, 1'b0, 64'd0};
+  assign staged[4] = {1'b1, 1'b0, 1'b0, 64'd0};
+  assign staged[5] = {1'b1, 1'b0, 1'b1, 15'd0, 1'b1, 48'd0};
+
+  // words queue up behind the ones still waiting
   always_comb begin
-    if (stage_now) begin
-      queue_next[0] = {1'b1, 1'b1, 1'b0, word_status[15:0], sorted[0]};
-      queue_next[1] = {1'b1, 1'b0, 1'b0, word_status[31:16], sorted[1]};
-      queue_next[2] = {1'b1, 1'b0, 1'b1, 15'd0, crossing_error_now, word_regions};
-    end else if (advance) begin
-      queue_next = {word_t'(0), queue[2], queue[1]};
-    end else begin
-      queue_next = queue;
+    shifted = advance ? {word_t'(0), queue[5:1]} : queue;
+    queue_count = 3'd0;
+    for (int index = 0; index < 6; index++) begin
+      queue_count = queue_count + 3'(shifted[index].valid);
+    end
+    queue_next = shifted;
+    for (int index = 0; index < 6; index++) begin
+      for (int word = 0; word < 6; word++) begin
+        if (stage_now && (word < 3 || stage_extra) && index == int'(queue_count) + word) begin
+          queue_next[index] = staged[word];
+        end
+      end
     end
     // words still waiting at a realignment belong to a crossing inside the block
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 6; index++) begin
       queue_next[index].data[48] = queue_next[index].data[48] || (realign && queue_next[index].last);
     end
   end
@@ -90,11 +104,9 @@ module result_output #(
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       queue <= '0;
-      words_staged <= 1'b0;
       launch_open <= 1'b0;
     end else begin
       queue <= queue_next;
-      words_staged <= !crossing_boundary && (words_staged || stage_now);
       launch_open <= launch_open_next;
     end
   end

@@ -6,7 +6,6 @@ module tower_grid #(
   input  logic                                   scan_en,
   input  logic [4:0]                             phase,
   input  logic [2:0]                             crossing_valid,
-  input  logic                                   realign,
   input  logic [9:0][7:0]                        capture_row,
   input  logic [79:0]                            north_row,
   input  logic [79:0]                            south_row,
@@ -173,7 +172,7 @@ module tower_grid #(
   assign last_sweep_load = sweep_load && load_step == LAST_STEP;
 
   always_ff @(posedge clock) begin
-    sweep_pending <= reset_n && !realign && (first_row_write || (sweep_pending && !last_sweep_load));
+    sweep_pending <= reset_n && (first_row_write || (sweep_pending && !last_sweep_load));
     assert (!reset_n || !(first_row_write && sweep_pending));
   end
 
