@@ -21,7 +21,7 @@ DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
 	cts scan_restitch cts_repair global_route detail_route eco_route eco eco_setup final views update-views route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
-	check-floorplan-bad ci-flow early signoff clean
+	check-floorplan-bad ci-flow early signoff clean realign-sweep
 
 all: reports
 
@@ -241,6 +241,42 @@ ci:
 
 cases:
 	python3 model/make_cases.py
+
+# The realignment runs at N = 4, 8 and 16. The bench may not override the
+# design's parameters and iverilog does not read the RTL, so read_slang
+# elaborates the RTL at each N first, as for the four-state run.
+SWEEP_DIR ?= build/tb_realign
+SWEEP_RUNS ?= realign realign_count realign_rank
+SWEEP_N ?= 4 8 16
+SWEEP_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+realign-sweep:
+	@[ -n "$$FLOW_HOME" ] || { echo "FLOW_HOME is not set"; exit 1; }; \
+	cells=$$FLOW_HOME/platforms/asap7/verilog/stdcell; lib=$$FLOW_HOME/platforms/asap7/lib/NLDM; \
+	status=0; \
+	for n in $(SWEEP_N); do \
+	  out=$(SWEEP_DIR)/n$$n; mkdir -p $$out; rm -f $$out/*.log $$out/bench.vvp; \
+	  if ! yosys -q -l $$out/elaborate.log -p "read_liberty -lib $$lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz; \
+	      read_liberty -lib $$lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; read_verilog -lib sim/fakeram7_256x32.sv; \
+	      read_slang -G TOWERS_PER_CYCLE=$$n --top $(DESIGN) $(RTL_FILES); hierarchy -check -top $(DESIGN); proc; opt_clean; \
+	      write_verilog -noattr $$out/$(DESIGN).v" > /dev/null 2>&1; then \
+	    echo "N = $$n: elaboration failed, see $$out/elaborate.log"; status=1; continue; \
+	  fi; \
+	  if ! iverilog -g2012 -s $(DESIGN)_tb -o $$out/bench.vvp tb/$(DESIGN)_tb.sv sim/fakeram7_256x32.sv $$out/$(DESIGN).v \
+	      $$cells/asap7sc7p5t_AO_RVT_TT_201020.v $$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$out/build.log 2>&1; then \
+	    echo "N = $$n: the bench does not build, see $$out/build.log"; status=1; continue; \
+	  fi; \
+	  for run in $(SWEEP_RUNS); do \
+	    test=$$run; [ -f tests/cases/$${run}_n$$n.exp ] && test=$${run}_n$$n; \
+	    timeout 300 vvp -n $$out/bench.vvp +test=$$test +period_ns=$(SWEEP_PERIOD_NS) > $$out/$$test.log 2>&1; \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$out/$$test.log | tail -n 1); \
+	    echo "N = $$n $$test: $${verdict:-no verdict, see $$out/$$test.log}"; \
+	    if [ "$$verdict" != "BENCH PASS" ]; then \
+	      grep -E "^$$test: " $$out/$$test.log | sed "s/^/    /"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 fourstate:
 	bash tests/fourstate/run.sh

@@ -43,6 +43,7 @@ class Crossing:
         self.north_row = 0
         self.south_row = 0
         self.writes = []
+        self.strobe = True
         self.dropped = False
         self.first_after_drop = False
 
@@ -125,13 +126,14 @@ class Run:
         self.after_drop = True
         return dropped
 
-    def crossing(self):
+    def crossing(self, strobe=True):
         last = self.crossings[-1]
         if not last.dropped:
             for _, target, address, _ in last.writes:
                 if target < 20:
                     self.effective.add((target, address))
         c = Crossing(self.next_boundary, self.skews, self.rng)
+        c.strobe = strobe
         if self.after_drop:
             # the dropped crossing's last data words may lie under the marker
             # word and frame 0 of this one, so these stay zero
@@ -229,7 +231,8 @@ class Run:
                 self.rst[i] = 0
         self.strobe = [0] * ncycles
         for c in crossings:
-            self.strobe[c.boundary] = 1
+            if c.strobe:
+                self.strobe[c.boundary] = 1
         for cycle in self.strays:
             self.strobe[cycle] = 1
 
@@ -281,7 +284,7 @@ class Run:
         self.boundaries = []
         self.phase_events = []
         self.realignments = []
-        self.move = None
+        self.moves = []
         origin = None
         last_disagree = None
         reset_until = -1
@@ -310,10 +313,10 @@ class Run:
                     restart = stop + 4
                     while (restart - cycle) % 4:
                         restart += 1
-                    self.move = (last_disagree, cycle, stop, restart)
+                    self.moves.append((cycle, stop, restart))
                     self.realignments.append(cycle)
                     origin = cycle
-                    self.boundaries.append((cycle, "dropped"))
+                    self.boundaries.append((cycle, "partial"))
                     last_disagree = None
                 else:
                     last_disagree = cycle
@@ -349,6 +352,12 @@ class Run:
             if kind == "dropped":
                 self.records.append((boundary, WORDS_NONE | ROWS_ANY, [0, 0, 0], 0, 0))
                 self.stats["dropped"] += 1
+                continue
+            # received in part: one triple with the error bit, no link event
+            # and no write
+            if kind == "partial":
+                self.records.append((boundary, WORDS_FRAMING | ROWS_ANY, [0, 0, 0], 0, 0))
+                self.stats["framing"] += 1
                 continue
 
             slots = []
@@ -391,16 +400,17 @@ class Run:
         lnk = [header] + [f"{(marker << 160) | data:043x}" for data, marker in links]
         brd = [header] + [f"{(north << 80) | south:040x}" for north, south in rows]
 
-        s1, s, q, r = self.move if self.move else (0, 0, 0, 0)
-        flags = int(self.workload) | (int(self.move is not None) << 1)
         head = (self.ncycles | (len(self.records) << 20) | (len(links) << 40)
-                | (len(rows) << 60) | (s1 << 80) | (s << 100)
-                | (q << 120) | (r << 140) | (flags << 160))
+                | (len(rows) << 60) | (len(self.moves) << 80) | (int(self.workload) << 160))
         exp = [header, f"{head:0{RECORD_DIGITS}x}"]
         for boundary, mode, words, south, north in self.records:
             value = (north | (south << 80) | (words[2] << 160) | (words[1] << 224)
                      | (words[0] << 288) | (mode << 352) | (boundary << 356))
             exp.append(f"{value:0{RECORD_DIGITS}x}")
+
+        # realignments after the crossings: realigning edge, stop and restart
+        for edge, stop, restart in self.moves:
+            exp.append(f"{edge | (stop << 20) | (restart << 40):0{RECORD_DIGITS}x}")
 
         return {suffix: "".join(line + "\n" for line in lines)
                 for suffix, lines in zip(SUFFIXES, (ctl, lnk, brd, exp))}
@@ -1477,6 +1487,102 @@ def run_realign():
     return run
 
 
+def move_strobe(run, offset):
+    """The strobe source moves offset cycles later. The old-phase boundary
+    after the lone strobe gets no strobe, but its links still send, and the
+    realigning strobe comes 28 cycles after the lone one."""
+    run.stray(offset)
+    traffic(run, run.crossing(strobe=False))
+    run.move(offset)
+    c = run.crossing()
+    traffic(run, c)
+    return c
+
+
+def run_realign_count():
+    run = Run("realign_count", 17, [3, 0, 2, 4, 1, 1, 4, 2, 0, 3])
+    small_setup(run)
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    # Status select 3 keeps the counters off the result words: the model
+    # counts every link event of the crossings inside the block, and the
+    # block may leave out those sampled around the realignment.
+    c = busy()
+    run.write(c, 0, 24, 0, 3)
+    busy()
+
+    # at N = 8 offsets below 16 leave four crossings inside the block and
+    # the others three; at N = 4 the step is at 24
+    for offset in (1, 6, 14, 16, 24, 27):
+        for _ in range(2):
+            busy()
+        move_strobe(run, offset)
+        for _ in range(3):
+            busy()
+    return run
+
+
+def run_realign_rank():
+    run = Run("realign_rank", 18, [1, 3, 4, 0, 2, 2, 0, 4, 3, 1])
+    rng = run.rng
+    held = dict(small_setup(run))
+
+    # Lone towers, one per region, whose EM word has iso 12l + 7: an
+    # isolated candidate with fg 0 whose rank is read at the address that
+    # link l writes.
+    spots = [(2, 1), (6, 2), (3, 5), (7, 6)]
+    entries = {}
+    for e, _ in spots:
+        for link in range(model.LINKS):
+            entries[(2 * e, 200 + link)] = (rng.randint(0, 63) << 7) | (12 * link + 7)
+    for link in range(model.LINKS):
+        entries[(20, 12 * link + 7)] = rng.randint(1, 63) | (rng.getrandbits(12) << 6)
+    run.setup(entries)
+    held.update(entries)
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    def probe():
+        for links in ([9, 8, 0, 1], [2, 3, 4, 5], [6, 7, 9, 8]):
+            c = run.crossing()
+            for (e, r), link in zip(spots, links):
+                c.cell(e, r, 200 + link)
+
+    def rewrite(c):
+        for link in range(model.LINKS):
+            address = 12 * link + 7
+            rank = rng.choice([r for r in range(1, 64) if r != held[(20, address)] & 0x3F])
+            data = rank | (rng.getrandbits(12) << 6)
+            run.write(c, link, 20, address, data)
+            held[(20, address)] = data
+
+    c = busy()
+    run.write(c, 0, 24, 0, 3)
+    busy()
+    probe()
+
+    # Crossing C rewrites every address, and the block realigns on C's
+    # t = 72, the second time on its t = 80. Word 2 of C leaves at t = 72 at
+    # N = 8 and 16 and at t = 80 at N = 4, so C is outside the block both
+    # times at N = 8 and the second time at N = 4.
+    for offset in (16, 24):
+        busy()
+        c = busy()
+        rewrite(c)
+        traffic(run, run.crossing(strobe=False))
+        move_strobe(run, offset)
+        probe()
+        busy()
+    return run
+
+
 RUNS = [
     run_workload,
     lambda: run_skew("skew0", 21, [0] * 10),
@@ -1495,6 +1601,8 @@ RUNS = [
     run_markers,
     run_readback,
     run_realign,
+    run_realign_count,
+    run_realign_rank,
 ]
 
 

@@ -21,6 +21,9 @@ SLOTS = 17
 TABLE_COMMIT = 50
 RANK_COMMIT = {4: 66, 8: 64, 16: 64}
 
+# core edge after the boundary that launches result word 2
+WORD2_LAUNCH = {4: 80, 8: 72, 16: 72}
+
 HAMMING_POSITIONS = [p for p in range(1, 24) if p & (p - 1)]
 
 
@@ -306,8 +309,7 @@ class Slice:
 
         reset_edge is the first core edge after the boundary that finds rst_n
         low, when a reset cuts the crossing's writes. realign_edge is the edge
-        after the boundary that samples a realigning strobe, when the
-        crossing is inside the block at the realignment.
+        after the boundary that samples the next realigning strobe, if any.
         """
         flags = {"words_undefined": False, "rows_undefined": False}
 
@@ -430,12 +432,15 @@ class Slice:
         select = self.status_select
         readback_table = self.readback_table
         readback_address = self.readback_address
+        # A crossing whose word 2 leaves on the realigning edge or earlier is
+        # no longer inside the block and keeps all its writes, even one that
+        # commits after that edge.
+        inside = realign_edge is not None and realign_edge < WORD2_LAUNCH[self.towers_per_cycle]
         for link, (target, address, data) in writes:
             edge = commit_edge(link, target, self.towers_per_cycle)
             if reset_edge is not None and edge >= reset_edge:
                 continue
-            # a write committed on the realigning edge itself is kept
-            if realign_edge is not None and edge > realign_edge:
+            if inside and edge > realign_edge:
                 continue
             self.apply_write(target, address, data)
 

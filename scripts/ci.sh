@@ -33,6 +33,7 @@ function_pid=$!
 step fourstate bash tests/fourstate/run.sh
 step decode_window bash tests/decode_window/run.sh
 step decode_window_bad make check-decode-window-bad check-decode-window-structure-bad
+step realign_sweep make realign-sweep
 step flow make ci-flow detail_place THREADS="$threads"
 step early signoff run signoff/rct_slice.toml --early build/rct_slice/detail_place/rct_slice.odb -j "$threads" --out build/ci/early
 

@@ -41,7 +41,7 @@ step flow make final route-reports THREADS="$threads"
 [ "$failed" -eq 0 ] && step views make views THREADS="$threads"
 if [ "$failed" -ne 0 ]; then
   echo "the later steps did not run"
-  failures+=("not run: signoff scan_shift fourstate decode_window decode_window_bad clock_report clock_report_bad slvt_bad")
+  failures+=("not run: signoff scan_shift fourstate decode_window decode_window_bad realign_sweep clock_report clock_report_bad slvt_bad")
   finish
 fi
 
@@ -54,6 +54,7 @@ step scan_shift_swapped bash tests/scan_shift/run.sh --swapped "$final/rct_slice
 step fourstate bash tests/fourstate/run.sh
 step decode_window bash tests/decode_window/run.sh
 step decode_window_bad make check-decode-window-bad check-decode-window-structure-bad THREADS="$threads"
+step realign_sweep make realign-sweep
 step clock_report bash scripts/clock_report.sh "$final/rct_slice.odb"
 step clock_report_bad make check-clock-report-bad THREADS="$threads"
 step slvt_bad make check-slvt-bad THREADS="$threads"

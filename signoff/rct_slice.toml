@@ -29,7 +29,8 @@ sdc = ["constraints/rct_slice_shift.sdc"]
 top = "rct_slice_tb"
 files = ["tb/rct_slice_tb.sv"]
 timescale = "1ps/1ps"
-plusargs = ["+test=sources", "+test=restart", "+test=markers", "+test=readback", "+test=realign"]
+plusargs = ["+test=sources", "+test=restart", "+test=markers", "+test=readback", "+test=realign", "+test=realign_count",
+            "+test=realign_rank"]
 
 # the committed abstract, timing models and pin order table must equal the
 # ones that make views builds from the same database

@@ -6,6 +6,7 @@ module rct_slice_tb;
   localparam int MAX_LINK    = 8192;
   localparam int MAX_BORDER  = 2048;
   localparam int MAX_RECORDS = 640;
+  localparam int MAX_MOVES   = 16;
   localparam int SPAN        = MAX_CYCLES + 256;
   localparam int DRIVE_PS    = 100;
   localparam int SAMPLE_PS   = 20;
@@ -58,7 +59,7 @@ module rct_slice_tb;
   logic [3:0]   ctl    [MAX_CYCLES];
   logic [171:0] links  [MAX_LINK];
   logic [159:0] border [MAX_BORDER];
-  logic [375:0] record [MAX_RECORDS + 1];
+  logic [375:0] record [MAX_RECORDS + MAX_MOVES + 1];
 
   string test;
   real   period_ns;
@@ -71,12 +72,13 @@ module rct_slice_tb;
   int nlinks;
   int nborder;
   bit workload = 1'b0;
-  bit moved    = 1'b0;
-  int moved_strobe;
-  int realign_edge;
-  int stop_edge;
-  int restart_edge;
-  int half_stop_edge;
+
+  // realignments, in the order of their edges
+  int nmoves = 0;
+  int realign_edge   [MAX_MOVES];
+  int stop_edge      [MAX_MOVES];
+  int restart_edge   [MAX_MOVES];
+  int half_stop_edge [MAX_MOVES];
 
   // expected port schedule, indexed by core cycle
   int result_record [SPAN];
@@ -100,11 +102,15 @@ module rct_slice_tb;
   logic [79:0] last_south    = '0;
   logic [79:0] last_north    = '0;
 
-  // Around a realignment a triple must match the model or carry the error
-  // bit, as seen by a receiver on the new-phase quarter edges.
-  int          move_queue [$];
-  int          sample_start  = 0;
-  int          sample_end    = 0;
+  // Around a realignment every crossing inside the block sends one triple
+  // with the error bit, in crossing order, before the words of the crossing
+  // at S + 28. A receiver on the new-phase quarter edges collects them.
+  int          inside_of     [MAX_RECORDS + 1];
+  int          inside_first  [MAX_MOVES];
+  int          inside_count  [MAX_MOVES];
+  int          sent_count    [MAX_MOVES];
+  int          sample_start  [MAX_MOVES];
+  int          sample_end    [MAX_MOVES];
   int          triple_count  = 0;
   logic [63:0] triple [3];
   logic [64:0] last_sample   = '0;
@@ -141,10 +147,30 @@ module rct_slice_tb;
     return ((value % base) + base) % base;
   endfunction
 
-  function automatic bit inside_move(int i);
-    if (!moved)
-      return 1'b0;
-    return boundary_of(i) < realign_edge && boundary_of(i) + launch_offset + 8 >= moved_strobe;
+  // the realignment whose triple window holds cycle c, or -1
+  function automatic int window_at(int c);
+    for (int m = 0; m < nmoves; m++)
+      if (c >= sample_start[m] && c < sample_end[m])
+        return m;
+    return -1;
+  endfunction
+
+  function automatic int row_window_at(int c);
+    for (int m = 0; m < nmoves; m++)
+      if (c >= half_stop_edge[m] && c < realign_edge[m] + 28 + 40)
+        return m;
+    return -1;
+  endfunction
+
+  function automatic string inside_list(int m);
+    string text;
+    text = "";
+    for (int j = 0; j < inside_count[m]; j++) begin
+      if (j > 0)
+        text = {text, ", "};
+      text = {text, $sformatf("%0d", boundary_of(inside_first[m] + j))};
+    end
+    return text;
   endfunction
 
   task automatic fail(string message);
@@ -172,43 +198,77 @@ module rct_slice_tb;
           end
         end
     end
-    if (moved) begin
-      for (int i = 1; i <= nrecords; i++)
-        if (mode_of(i) != WORDS_NONE && inside_move(i))
-          move_queue.push_back(i);
-      if (move_queue.size() > 0)
-        sample_start = boundary_of(move_queue[0]) + launch_offset;
-      sample_end = realign_edge + 28 + launch_offset;
+
+    // A crossing is inside the block at S when its boundary is S or earlier
+    // and its word 2 leaves after S.
+    for (int i = 1; i <= nrecords; i++)
+      inside_of[i] = -1;
+    for (int m = 0; m < nmoves; m++) begin
+      bit at_edge;
+      at_edge = 1'b0;
+      inside_first[m] = 0;
+      inside_count[m] = 0;
+      sent_count[m] = 0;
+      for (int i = 1; i <= nrecords; i++) begin
+        if (mode_of(i) == WORDS_NONE || boundary_of(i) > realign_edge[m] ||
+            boundary_of(i) + launch_offset + 8 <= realign_edge[m])
+          continue;
+        if (inside_of[i] >= 0)
+          fail($sformatf("crossing at %0d inside the block at two realignments", boundary_of(i)));
+        if (inside_count[m] == 0)
+          inside_first[m] = i;
+        else if (i != inside_first[m] + inside_count[m])
+          fail($sformatf("crossings inside the block at %0d are not consecutive records", realign_edge[m]));
+        inside_of[i] = m;
+        inside_count[m]++;
+        at_edge |= boundary_of(i) == realign_edge[m];
+      end
+      if (!at_edge)
+        fail($sformatf("no crossing at the realigning edge %0d in the run files", realign_edge[m]));
+      sample_start[m] = inside_count[m] > 0 ? boundary_of(inside_first[m]) + launch_offset : realign_edge[m];
+      sample_end[m] = realign_edge[m] + 28 + launch_offset;
     end
   endtask
 
-  task automatic judge_triple(int c);
+  // contents are not defined, so the n-th triple stands for the n-th crossing
+  task automatic judge_triple(int c, int m);
     int i;
-    string text;
     if (triple[2][63:49] != '0)
       fail($sformatf("cycle %0d: word 2 bits 63:49 not zero (%h)", c, triple[2]));
-    if (move_queue.size() == 0) begin
-      fail($sformatf("cycle %0d: a triple around the realignment that no crossing accounts for", c));
+    if (sent_count[m] == inside_count[m]) begin
+      fail($sformatf("cycle %0d: a triple beyond the %0d crossings inside the block at the realignment at %0d (%s)",
+                     c, inside_count[m], realign_edge[m], inside_list(m)));
       return;
     end
-    i = move_queue.pop_front();
-    if (triple[2][48])
-      return;
-    if (mode_of(i) != WORDS_EXACT)
-      return;
-    for (int k = 0; k < 3; k++)
-      if (triple[k] !== word_of(i, k)) begin
-        text = $sformatf("cycle %0d: crossing at %0d sent with error bit 0, word %0d is %h, model %h",
-                         c, boundary_of(i), k, triple[k], word_of(i, k));
-        fail(text);
-      end
+    i = inside_first[m] + sent_count[m];
+    sent_count[m]++;
+    if (!triple[2][48])
+      fail($sformatf("cycle %0d: crossing at %0d, inside the block at the realignment at %0d, sent without the error bit",
+                     c, boundary_of(i), realign_edge[m]));
+  endtask
+
+  task automatic close_window(int c);
+    for (int m = 0; m < nmoves; m++) begin
+      if (c != sample_end[m])
+        continue;
+      if (triple_count != 0)
+        fail($sformatf("cycle %0d: %0d words of a triple before the crossing at %0d", c, triple_count,
+                       realign_edge[m] + 28));
+      if (sent_count[m] != inside_count[m])
+        fail($sformatf("cycle %0d: %0d triples for the %0d crossings inside the block at the realignment at %0d (%s) before the crossing at %0d",
+                       c, sent_count[m], inside_count[m], realign_edge[m], inside_list(m), realign_edge[m] + 28));
+      triple_count = 0;
+      last_sample = '0;
+    end
   endtask
 
   task automatic sample_new_phase(int c);
     logic [64:0] now;
-    if (!moved || launch_offset < 0 || c < sample_start || c >= sample_end)
+    int m;
+    m = window_at(c);
+    if (m < 0)
       return;
-    if (modulo(c - realign_edge, 4) != 3)
+    if (modulo(c - realign_edge[m], 4) != 3)
       return;
     now = {result_first, result_data};
     if (result_valid) begin
@@ -225,7 +285,7 @@ module rct_slice_tb;
         triple[triple_count] = result_data;
         triple_count++;
         if (triple_count == 3) begin
-          judge_triple(c);
+          judge_triple(c, m);
           triple_count = 0;
         end
       end
@@ -238,19 +298,19 @@ module rct_slice_tb;
   task automatic check_results(int c);
     int i;
     int k;
-    bit window;
+    int m;
     i = result_record[c];
     k = result_word[c];
-    window = moved && c >= sample_start && c < sample_end;
+    m = window_at(c);
 
     if (i != 0 && boundary_of(i) <= last_reset)
       i = 0;
 
-    if (window && c >= stop_edge) begin
-      if (c < restart_edge) begin
+    if (m >= 0 && c >= stop_edge[m]) begin
+      if (c < restart_edge[m]) begin
         if (result_valid || result_first || result_data != '0)
           fail($sformatf("cycle %0d: result port not zero while the divided clocks are stopped", c));
-      end else if (modulo(c - realign_edge, 4) != 0 &&
+      end else if (modulo(c - realign_edge[m], 4) != 0 &&
                    {result_valid, result_first, result_data} != {last_valid, last_first, last_result}) begin
         fail($sformatf("cycle %0d: result port changed off the new-phase quarter edges", c));
       end
@@ -277,11 +337,12 @@ module rct_slice_tb;
 
     // Crossings that read table entries not yet written, during the setup of
     // a run, are checked for framing only. The model marks them.
-    if (mode_of(i) == WORDS_EXACT && !inside_move(i) && result_data !== word_of(i, k))
+    if (mode_of(i) == WORDS_EXACT && inside_of[i] < 0 && c == boundary_of(i) + launch_offset + 4 * k &&
+        result_data !== word_of(i, k))
       fail($sformatf("cycle %0d: crossing at %0d word %0d is %h, model %h",
                      c, boundary_of(i), k, result_data, word_of(i, k)));
 
-    if (!inside_move(i) && k == 2 && c == boundary_of(i) + launch_offset + 8) begin
+    if (inside_of[i] < 0 && k == 2 && c == boundary_of(i) + launch_offset + 8) begin
       int measured = c - (boundary_of(i) + 24);
       if (latency < 0)
         latency = measured;
@@ -299,11 +360,13 @@ module rct_slice_tb;
 
   task automatic check_row(int c, string name, logic [79:0] value, logic [79:0] previous,
                            int i, logic [79:0] expected);
-    if (moved && c >= half_stop_edge && c < realign_edge + 28 + 40) begin
-      if (c < restart_edge) begin
+    int m;
+    m = row_window_at(c);
+    if (m >= 0) begin
+      if (c < restart_edge[m]) begin
         if (value != '0)
           fail($sformatf("cycle %0d: %s not zero while the divided clocks are stopped", c, name));
-      end else if (modulo(c - realign_edge, 2) != 0 && value != previous) begin
+      end else if (modulo(c - realign_edge[m], 2) != 0 && value != previous) begin
         fail($sformatf("cycle %0d: %s changed off the new-phase half edges", c, name));
       end
       return;
@@ -343,6 +406,7 @@ module rct_slice_tb;
       if (launch_offset >= 0) begin
         check_results(c);
         sample_new_phase(c);
+        close_window(c);
       end
       check_row(c, "south_out", south_out, last_south, south_record[c],
                 south_record[c] != 0 ? south_of(south_record[c]) : '0);
@@ -406,7 +470,7 @@ module rct_slice_tb;
     high_ps = period_ps / 2;
     low_ps = period_ps - high_ps;
 
-    for (int i = 0; i <= MAX_RECORDS; i++)
+    for (int i = 0; i <= MAX_RECORDS + MAX_MOVES; i++)
       record[i] = '0;
     $readmemh({"tests/cases/", test, ".ctl"}, ctl);
     $readmemh({"tests/cases/", test, ".lnk"}, links);
@@ -418,21 +482,28 @@ module rct_slice_tb;
     nrecords = int'(head[39:20]);
     nlinks = int'(head[59:40]);
     nborder = int'(head[79:60]);
-    moved_strobe = int'(head[99:80]);
-    realign_edge = int'(head[119:100]);
-    stop_edge = int'(head[139:120]);
-    restart_edge = int'(head[159:140]);
+    nmoves = int'(head[99:80]);
     workload = head[160];
-    moved = head[161];
     if (ncycles < 100 || ncycles > MAX_CYCLES || nrecords < 1 || nrecords > MAX_RECORDS ||
-        nlinks > MAX_LINK || nborder > MAX_BORDER) begin
-      $display("%s: run files missing or out of range (%0d cycles, %0d crossings)",
-               test, ncycles, nrecords);
+        nlinks > MAX_LINK || nborder > MAX_BORDER || nmoves > MAX_MOVES) begin
+      $display("%s: run files missing or out of range (%0d cycles, %0d crossings, %0d realignments)",
+               test, ncycles, nrecords, nmoves);
       $display("BENCH FAIL");
       $finish;
     end
-    if (moved)
-      half_stop_edge = (modulo(realign_edge + 2 - stop_edge, 2) == 0) ? realign_edge + 2 : realign_edge + 3;
+
+    // realignments follow the crossings in the expectation file
+    for (int m = 0; m < nmoves; m++) begin
+      logic [375:0] entry;
+      entry = record[nrecords + 1 + m];
+      realign_edge[m] = int'(entry[19:0]);
+      stop_edge[m] = int'(entry[39:20]);
+      restart_edge[m] = int'(entry[59:40]);
+      half_stop_edge[m] = (modulo(realign_edge[m] + 2 - stop_edge[m], 2) == 0) ?
+                          realign_edge[m] + 2 : realign_edge[m] + 3;
+      sample_start[m] = SPAN;
+      sample_end[m] = SPAN;
+    end
 
     for (int i = 1; i <= nrecords; i++) begin
       int b;
@@ -472,9 +543,10 @@ module rct_slice_tb;
 
     if (launch_offset < 0)
       fail("no result word seen");
-    if (moved && (move_queue.size() != 0 || triple_count != 0))
-      fail($sformatf("%0d crossings inside the block at the realignment were not sent",
-                     move_queue.size()));
+    for (int m = 0; m < nmoves; m++)
+      if (sample_end[m] >= ncycles)
+        fail($sformatf("run ends before the crossing at %0d, after the realignment at %0d",
+                       realign_edge[m] + 28, realign_edge[m]));
     if (latency >= 0)
       $display("FIGURE latency_cycles %0d", latency);
     if (workload) begin
