@@ -53,9 +53,11 @@ clocks. The chip's tree
 must allow for these figures until the block's tree meets its targets.
 
 The strobe must stay at the same phase. A lone strobe at another phase is
-counted and ignored. Two successive strobes 28 cycles apart at a new phase
-realign the block, as the Interface of rct_slice describes, and every crossing in
-flight then carries the error bit.
+counted and ignored. Two disagreeing strobes exactly 28 cycles apart, with
+no other disagreeing strobe between them, realign the block, whatever
+agreeing strobes fall between them. Every crossing inside the block then
+carries the error bit, as the Phase tracking section of the Interface of
+rct_slice describes.
 
 Port timing
 -----------
@@ -90,10 +92,11 @@ Reset and test
 --------------
 
 ``rst_n`` is asynchronous. After it rises, the block waits for the first
-strobe, accepts traffic from the crossing after it, and sends nothing
-before that crossing's results. ``test_mode`` selects ``clk_scan`` at the
-clock root and must be static in functional operation. The 16 scan chains
-run from ``scan_in[i]`` to ``scan_out[i]`` on ``clk_scan``.
+strobe and accepts traffic from the crossing after it. It sends no border
+row or result word of the first strobe's crossing. ``test_mode`` selects
+``clk_scan`` at the clock root and must be static in functional operation.
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` on
+``clk_scan``.
 
 Supply
 ------
@@ -234,7 +237,9 @@ The chip applies them as follows:
 * Timed alone with the netlist, the SPEF and the kit's Liberty, the SDC
   gives the block's sign-off timing. On ``route_14``, the sign-off run
   read +3.1 ps of setup slack at SS and +3.3 ps of hold slack at FF in
-  both modes.
+  both modes. The hold path runs from table 18's address register to its
+  macro, so that figure is an estimate on the typical-only table timing
+  view.
 * The port delays are the budgets outside the block of the port timing
   table above. The chip's paths to and from the block must meet them
   when timed with the models and the multicycle paths above.

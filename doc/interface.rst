@@ -156,10 +156,12 @@ Phase tracking
 
 A strobe sampled at ``t = 0`` of the running phase agrees with the counter
 and has no effect. Once the phase is set, a crossing is accepted at every
-boundary of the counter, whether or not a strobe arrives. A strobe sampled at any other phase disagrees and
-increments the phase error counter. When two successive disagreeing strobes
-are exactly 28 cycles apart, the second one realigns the block. A lone
-disagreeing strobe changes nothing else.
+boundary of the counter, whether or not a strobe arrives. A strobe sampled
+at any other phase disagrees and increments the phase error counter. When
+two disagreeing strobes are exactly 28 cycles apart, with no other
+disagreeing strobe between them, the second one realigns the block.
+Agreeing strobes between them do not matter. A lone disagreeing strobe
+changes nothing else.
 
 A realignment sampled at edge ``S`` proceeds as follows.
 
@@ -174,14 +176,23 @@ A realignment sampled at edge ``S`` proceeds as follows.
    ``result_valid = 0``, ``result_first = 0``, a zero result word and zero
    border rows. A receiver sampling on the new phase sees each valid word
    launched before the realignment once.
-4. Every crossing that is inside the block at ``S`` (its results not yet
-   all sent) keeps flowing, sends its three words once, and those words
-   carry the error bit. Their contents are not defined. The crossing
-   whose boundary is ``S`` is received in part and is treated the same
-   way. Link events of these crossings after ``S`` are not counted, and
-   their configuration writes not yet committed at ``S`` are dropped. The
-   first crossing received wholly in the new phase is the one at
-   ``S + 28``, and its results are exact.
+4. Every crossing that is inside the block at ``S`` keeps flowing and
+   sends its three words with the error bit set. Their contents are not
+   defined. The crossing whose boundary is ``S`` is received in part and
+   is treated the same way. A crossing whose word 2 is launched at ``S``
+   or earlier is not inside the block. Its words carry no error bit and
+   its writes stand, including the rank writes that commit after its
+   word 2.
+
+   The triples of the crossings inside the block leave in crossing order,
+   each word once, before the words of the crossing at ``S + 28``. The
+   stop of step 2 can fall between word 0 and words 1 and 2 of one
+   crossing. A link event of these crossings whose words were all sampled
+   before ``S`` is counted, and one whose first word is sampled after
+   ``S + 1`` is not. An event in between may or may not be counted. Their
+   configuration writes not yet committed at ``S`` are dropped. The first
+   crossing received wholly in the new phase is the one at ``S + 28``, and
+   its results are exact.
 
 Reset
 -----
@@ -211,15 +222,16 @@ When ``rst_n`` rises, the domains leave reset in this order.
        of that strobe, which is dropped
    * - quarter
      - at the second ``clk_quarter`` edge after the first strobe
-     - nothing is sent before the first accepted crossing's results
+     - no result word is sent before the first accepted crossing's results
 
 Link words sampled before the half domain leaves reset are ignored, as is
 a strobe sampled while the core domain is in reset. The crossing whose
-boundary is the first strobe is dropped, and the first accepted crossing
-is the next one. An access in the first cycle after each domain leaves
-reset is therefore harmless: a strobe in the first core cycle sets the
-phase, and link words in the first half cycle belong to the dropped
-crossing.
+boundary is the first strobe is dropped. It sends no border rows and
+counts no link event, but a phase error in its 28 cycles is counted. The
+first accepted crossing is the next one. An access in the first cycle
+after each domain leaves reset is therefore harmless: a strobe in the
+first core cycle sets the phase, and link words in the first half cycle
+belong to the dropped crossing.
 
 Tables, crossbar map and thresholds keep their contents through a reset,
 except for the registers whose reset value is listed below. Table entries
@@ -227,13 +239,15 @@ are undefined until written.
 
 A reset also stops the configuration writes of the crossings inside the
 block. The writes of crossing ``n`` are committed in ascending link order,
-link ``l`` at core edge ``t = 50 + l`` for tables 0 to 19 and at
-``t = 64 + l`` for the rank tables (``66 + l`` at N = 4). A table write
-takes effect when ``rst_n`` falls after its commit edge, and it stays in the
-table through the reset. A write whose commit edge comes later is dropped,
-so a reset that falls before ``t = 50`` drops every write of the crossing.
-Writes to the map and to the threshold and status registers end at their
-reset values either way.
+link ``l`` at core edge ``t = 50 + l`` for tables 0 to 19, the map, the
+thresholds and the status registers, and at ``t = 64 + l`` for the rank
+tables (``66 + l`` at N = 4). A map entry is loaded one edge after its
+commit, and a realignment keeps or drops a map write by its commit edge.
+A table write takes effect when ``rst_n`` falls after its commit edge, and
+it stays in the table through the reset. A write whose commit edge comes
+later is dropped, so a reset that falls before ``t = 50`` drops every
+write of the crossing. Writes to the map and to the threshold and status
+registers end at their reset values either way.
 
 Link frame
 ----------
@@ -524,7 +538,11 @@ returns the decoder to idle:
 - the end of the crossing after the header, address or data frame
 - a check frame whose CRC is wrong
 - a valid packet with a target or address not in the table below
-- a second valid packet on the same link in the same crossing
+- a valid packet after a packet that was applied on the same link in the
+  same crossing
+
+A packet counted as an error does not use the link's one packet of the
+crossing.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -583,7 +601,9 @@ Shared resources
      - the crossing uses the old value for all its towers; the new value
        applies from the next crossing
    * - two packets on one link in one crossing
-     - the first is applied, the second counted and dropped
+     - the first that is applied is the link's one packet of the
+       crossing, and a later one is counted and dropped. A packet counted
+       as an error does not use it.
    * - reset and the writes of a crossing inside the block
      - writes committed before ``rst_n`` falls remain, the others are
        dropped (see Reset)

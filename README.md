@@ -16,19 +16,29 @@ fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
 
-**Status: signed off (SIGNOFF PASS) on run `route_14`; release 1.0 was made from run `route_13` at commit `88c8f2f`.**
+**Status: not signed off.** The block is signed off when one `make
+signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
+scripts pass. Run `route_14`'s `make signoff` failed its sign-off step
+and the clock report, which misses 6 of its 26 figures: insertion at SS
+of clk_core (444.8 ps, limit 350) and clk_half (421.3 ps, limit 420),
+skew inside clk_core (96.6 ps at SS and 80.8 ps at FF, limit 80) and
+inside clk_half (82.0 ps at SS), and clk_core pairs at SS (94.6 ps).
+Release 1.0 was made from run `route_13` at commit `88c8f2f`.
+
 The latest routed block is run `route_14` (`runs/route_14.rst`): `make
 signoff` with `--record` from an empty build folder at `dd8fdb4` (RTL
 `635734c`), one command of 4 h 1 min. Its sign-off step failed on
 `rebuilt` alone, since `views/` still held `route_13`'s timing models.
 After the built views were copied into `views/`, a second `signoff run
---record` on the same block ended in **SIGNOFF PASS**, 29 checks passed
-(`frozen`, `antenna`, `levels` and `faults` not applicable, `record`
-written, not compared), in both modes at SS, TT and FF:
+--record`, started separately on the same block, ended in SIGNOFF PASS,
+29 checks passed (`frozen`, `antenna`, `levels` and `faults` not
+applicable, `record` written, not compared), in both modes at SS, TT and
+FF:
 
 - `slack`: setup +3.1 ps at SS (crossbar one-hot select to selected
-  word), hold +3.3 ps at FF (a table address register to its macro) and
-  +22.9 ps at SS, in both modes.
+  word), hold +3.3 ps at FF and +22.9 ps at SS, in both modes. The FF
+  hold path runs from table 18's address register to its macro (estimate:
+  typical-only table timing view).
 - `electrical`: 0 pins over the slew or capacitance limits in either
   mode at any corner (worst 319.8 ps at SS, limit 320).
 - `clocks`: port registers within 18.5 ps of their mean for clk_core
@@ -40,13 +50,10 @@ which 9,855 s in the two detailed routings), the views 537 s and the
 sign-off step 951 s. The project's own scripts ran in the same `make
 signoff`, 8 of 10 steps passed: scan shift through all 16 chains, the
 four-state simulation and the bad-input checks passed; the sign-off step
-(above) and the clock report failed. The clock report misses 6 of its 26
-figures (`route_13`: 11), listed in `signoff/pending` under a key without
-a colon: insertion at SS of clk_core (444.8 ps) and clk_half (421.3 ps,
-limit 420), skew inside clk_core (96.6 ps at SS, 80.8 at FF) and inside
-clk_half (82.0 ps at SS), and clk_core pairs at SS (94.6 ps). The skew
-between clk_core and clk_half at exchanging pairs is met (76.9 ps at SS,
-68.7 at FF).
+(above) and the clock report failed. The clock report's 6 misses
+(`route_13`: 11) are those of the status above, listed in
+`signoff/pending` under a key without a colon. The skew between clk_core
+and clk_half at exchanging pairs is met (76.9 ps at SS, 68.7 at FF).
 
 `route_14` is the first routed run of three changes of the tree stage:
 stray registers on a repeater's net join the nearest leaf, a repeater
@@ -92,7 +99,7 @@ that of `dd8fdb4`.
 | Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_14`, `signoff run` |
 | Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +3.1 ps at SS (crossbar per-table select); `route_13` +9.6 ps | `route_14`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | met in both modes at SS, TT and FF: +22.9 ps at SS, +3.3 ps at FF (a table address register to its macro); `route_13` +0.4 ps at FF | `route_14`, `signoff run` |
+| Hold, 8 ps uncertainty | met at SS and FF | met in both modes at SS, TT and FF: +22.9 ps at SS, +3.3 ps at FF (table 18's address register to its macro, estimate: typical-only table timing view); `route_13` +0.4 ps at FF | `route_14`, `signoff run` |
 | Insertion delay | 350 ps core, 420 ps divided | SS latest 444.8, 421.3, 330.3 ps (core, half, quarter), mean 379.3, 368.5, 327.0; FF latest 280.0, 253.7, 192.7 | `route_14`, clock report |
 | Skew within a domain | 80 ps | SS 96.6 (core), 82.0 (half), 5.9 (quarter); FF 80.8, 56.8, 6.4 | `route_14`, clock report |
 | Skew between domains | 80 ps at register pairs that exchange data | SS 76.9 (core and half), 76.5 (core and quarter); FF 68.7, 58.3 | `route_14`, clock report |
@@ -127,7 +134,7 @@ tree and hold repair add.
 |---|---|---|
 | 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_14` (24 of 24 items; `route_7`, `route_8` and `route_11` to `route_13` the same) | bench on the current RTL; `route_14`, `signoff run` |
 | 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 76.9 ps at SS, 68.7 ps at FF (`route_13`: 128.9 and 104.7); clk_core and clk_quarter 76.5 and 58.3 ps | `route_14`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | met: SIGNOFF PASS on the routed block of the current RTL in func and shift, 29 checks passed | `route_14`, `signoff run` (the second run, after the views were copied) |
+| 3. Sign-off in both modes | not met (the block is not signed off). `make signoff` failed the sign-off step (`rebuilt`, since the committed views were `route_13`'s) and the clock report, which misses 6 of 26 figures: insertion at SS of clk_core (444.8 ps) and clk_half (421.3 ps), skew inside clk_core (96.6 ps at SS, 80.8 ps at FF) and clk_half (82.0 ps at SS), and clk_core pairs at SS (94.6 ps). A second `signoff run`, started separately after the views were copied, ended in SIGNOFF PASS with 29 checks passed | `route_14`, `make signoff` |
 
 ## Views and release
 
@@ -155,13 +162,11 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
 - Pin order table `views/rct_slice_pins.txt`, generated by
   `scripts/pin_order.tcl`.
 - Skew report `build/views/clock_report.txt`: the clock report at SS and
-  FF, which misses 11 of its figures (see `signoff/pending`).
+  FF, which misses 11 of its figures (`runs/route_13.rst`).
 
-The release bars concern the sign-off checks; the project's clock report
-is not one of them and stays a listed miss. Since the release, `views/`
-holds the abstract, timing models and pin table of `route_14` (the
-abstract and pin table are unchanged); the release's own views are those
-of commit `88c8f2f`. No release has been made from `route_14`.
+Since the release, `views/` holds the abstract, timing models and pin
+table of `route_14` (the abstract and pin table are unchanged); the
+release's own views are those of commit `88c8f2f`. No release has been made from `route_14`.
 
 ## Known weaknesses
 
@@ -199,7 +204,9 @@ of commit `88c8f2f`. No release has been made from `route_14`.
   the SS ECO and one swap mended (+7.6 ps at sign-off); in `route_13`
   +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps.
 - The margins at sign-off of `route_14` are thin: setup +3.1 ps at SS,
-  hold +3.3 ps at FF, and the worst slew 319.8 ps at SS against 320.
+  hold +3.3 ps at FF (an estimate, at table 18's macro on its
+  typical-only timing view), and the worst slew 319.8 ps at SS against
+  320.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
