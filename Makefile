@@ -242,11 +242,13 @@ ci:
 cases:
 	python3 model/make_cases.py
 
-# The realignment runs at N = 4, 8 and 16. The bench may not override the
-# design's parameters and iverilog does not read the RTL, so read_slang
-# elaborates the RTL at each N first, as for the four-state run.
+# The realignment runs and threshold_commit at N = 4, 8 and 16; a quiet
+# threshold that goes live early shows only in the longer sweep of N = 4.
+# The bench may not override the design's parameters and iverilog does not
+# read the RTL, so read_slang elaborates the RTL at each N first, as for the
+# four-state run.
 SWEEP_DIR ?= build/tb_realign
-SWEEP_RUNS ?= realign realign_count realign_rank
+SWEEP_RUNS ?= realign realign_count realign_rank realign_rows realign_rows_restart threshold_commit
 SWEEP_N ?= 4 8 16
 SWEEP_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 

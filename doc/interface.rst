@@ -187,7 +187,11 @@ A realignment sampled at edge ``S`` proceeds as follows.
    The triples of the crossings inside the block leave in crossing order,
    each word once, before the words of the crossing at ``S + 28``. The
    stop of step 2 can fall between word 0 and words 1 and 2 of one
-   crossing. A link event of these crossings whose words were all sampled
+   crossing. These crossings keep the timing of their own boundaries, so
+   a border row of theirs whose slot (``t = 40`` south, ``t = 42`` north)
+   falls at or after ``R - 1`` leaves once, on the half edge at the slot
+   or one core cycle after it. Its contents are not defined. The crossing
+   whose boundary is ``S`` sends no border rows. A link event of these crossings whose words were all sampled
    before ``S`` is counted, and one whose first word is sampled after
    ``S + 1`` is not. An event in between may or may not be counted. Their
    configuration writes not yet committed at ``S`` are dropped. The first

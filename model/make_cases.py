@@ -101,6 +101,7 @@ class Run:
         self.resets = []
         self.strays = []
         self.workload = False
+        self.rows_full = False
         self.effective = set()
         self.next_boundary = None
         self.after_drop = False
@@ -356,6 +357,9 @@ class Run:
             # received in part: one triple with the error bit, no link event
             # and no write
             if kind == "partial":
+                if self.rows_full:
+                    assert any(all(word is not None and word & 0x7F for word in sim.tables[2 * e])
+                               for e in range(model.RINGS)), (self.name, boundary)
                 self.records.append((boundary, WORDS_FRAMING | ROWS_ANY, [0, 0, 0], 0, 0))
                 self.stats["framing"] += 1
                 continue
@@ -401,7 +405,8 @@ class Run:
         brd = [header] + [f"{(north << 80) | south:040x}" for north, south in rows]
 
         head = (self.ncycles | (len(self.records) << 20) | (len(links) << 40)
-                | (len(rows) << 60) | (len(self.moves) << 80) | (int(self.workload) << 160))
+                | (len(rows) << 60) | (len(self.moves) << 80) | (int(self.workload) << 160)
+                | (int(self.rows_full) << 161))
         exp = [header, f"{head:0{RECORD_DIGITS}x}"]
         for boundary, mode, words, south, north in self.records:
             value = (north | (south << 80) | (words[2] << 160) | (words[1] << 224)
@@ -1583,6 +1588,115 @@ def run_realign_rank():
     return run
 
 
+def run_realign_rows(name, seed, offsets):
+    run = Run(name, seed, [2, 0, 3, 1, 4, 4, 1, 3, 0, 2])
+    rng = run.rng
+
+    # Every address of the EM tables of rings 0 and 9 holds a non-zero iso,
+    # so a border row of a crossing inside the block is never zero, whatever
+    # towers the block takes for it.
+    entries = standard_entries(rng, CODES, CODES, 15, 7, 63, range(31), (0, 1))
+    for j in (0, 18):
+        for a in range(256):
+            entries[(j, a)] = (rng.randint(0, 63) << 7) | rng.randint(1, 15)
+    run.setup(entries)
+    run.rows_full = True
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c)
+        return c
+
+    def dense(c):
+        run.random_towers(c, CODES[1:], em_zero=0.0, had_zero=0.0)
+        run.random_rows(c, list(range(1, 16)), zero=0.0)
+
+    # counters off the result words, as in realign_count
+    c = busy()
+    run.write(c, 0, 24, 0, 3)
+    busy()
+
+    for offset in offsets:
+        for _ in range(2):
+            busy()
+        dense(run.crossings[-1])
+        run.stray(offset)
+        dense(run.crossing(strobe=False))
+        run.move(offset)
+        dense(run.crossing())
+        for _ in range(3):
+            busy()
+    return run
+
+
+def run_threshold_commit():
+    run = Run("threshold_commit", 20, [4, 1, 3, 0, 2, 2, 0, 3, 1, 4])
+    rng = run.rng
+
+    # EM code a reads iso a, and every pair sum has a non-zero rank
+    entries = {}
+    for j in range(20):
+        values = range(16) if j % 2 == 0 else (0, 1, 2, 4)
+        for a, iso in enumerate(values):
+            entries[(j, a)] = (rng.randint(1, 40) << 7) | iso if a else 0
+    for table in (20, 21):
+        for fg in (0, 1):
+            for s in range(31):
+                entries[(table, (fg << 7) | s)] = rng.randint(1, 63)
+    run.setup(entries)
+
+    # a local maximum of 10 with edge neighbors of 5 and corners of 3 is
+    # quiet under a threshold of 8 and not under 4
+    def spot(c, eta, row):
+        cells = {(0, 0): 10}
+        for de, dr in ((0, 1), (0, -1), (1, 0), (-1, 0)):
+            cells[(de, dr)] = 5
+        for de, dr in ((1, 1), (1, -1), (-1, 1), (-1, -1)):
+            cells[(de, dr)] = 3
+        for (de, dr), em in cells.items():
+            e, r = eta + 1 + de, row + dr
+            if r == 8:
+                values = model.unpack_border_row(c.north_row)
+                values[e] = (em, 0)
+                c.north_row = model.pack_border_row(values)
+            elif r == -1:
+                values = model.unpack_border_row(c.south_row)
+                values[e] = (em, 0)
+                c.south_row = model.pack_border_row(values)
+            else:
+                c.cell(e, r, em)
+
+    for _ in range(2):
+        traffic(run, run.crossing(), range(4))
+
+    # Link l commits at t = 50 + l. At N = 4 step 8 + l of the sweep, local
+    # row 4 + l // 2 and etas 4 (l % 2) to 4 (l % 2) + 3, is the first one
+    # after that commit, and it must still use the old threshold. The spots
+    # keep off link l's own eta, where the packet frames zero the towers,
+    # and a second spot in row 1 is swept before the commit.
+    probe_eta = (3, 6, 0, 6, 1, 7, 1, 4)
+    early_eta = (5, 3, 5, 1, 6, 2, 4, 2)
+    quiet = 4
+    for link in range(8):
+        quiet = 12 - quiet
+        c = run.crossing()
+        run.write(c, link, 23, 1, quiet)
+        for c in (c, run.crossing()):
+            spot(c, probe_eta[link], 4 + link // 2)
+            spot(c, early_eta[link], 1)
+
+    # link 0 sets the quiet threshold and link 9 sets it back
+    c = run.crossing()
+    run.write(c, 0, 23, 1, 12 - quiet)
+    run.write(c, 9, 23, 1, quiet)
+    for row in (4, 7):
+        spot(c, 2, row)
+        spot(c, 5, row)
+    for _ in range(3):
+        traffic(run, run.crossing(), range(4))
+    return run
+
+
 RUNS = [
     run_workload,
     lambda: run_skew("skew0", 21, [0] * 10),
@@ -1603,6 +1717,15 @@ RUNS = [
     run_realign,
     run_realign_count,
     run_realign_rank,
+    # Offsets 1, 2 and 4 leave both rows of the crossing before the last one
+    # at or after R, 6 its north row alone, and 4 and 6 put a slot on R.
+    # Odd offsets move the old slots onto odd core cycles of the new half
+    # clock.
+    lambda: run_realign_rows("realign_rows", 19, (1, 2, 4, 6, 11, 20, 27)),
+    # Offset 3 (R = S + 12) puts that crossing's north slot on the core
+    # cycle before R, and offset 5 (R = S + 8) its south slot; both leave at R.
+    lambda: run_realign_rows("realign_rows_restart", 24, (3, 5)),
+    run_threshold_commit,
 ]
 
 

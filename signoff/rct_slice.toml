@@ -30,7 +30,7 @@ top = "rct_slice_tb"
 files = ["tb/rct_slice_tb.sv"]
 timescale = "1ps/1ps"
 plusargs = ["+test=sources", "+test=restart", "+test=markers", "+test=readback", "+test=realign", "+test=realign_count",
-            "+test=realign_rank"]
+            "+test=realign_rank", "+test=realign_rows", "+test=realign_rows_restart", "+test=threshold_commit"]
 
 # the committed abstract, timing models and pin order table must equal the
 # ones that make views builds from the same database

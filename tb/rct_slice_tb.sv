@@ -72,6 +72,7 @@ module rct_slice_tb;
   int nlinks;
   int nborder;
   bit workload = 1'b0;
+  bit rows_full = 1'b0;
 
   // realignments, in the order of their edges
   int nmoves = 0;
@@ -85,6 +86,11 @@ module rct_slice_tb;
   int result_word   [SPAN];
   int south_record  [SPAN];
   int north_record  [SPAN];
+
+  // border rows of the crossings inside the block whose slot falls at or
+  // after R - 1, on the new-phase half edge that takes them
+  int south_due     [SPAN];
+  int north_due     [SPAN];
 
   int errors          = 0;
   int launch_offset        = -1;
@@ -161,6 +167,19 @@ module rct_slice_tb;
         return m;
     return -1;
   endfunction
+
+  task automatic place_row(bit north, int m, int i, int slot);
+    int launch;
+    if (slot < restart_edge[m] - 1)
+      return;
+    launch = slot + modulo(slot - realign_edge[m], 2);
+    if (launch >= SPAN)
+      return;
+    if (north)
+      north_due[launch] = i;
+    else
+      south_due[launch] = i;
+  endtask
 
   function automatic string inside_list(int m);
     string text;
@@ -359,15 +378,24 @@ module rct_slice_tb;
   endtask
 
   task automatic check_row(int c, string name, logic [79:0] value, logic [79:0] previous,
-                           int i, logic [79:0] expected);
+                           int i, logic [79:0] expected, int due);
     int m;
     m = row_window_at(c);
     if (m >= 0) begin
       if (c < restart_edge[m]) begin
         if (value != '0)
           fail($sformatf("cycle %0d: %s not zero while the divided clocks are stopped", c, name));
-      end else if (modulo(c - realign_edge[m], 2) != 0 && value != previous) begin
-        fail($sformatf("cycle %0d: %s changed off the new-phase half edges", c, name));
+      end else if (modulo(c - realign_edge[m], 2) != 0) begin
+        if (value != previous)
+          fail($sformatf("cycle %0d: %s changed off the new-phase half edges", c, name));
+      end else if (due > 0) begin
+        if (rows_full && (|value) !== 1'b1)
+          fail($sformatf("cycle %0d: %s of crossing at %0d, inside the block at the realignment at %0d, not launched for its slot at %0d",
+                         c, name, boundary_of(due), realign_edge[m],
+                         boundary_of(due) + (name == "south_out" ? 40 : 42)));
+      end else if (due == 0 && value !== '0) begin
+        fail($sformatf("cycle %0d: %s launched %h after the realignment at %0d, where no crossing inside the block has its slot",
+                       c, name, value, realign_edge[m]));
       end
       return;
     end
@@ -409,9 +437,9 @@ module rct_slice_tb;
         close_window(c);
       end
       check_row(c, "south_out", south_out, last_south, south_record[c],
-                south_record[c] != 0 ? south_of(south_record[c]) : '0);
+                south_record[c] != 0 ? south_of(south_record[c]) : '0, south_due[c]);
       check_row(c, "north_out", north_out, last_north, north_record[c],
-                north_record[c] != 0 ? north_of(north_record[c]) : '0);
+                north_record[c] != 0 ? north_of(north_record[c]) : '0, north_due[c]);
     end
     last_result = result_data;
     last_valid = result_valid;
@@ -454,6 +482,8 @@ module rct_slice_tb;
       result_word[c] = 0;
       south_record[c] = 0;
       north_record[c] = 0;
+      south_due[c] = 0;
+      north_due[c] = 0;
     end
 
     if (!$value$plusargs("test=%s", test)) begin
@@ -484,6 +514,7 @@ module rct_slice_tb;
     nborder = int'(head[79:60]);
     nmoves = int'(head[99:80]);
     workload = head[160];
+    rows_full = head[161];
     if (ncycles < 100 || ncycles > MAX_CYCLES || nrecords < 1 || nrecords > MAX_RECORDS ||
         nlinks > MAX_LINK || nborder > MAX_BORDER || nmoves > MAX_MOVES) begin
       $display("%s: run files missing or out of range (%0d cycles, %0d crossings, %0d realignments)",
@@ -516,6 +547,15 @@ module rct_slice_tb;
         if (b + 42 + j < SPAN)
           north_record[b + 42 + j] = i;
       end
+    end
+
+    // each row leaves on the half edge at its slot or one core cycle later
+    for (int m = 0; m < nmoves; m++) begin
+      for (int i = 1; i <= nrecords; i++)
+        if (mode_of(i) != WORDS_NONE && boundary_of(i) < realign_edge[m]) begin
+          place_row(1'b0, m, i, boundary_of(i) + 40);
+          place_row(1'b1, m, i, boundary_of(i) + 42);
+        end
     end
 
     fork
