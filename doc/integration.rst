@@ -231,7 +231,9 @@ Constraints
 
 ``rct_slice_func.sdc`` and ``rct_slice_shift.sdc`` are the block's
 sign-off constraints, and source ``sdc.tcl`` of the sign-off tool for
-``at_mean_arrival``. They are not read into the chip's own constraints.
+``at_mean_arrival``. They derate cells and nets by 5%, and the table
+macros by 10% on their delay arcs and on their setup and hold checks,
+because the kit has a typical view of the macro only. They are not read into the chip's own constraints.
 The chip applies them as follows:
 
 * Timed alone with the netlist, the SPEF and the kit's Liberty, the SDC

@@ -103,7 +103,7 @@ that of `dd8fdb4`.
 | Insertion delay | 350 ps core, 420 ps divided | SS latest 444.8, 421.3, 330.3 ps (core, half, quarter), mean 379.3, 368.5, 327.0; FF latest 280.0, 253.7, 192.7 | `route_14`, clock report |
 | Skew within a domain | 80 ps | SS 96.6 (core), 82.0 (half), 5.9 (quarter); FF 80.8, 56.8, 6.4 | `route_14`, clock report |
 | Skew between domains | 80 ps at register pairs that exchange data | SS 76.9 (core and half), 76.5 (core and quarter); FF 68.7, 58.3 | `route_14`, clock report |
-| Starting utilization | 54% | 54% for the frozen netlist, which set the outline; 54.3% for the current netlist in that outline, taps included | floorplan check, `route_6` |
+| Starting utilization | 54% | 54% for the frozen netlist, which set the outline (the die area is a locked goal); 55.0% for the current netlist in that outline, taps included (54.3% before the per-stage phases and the six-word result queue) | floorplan check in CI at `9206926` |
 | Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_14`, `signoff run` (goals) |
 | Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_14` |
 | SLVT share | at most 35% of cells | 7.5% of standard cells after routing (5.5% of their area) | `route_14`, final report |
@@ -118,8 +118,9 @@ that of `dd8fdb4`.
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
-session. The tables' timing rests on the SRAM's typical-only view with a
-10% derate.
+session. The tables' timing rests on the SRAM's typical-only view, with
+a 10% derate on its delay arcs and on its setup and hold checks, each in
+the direction that tightens, so every slack at a table pin is an estimate.
 
 The first placement (`place_1`) had 96,161 instances. The crossbar was
 then rebuilt as a one-hot AND-OR select, which gave `place_2`. At the
@@ -252,7 +253,7 @@ release's own views are those of commit `88c8f2f`. No release has been made from
 - The placement density also sizes the floorplan's east region, so the
   change from 0.65 to 0.60 moved the wall 2.5 um west. The two were not
   tried apart.
-- One mutant survives the design's own bench and its extra runs: the map
+- A mutant survives the design's own bench and its extra runs: the map
   decode gate's enable in the crossbar with its valid term stuck at 1
   (`crossing_valid[1] && phase >= 5'd6` in `rtl/ring_crossbar.sv`, drawn
   again by `route_7`'s sign-off run). It
@@ -270,17 +271,29 @@ release's own views are those of commit `88c8f2f`. No release has been made from
   cycles therefore changes no output. The proof is the project's own, not
   a test that kills the mutant; it runs in `make ci` and `make signoff`,
   and fails on its two bad inputs.
+- A second control mutant survives the sign-off's mutation check, which
+  runs at N = 8: the live copy of the threshold shadows with its
+  condition stuck at 1 (`time_now == 7'd61` in `rtl/config_decoder.sv`),
+  which makes a threshold write live at its commit instead of at t = 62.
+  At N = 8 and 16 the isolation sweep's last step (edge 51) uses the
+  value held after edge 50, before the earliest commit (link 0 at edge
+  50) could go live, and the next crossing reads the thresholds only
+  after t = 62, so no port shows it. At N = 4
+  the sweep runs to t = 59; `threshold_commit` fails there on the
+  mutated RTL and passes on the RTL, in `make realign-sweep`.
 - The timing models are written against clk_core alone, because the tool
   writes no arcs against the block's own generated clocks; the chip must
   set the multicycle paths that the integration notes give.
 - Five paths from the `crossing_strobe` input to registers east of the
   table wall keep less than a tenth of the period at placement; their
   budget is the port's.
-- The bench runs at N = 8 only in CI. At N = 4 the rank writes commit
-  at 66 + l, two cycles later, so the `restart` run has cases of its own
-  there (`restart_n4`); on a copy of the RTL with N = 4 all 17 runs pass
-  at latency 56 with `restart_n4` in place of `restart`. No target keeps
-  that copy.
+- The sign-off command's bench runs at N = 8 only. `make realign-sweep`
+  (in `make ci` and `make signoff`) runs the realignment runs and
+  `threshold_commit` at N = 4, 8 and 16 on the RTL elaborated at each N;
+  the other runs are not kept at N = 4 or 16 by any target. At N = 4 the
+  rank writes commit at 66 + l, two cycles later, so `restart` and
+  `realign_rank` have cases of their own there (`restart_n4`,
+  `realign_rank_n4`).
 - The scan shift simulation's cells have no real timing, and it checks
   shift, not capture.
 - The clock report judges insertion on the mean of early and late latency
@@ -296,7 +309,7 @@ release's own views are those of commit `88c8f2f`. No release has been made from
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `rct_slice` |
 | `sim/` | simulation model of the SRAM macro with plain overwrite |
-| `tb/` | self-checking testbench, 17 runs selected by `+test=NAME` (12 in the bench check, 5 more in coverage and mutants), and `restart_n4` for N = 4 |
+| `tb/` | self-checking testbench, 22 runs selected by `+test=NAME` (12 in the bench check, 10 more in coverage and mutants), and `restart_n4` and `realign_rank_n4` for N = 4 |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated run cases, the four-state and scan shift simulations, the crossbar decode window proof, and the bad inputs of the project's checks |
 | `constraints/` | SDC for the functional and the shift mode |
@@ -318,8 +331,8 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the crossbar decode window proof and its two bad inputs, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
-| `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, the crossbar decode window proof (and its late select window and its select that drives a port), clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
+| `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the crossbar decode window proof and its two bad inputs, the realignment runs at N = 4, 8 and 16, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
+| `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, the crossbar decode window proof (and its late select window and its select that drives a port), the realignment runs at N = 4, 8 and 16, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
 | `make final` | clock tree, scan restitching by clock leaf with chain ends near their clock's mean, repair after the tree, global routing with hold repaired in both modes, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the FF hold swaps, the SS setup swaps, fill, a check that every supply pin is on a net, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
@@ -334,6 +347,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `bash scripts/clock_report.sh [DATABASE]` | insertion delay and skew by clock and between clocks, at SS and FF, each corner in its own session |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state simulation alone |
+| `make realign-sweep` | `realign`, `realign_count`, `realign_rank`, `realign_rows`, `realign_rows_restart` and `threshold_commit` at N = 4, 8 and 16 (Icarus on the RTL elaborated by `read_slang` at each N, about 2 minutes) |
 | `bash tests/decode_window/run.sh [--crossbar FILE]` | Yosys proof that the crossbar's one-hot select registers are read only in the cycle after they load (seconds); `make check-decode-window-bad check-decode-window-structure-bad` runs it on its two bad inputs, which must fail |
 
 Each flow stage is rerun only when the content of its inputs changes.
