@@ -275,3 +275,15 @@ later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
      - 80,161
      - 11,291
      - ``route_14.rst``
+   * - route_15
+     - ``make signoff --record`` from an empty build folder at
+       ``8894f3e`` (per-stage phases, table check derate), stopped in
+       detailed routing after 11 passes that had not converged
+     - +60.1 at global routing, SS
+     - 0
+     - +18.0 at FF, +35.5 at SS at global routing
+     - 0
+     - 1,225 router violations in pass 11, not converged
+     - 76,217 at global routing
+     - 11,729 at global routing
+     - ``route_15.rst``

@@ -440,6 +440,10 @@ puts "$splits wide leaves split into $clusters clusters"
 # group of nearby loads, so that every register keeps its number of stages and
 # each run carries only its own group. The copies are kept to the only load of
 # a net, since on a branch net their pins would slow the other branches.
+# Each copy sits halfway from the gate to its group: route_15 put them beside
+# the gate, and with 42 of the 80 frame gates in one 10 um bin the legalizer
+# piled 46 um2 of BUFx12f there (95% of the bin), where detailed routing
+# stalled near 1,200 violations after 11 passes.
 set limit [dbu $clock_feed_span]
 set copies 0
 # by name, since a list of database objects sorts by their addresses, which
@@ -458,9 +462,11 @@ foreach name [lsort -unique [lmap net $feeds { $net getName }]] {
     continue
   }
   lassign [group_loads $loads $limit $clock_feed_loads] groups boxes
-  set x [lindex [centre $inst] 0]
-  foreach group $groups {
-    set copy [new_buffer [$inst getMaster] feed_$copies $above $x [[$inst getBBox] yMin]]
+  lassign [centre $inst] x y
+  foreach group $groups box $boxes {
+    lassign $box x0 y0 x1 y1
+    set copy [new_buffer [$inst getMaster] feed_$copies $above [expr {($x + ($x0 + $x1) / 2) / 2}] \
+      [expr {($y + ($y0 + $y1) / 2) / 2}]]
     foreach load $group {
       $load disconnect
       $load connect $copy

@@ -18,14 +18,28 @@ sort beside the two rank tables at the east edge.
 
 **Status: not signed off.** The block is signed off when one `make
 signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
-scripts pass. Run `route_14`'s `make signoff` failed its sign-off step
-and the clock report, which misses 6 of its 26 figures: insertion at SS
-of clk_core (444.8 ps, limit 350) and clk_half (421.3 ps, limit 420),
-skew inside clk_core (96.6 ps at SS and 80.8 ps at FF, limit 80) and
-inside clk_half (82.0 ps at SS), and clk_core pairs at SS (94.6 ps).
-Release 1.0 was made from run `route_13` at commit `88c8f2f`.
+scripts pass. The current RTL (`82ac311`, every pipeline stage on its own
+phase through a realignment) and SDC (`a8620b1`, the table macros' setup
+and hold checks derated by 10%) have no routed block yet. Their run
+`route_15` (`runs/route_15.rst`), a `make signoff` from an empty build
+folder, was stopped in detailed routing after 11 passes that had not
+converged (1,225 violations), because the tree stage piled the frame
+gates' feed copies into one spot. The flow now places those copies
+halfway to their loads (`runs/route_15.rst` gives the trial at global
+routing); no routed run has been made with it.
 
-The latest routed block is run `route_14` (`runs/route_14.rst`): `make
+The latest routed block, `route_14`, and the abstract, timing models and
+pin table in `views/` are of the previous RTL (`635734c`) and SDC. That
+RTL sent one result triple fewer than the crossings inside the block at
+a realignment and dropped a rank write committed after a crossing's last
+word. `route_14`'s `make signoff` failed its sign-off step and the clock
+report, which misses 6 of its 26 figures: insertion at SS of clk_core
+(444.8 ps, limit 350) and clk_half (421.3 ps, limit 420), skew inside
+clk_core (96.6 ps at SS and 80.8 ps at FF, limit 80) and inside clk_half
+(82.0 ps at SS), and clk_core pairs at SS (94.6 ps). Release 1.0 was
+made from run `route_13` at commit `88c8f2f`.
+
+Run `route_14` (`runs/route_14.rst`) was `make
 signoff` with `--record` from an empty build folder at `dd8fdb4` (RTL
 `635734c`), one command of 4 h 1 min. Its sign-off step failed on
 `rebuilt` alone, since `views/` still held `route_13`'s timing models.
@@ -84,18 +98,26 @@ wiring). What stands:
 - The schedule at the ports and the latency (48 core cycles) are
   unchanged. The changed schedule was read again against the
   requirements (cases S1 to S9 of the design review).
+- A later change (`82ac311`) gives every pipeline stage its own phase,
+  so a realignment restarts only the strobe phase and each crossing inside
+  the block finishes on its own timing. The configuration decoder times its commits on
+  the bank crossing's own time, and the result queue holds six words, so
+  the crossing in stage 0 at the realignment can carry the error triple of
+  the crossing at S.
 
 ## Targets and results
 
 Each figure names its run and the commit of its RTL. `route_14` is the
-latest routed block of the current RTL (`635734c`), with the ECO, read
-by the whole `signoff run` unless another tool is named; its flow is
-that of `dd8fdb4`.
+latest routed block, of the previous RTL (`635734c`) and SDC, with the
+ECO, read by the whole `signoff run` unless another tool is named; its
+flow is that of `dd8fdb4`. No layout figure has been measured on the
+current RTL (`82ac311`); the function figures marked "current RTL" are
+of it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
-| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 5 further runs | bench on the current RTL |
+| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 10 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
 | Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_14`, `signoff run` |
 | Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +3.1 ps at SS (crossbar per-table select); `route_13` +9.6 ps | `route_14`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
@@ -109,7 +131,7 @@ that of `dd8fdb4`.
 | SLVT share | at most 35% of cells | 7.5% of standard cells after routing (5.5% of their area) | `route_14`, final report |
 | Placed instances | about 50,000 | 80,161 after routing (73,961 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_14`, final report |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 control mutants caught in this run's draw (one survivor, see the weaknesses) | `route_14`, `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 control mutants caught (two survivors, see the weaknesses) | function checks on the current RTL |
 | Global routing overflow | none | 0, after 10 extra passes | `route_14` |
 | Detailed routing and antennas | clean | 0 router violations after 20 passes, and again after 22 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_14` |
 | DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed, and the layout check traced every wire and cell of the database in the GDS | `route_14`, `signoff run` |
@@ -261,7 +283,7 @@ release's own views are those of commit `88c8f2f`. No release has been made from
   window, which are reloaded before every use, so no output can show it,
   and no bench, which sees only the ports, can catch it. The sign-off's
   own proof of that does not end within its time on this design, so it
-  counts the mutant as a survivor (19 of 20, against a bar of 14).
+  counts the mutant as a survivor (18 of 20 with the one below, against a bar of 14).
   `tests/decode_window/run.sh` proves the two facts that make the mutant
   harmless: by induction on `clock_control` as written, the selected-word
   enable is high only in a cycle after the one-hot select enable was high;
