@@ -5,7 +5,11 @@ Four ``rct_slice`` blocks sit on each trigger ASIC, stacked north to south.
 Each slice's ``north_out`` and ``north_in`` connect to the ``south_in`` and
 ``south_out`` of the slice above it. The outermost border ports of the
 stack connect to the neighboring ASICs. This document lists what the chip
-must provide around the block.
+must provide around the block. Its layout figures come from run
+``route_14``, the latest routed block, which is of the previous RTL and
+SDC. The current RTL, whose realignment keeps every crossing on its own
+timing, and the SDC with the table check derate have not been laid out,
+so the views must be built again before the chip uses them.
 
 Clocking
 --------

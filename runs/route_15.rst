@@ -106,3 +106,16 @@ run again at 8 threads (stamps unchanged up to placement):
    * - global routing, extra passes and wire
      - 12, 980,773 um
      - 14, 986,335 um
+
+The trial's detailed routing, at 14 threads as in ``route_15``, was run
+for five passes and then stopped, to compare the counts::
+
+   route_15  68095 30619 30356 7248 3580
+   trial     62642 26601 25298 3846 1050
+   route_14  57894 23737 22678 2753  780
+
+After the fourth optimization pass, 459 of the trial's 1,050 violations
+lay in the 30 x 30 um square from x = 50, y = 50 um, against 2,463 of
+3,580 for ``route_15``. The fix is committed for the next run; whether
+that run's routing converges, and how its clock report and sign-off turn
+out, has not been seen.

@@ -25,8 +25,9 @@ and hold checks derated by 10%) have no routed block yet. Their run
 folder, was stopped in detailed routing after 11 passes that had not
 converged (1,225 violations), because the tree stage piled the frame
 gates' feed copies into one spot. The flow now places those copies
-halfway to their loads (`runs/route_15.rst` gives the trial at global
-routing); no routed run has been made with it.
+halfway to their loads. On `route_15`'s placement that trial cut the
+violations after five routing passes from 3,580 to 1,050 (`route_14`:
+780; `runs/route_15.rst`). No run with it has been routed to the end.
 
 The latest routed block, `route_14`, and the abstract, timing models and
 pin table in `views/` are of the previous RTL (`635734c`) and SDC. That
@@ -303,6 +304,11 @@ release's own views are those of commit `88c8f2f`. No release has been made from
   after t = 62, so no port shows it. At N = 4
   the sweep runs to t = 59; `threshold_commit` fails there on the
   mutated RTL and passes on the RTL, in `make realign-sweep`.
+- The result queue holds six words. Each realignment adds one error
+  triple and can stop the quarter clock for up to three edges, so
+  realignments repeated about every 29 cycles would fill the queue faster
+  than it drains and lose words. No run drives realignments that close
+  together.
 - The timing models are written against clk_core alone, because the tool
   writes no arcs against the block's own generated clocks; the chip must
   set the multicycle paths that the integration notes give.
