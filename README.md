@@ -76,8 +76,10 @@ whose registers are 30 ps or more late is fed from an earlier clock net
 near it, and each such delay chain is timed and rebuilt with its count
 corrected. The flow after it adds the crossbar decode window proof to
 `make ci` and `make signoff` (see the weaknesses), which passed on this
-RTL. `make ci` (`.ci/run` on a clean clone of `f8fdb84` with an empty
-HOME) passed in 9.9 minutes (591 s; the aim is 20). The commit after it changes only documents.
+RTL. `make ci` (`.ci/run` on a clean clone of `1b87624` with an empty
+HOME, the current RTL) passed in about 14.5 minutes (the aim is 20),
+with the realignment runs at N = 4, 8 and 16 among its steps. The
+commit after it changes only this README.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
