@@ -10,9 +10,10 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_14``, written by ``signoff run signoff/rct_slice.toml --record``;
-later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
-``route_12``, ``route_13`` and ``route_14`` are read the same way as ``route_3``.
+``route_16``, written by ``signoff run signoff/rct_slice.toml --record``
+in its ``make signoff``; later runs are compared with it. ``route_7``,
+``route_8``, ``route_11``, ``route_12``, ``route_13``, ``route_14`` and
+``route_16`` are read the same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +288,15 @@ later runs are compared with it. ``route_7``, ``route_8``, ``route_11``,
      - 76,217 at global routing
      - 11,729 at global routing
      - ``route_15.rst``
+   * - route_16
+     - ``make signoff --record`` from an empty build folder at
+       ``052c500`` (feed copies halfway to their loads), to the end;
+       SIGNOFF FAIL on hold and slew
+     - +6.7
+     - 0
+     - -16.4 at FF (3 endpoints), -5.7 at TT, +10.3 at SS
+     - 0
+     - 0 router violations; deck and layout check passed
+     - 82,721
+     - 11,690
+     - ``route_16.rst``

@@ -11,75 +11,49 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_14` after detailed routing and
+The picture is the block of run `route_16` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
 
 **Status: not signed off.** The block is signed off when one `make
 signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
-scripts pass. The current RTL (`82ac311`, every pipeline stage on its own
-phase through a realignment) and SDC (`a8620b1`, the table macros' setup
-and hold checks derated by 10%) have no routed block yet. Their run
-`route_15` (`runs/route_15.rst`), a `make signoff` from an empty build
-folder, was stopped in detailed routing after 11 passes that had not
-converged (1,225 violations), because the tree stage piled the frame
-gates' feed copies into one spot. The flow now places those copies
-halfway to their loads. On `route_15`'s placement that trial cut the
-violations after five routing passes from 3,580 to 1,050 (`route_14`:
-780; `runs/route_15.rst`). No run with it has been routed to the end.
+scripts pass. The latest routed block is that of run `route_16`
+(`runs/route_16.rst`): `make signoff` with `--record` from an empty
+build folder in a clean clone of `052c500`, of the current RTL
+(`82ac311`, every pipeline stage on its own phase through a realignment),
+SDC (`a8620b1`, the table macros' setup and hold checks derated by 10%)
+and tree stage (`df2a84e`, each frame gate's feed copy halfway to its
+loads). Both detailed routings converged to 0 violations. Its sign-off
+step ended in SIGNOFF FAIL with 27 checks passed and two failed, each
+listed in `signoff/pending`:
 
-The latest routed block, `route_14`, and the abstract, timing models and
-pin table in `views/` are of the previous RTL (`635734c`) and SDC. That
-RTL sent one result triple fewer than the crossings inside the block at
-a realignment and dropped a rank write committed after a crossing's last
-word. `route_14`'s `make signoff` failed its sign-off step and the clock
-report, which misses 6 of its 26 figures: insertion at SS of clk_core
-(444.8 ps, limit 350) and clk_half (421.3 ps, limit 420), skew inside
-clk_core (96.6 ps at SS and 80.8 ps at FF, limit 80) and inside clk_half
-(82.0 ps at SS), and clk_core pairs at SS (94.6 ps). Release 1.0 was
-made from run `route_13` at commit `88c8f2f`.
+- `slack`: hold at FF misses on 3 of 22,276 endpoints (-16.4 ps,
+  `staging[0]` to `u_ring_crossbar.bank[0]`; the others -15.5 and
+  -10.7 ps) and at TT on 2 (-5.7 ps), in both modes. Setup at SS is met
+  (+6.7 ps).
+- `electrical`: 6 pins over the 320 ps slew limit at SS (381.5 ps at
+  worst, on one net behind a BUFx2 repeater), 1 at TT and 6 at FF
+  (323.2 ps), in both modes.
 
-Run `route_14` (`runs/route_14.rst`) was `make
-signoff` with `--record` from an empty build folder at `dd8fdb4` (RTL
-`635734c`), one command of 4 h 1 min. Its sign-off step failed on
-`rebuilt` alone, since `views/` still held `route_13`'s timing models.
-After the built views were copied into `views/`, a second `signoff run
---record`, started separately on the same block, ended in SIGNOFF PASS,
-29 checks passed (`frozen`, `antenna`, `levels` and `faults` not
-applicable, `record` written, not compared), in both modes at SS, TT and
-FF:
-
-- `slack`: setup +3.1 ps at SS (crossbar one-hot select to selected
-  word), hold +3.3 ps at FF and +22.9 ps at SS, in both modes. The FF
-  hold path runs from table 18's address register to its macro (estimate:
-  typical-only table timing view).
-- `electrical`: 0 pins over the slew or capacitance limits in either
-  mode at any corner (worst 319.8 ps at SS, limit 320).
-- `clocks`: port registers within 18.5 ps of their mean for clk_core
-  (limit 47.1), 29.1 ps for clk_half (94.1), 3.3 ps for clk_quarter;
-  worst clock-pin slew 37.9 ps at TT (60).
-
-The flow's stages took 11,954 s (synthesis to the final reports, of
-which 9,855 s in the two detailed routings), the views 537 s and the
-sign-off step 951 s. The project's own scripts ran in the same `make
-signoff`, 8 of 10 steps passed: scan shift through all 16 chains, the
-four-state simulation and the bad-input checks passed; the sign-off step
-(above) and the clock report failed. The clock report's 6 misses
-(`route_13`: 11) are those of the status above, listed in
-`signoff/pending` under a key without a colon. The skew between clk_core
-and clk_half at exchanging pairs is met (76.9 ps at SS, 68.7 at FF).
-
-`route_14` is the first routed run of three changes of the tree stage:
-stray registers on a repeater's net join the nearest leaf, a repeater
-whose registers are 30 ps or more late is fed from an earlier clock net
-near it, and each such delay chain is timed and rebuilt with its count
-corrected. The flow after it adds the crossbar decode window proof to
-`make ci` and `make signoff` (see the weaknesses), which passed on this
-RTL. `make ci` (`.ci/run` on a clean clone of `1b87624` with an empty
-HOME, the current RTL) passed in about 14.5 minutes (the aim is 20),
-with the realignment runs at N = 4, 8 and 16 among its steps. The
-commit after it changes only this README.
+Both came with the routing of every net after the SS ECO; no stage after
+it inserts cells, since the swap stages keep every route. The
+command's step script ended `signoff: 11 passed, 2 failed`: the flow,
+the views and 9 of the project's 10 own script steps passed (scan shift
+through all 16 chains and its broken and swapped chains, the four-state
+simulation, the decode window proof and its two bad inputs, the
+realignment runs at N = 4, 8 and 16, and the bad inputs of the clock
+report and the SLVT limit), and the sign-off step and the clock report
+failed. The clock report failed, with 10 of its 26 figures missed (insertion at SS
+of clk_core 479.1 ps and clk_half 453.5 ps, skew inside clk_core,
+clk_half and their pairs, and clk_core to clk_half at exchanging pairs,
+99.8 ps at SS and 82.1 ps at FF), against 6 for `route_14` on the
+previous RTL; they are listed in `signoff/pending` under a key without a
+colon, as the project's own item. The views in `views/` are `route_16`'s. They were copied
+into the checkout from `build/views/` between the views step and the
+sign-off step of that one command, with its driver paused, so that the
+sign-off step compared the views of its own block (`rebuilt`, 5 of 5).
+Release 1.0 was made from run `route_13` at commit `88c8f2f`.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -110,36 +84,35 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_14` is the
-latest routed block, of the previous RTL (`635734c`) and SDC, with the
-ECO, read by the whole `signoff run` unless another tool is named; its
-flow is that of `dd8fdb4`. No layout figure has been measured on the
-current RTL (`82ac311`); the function figures marked "current RTL" are
-of it.
+Each figure names its run and the commit of its RTL. `route_16` is the
+latest routed block, of the current RTL (`82ac311`) and SDC, with the
+ECO, read by the whole `signoff run` of its `make signoff` unless another
+tool is named; its flow is that of `052c500`. The function figures marked
+"current RTL" are of the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 10 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | gate-level simulation of the routed netlist: 24 of 24 items passed | `route_14`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +3.1 ps at SS (crossbar per-table select); `route_13` +9.6 ps | `route_14`, `signoff run` |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_16`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +6.7 ps at SS (crossbar bank register to table 7's selected word); `route_14` +3.1 ps | `route_16`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | met in both modes at SS, TT and FF: +22.9 ps at SS, +3.3 ps at FF (table 18's address register to its macro, estimate: typical-only table timing view); `route_13` +0.4 ps at FF | `route_14`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | SS latest 444.8, 421.3, 330.3 ps (core, half, quarter), mean 379.3, 368.5, 327.0; FF latest 280.0, 253.7, 192.7 | `route_14`, clock report |
-| Skew within a domain | 80 ps | SS 96.6 (core), 82.0 (half), 5.9 (quarter); FF 80.8, 56.8, 6.4 | `route_14`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | SS 76.9 (core and half), 76.5 (core and quarter); FF 68.7, 58.3 | `route_14`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | **missed** at FF and TT in both modes: -16.4 ps at FF on 3 of 22,276 endpoints (staging to core bank registers and one region sum input), -5.7 ps at TT on 2; met at SS (+10.3 ps); `route_14` +3.3 ps at FF | `route_16`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS: latest 479.1, 453.5, 352.6 ps (core, half, quarter), mean 385.5, 378.9, 349.1; FF latest 299.2, 270.0, 204.2 | `route_16`, clock report |
+| Skew within a domain | 80 ps | **missed**: SS 130.0 (core), 107.3 (half), 9.7 (quarter); FF 96.1, 68.2, 6.0 | `route_16`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | **missed** between core and half: SS 99.8, FF 82.1; core and quarter SS 68.0, FF 45.2 (`route_14`: 76.9 and 68.7 between core and half) | `route_16`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline (the die area is a locked goal); 55.0% for the current netlist in that outline, taps included (54.3% before the per-stage phases and the six-word result queue) | floorplan check in CI at `9206926` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_14`, `signoff run` (goals) |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_14` |
-| SLVT share | at most 35% of cells | 7.5% of standard cells after routing (5.5% of their area) | `route_14`, final report |
-| Placed instances | about 50,000 | 80,161 after routing (73,961 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_14`, final report |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_16`, `signoff run` (goals) |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_16`, `signoff run` (goals) |
+| SLVT share | at most 35% of cells | 8.1% of standard cells after routing (6.0% of their area) | `route_16`, final report |
+| Placed instances | about 50,000 | 82,721 after routing (76,521 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_16`, final report |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 control mutants caught (two survivors, see the weaknesses) | function checks on the current RTL |
-| Global routing overflow | none | 0, after 10 extra passes | `route_14` |
-| Detailed routing and antennas | clean | 0 router violations after 20 passes, and again after 22 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_14` |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed, and the layout check traced every wire and cell of the database in the GDS | `route_14`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_14`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | no pin over 320 ps in either mode at any corner, worst 319.8 ps at SS; clock pins at most 37.9 ps at TT (10,437 register pins); `route_12` had 25 scan enable pins over at SS | `route_14`, `signoff run` |
+| Global routing overflow | none | 0, after 14 extra passes | `route_16` |
+| Detailed routing and antennas | clean | 0 router violations after 28 passes, and again after 33 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_16`, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_16`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_16`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | **missed** in both modes: 6 pins over 320 ps at SS (worst 381.5 ps), 1 at TT, 6 at FF (323.2 ps); clock pins at most 37.7 ps at TT (10,679 register pins) | `route_16`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -158,9 +131,9 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_14` (24 of 24 items; `route_7`, `route_8` and `route_11` to `route_13` the same) | bench on the current RTL; `route_14`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 76.9 ps at SS, 68.7 ps at FF (`route_13`: 128.9 and 104.7); clk_core and clk_quarter 76.5 and 58.3 ps | `route_14`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met (the block is not signed off). `make signoff` failed the sign-off step (`rebuilt`, since the committed views were `route_13`'s) and the clock report, which misses 6 of 26 figures: insertion at SS of clk_core (444.8 ps) and clk_half (421.3 ps), skew inside clk_core (96.6 ps at SS, 80.8 ps at FF) and clk_half (82.0 ps at SS), and clk_core pairs at SS (94.6 ps). A second `signoff run`, started separately after the views were copied, ended in SIGNOFF PASS with 29 checks passed | `route_14`, `make signoff` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_16` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8` and `route_11` to `route_14` the same) | bench on the current RTL; `route_16`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 99.8 ps at SS, 82.1 ps at FF, from staging registers to core bank registers (`route_14`, previous RTL: 76.9 and 68.7); clk_core and clk_quarter 68.0 and 45.2 ps | `route_16`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met (the block is not signed off). The sign-off step of `make signoff` ended in SIGNOFF FAIL on `slack` (hold at FF -16.4 ps on 3 endpoints, at TT -5.7 ps on 2) and `electrical` (slew, 6 pins over at SS and 6 at FF), 27 checks passed; the clock report misses 10 of 26 figures | `route_16`, `make signoff` |
 
 ## Views and release
 
@@ -191,8 +164,12 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
   FF, which misses 11 of its figures (`runs/route_13.rst`).
 
 Since the release, `views/` holds the abstract, timing models and pin
-table of `route_14` (the abstract and pin table are unchanged); the
-release's own views are those of commit `88c8f2f`. No release has been made from `route_14`.
+table of `route_16`, of the current RTL, whose sign-off failed (see the
+status). Against `route_14`'s pin table, 355 of the 596 pins, all on
+the north and south edges (the border, clock and scan pins among them),
+moved by up to 2.9 um along their edges, and the west and east pins
+stayed; the pin order table gives every position. The release's own views are those of commit
+`88c8f2f`. No release has been made from `route_14` or `route_16`.
 
 ## Known weaknesses
 
@@ -201,11 +178,14 @@ release's own views are those of commit `88c8f2f`. No release has been made from
   without access point): `readback_table[0]/SE` in `route_9`,
   `u_ring_crossbar.bank[155]/SE` in `route_10`. The `eco_route` stage
   therefore keeps no wire.
-- The clock tree misses insertion at SS on clk_core and clk_half and
-  the skew inside both (run `route_14` routed: latest registers 444.8
-  and 421.3 ps against 350 and 420, clk_core skew 96.6 ps at SS and 80.8
-  at FF, clk_half 82.0 ps at SS, against 80; `route_13`: 461.2, 500.1,
-  100.9 and 138.7 ps). The clk_core misses come from the core bank: in
+- The clock tree misses insertion at SS on clk_core and clk_half, the
+  skew inside both and the skew between them at exchanging pairs (run
+  `route_16` routed: latest registers 479.1 and 453.5 ps against 350 and
+  420, clk_core skew 130.0 ps at SS and 96.1 at FF, clk_half 107.3 ps at
+  SS, clk_core to clk_half 99.8 ps at SS and 82.1 at FF, against 80;
+  `route_14` on the previous RTL: 444.8, 421.3, 96.6, 80.8, 82.0, and
+  76.9 and 68.7 met). In `route_16` the latest registers are again in
+  the core bank; where its lateness arose in that run was not traced. The clk_core misses come from the core bank: in
   `route_13`'s routed block the bank gates of links 7, 9 and 0 came 26 to
   36 ps after the clk_core mean with every register under them, one split
   cluster of link 1's bank hung 61 um from its feed, and the crossbar's
@@ -217,7 +197,7 @@ release's own views are those of commit `88c8f2f`. No release has been made from
   their own, split wide leaves and replaced the frame gates' feed
   buffers by copies, which took the clock report from 13 misses
   (`route_8`) to 8 (`route_11`; 12 in `route_12`, 11 in `route_13`, 6 in
-  `route_14`).
+  `route_14`, 10 in `route_16`).
 - Routing takes 50 to 66 ps of setup from the crossbar's select paths
   at SS: global routing gave +5.7 ps in `route_8`, +13.1 in `route_9`,
   +15.9 in `route_10` and +4.7 in `route_11`, which the routes took to
@@ -228,11 +208,15 @@ release's own views are those of commit `88c8f2f`. No release has been made from
   over the estimate. `route_12` repaired setup at global routing with a
   60 ps margin (+60.2 ps there), and the routes took it to -6.2 ps, which
   the SS ECO and one swap mended (+7.6 ps at sign-off); in `route_13`
-  +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps.
-- The margins at sign-off of `route_14` are thin: setup +3.1 ps at SS,
-  hold +3.3 ps at FF (an estimate, at table 18's macro on its
-  typical-only timing view), and the worst slew 319.8 ps at SS against
-  320.
+  +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps, in
+  `route_16` +60.1, -25.3 and +6.7 ps.
+- No stage after the routing of every net can insert or resize a cell:
+  the FF hold and SS setup stages only swap threshold voltages, which
+  keep every route. In `route_16` that routing left hold at FF at
+  -16.4 ps (+15.5 ps at global routing) on paths whose cells were already
+  at the slowest threshold voltage, and slew over the limit on two nets
+  behind repair repeaters (381.5 ps at SS, 323.2 ps at FF), and nothing
+  after it could mend them. Setup at SS stands at +6.7 ps.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
