@@ -53,7 +53,10 @@ colon, as the project's own item. The views in `views/` are `route_16`'s. They w
 into the checkout from `build/views/` between the views step and the
 sign-off step of that one command, with its driver paused, so that the
 sign-off step compared the views of its own block (`rebuilt`, 5 of 5).
-Release 1.0 was made from run `route_13` at commit `88c8f2f`.
+Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
+(`.ci/run` on a clean clone of `a40b9d5` with an empty HOME) passed, 7
+of 7 steps, in about 17 minutes; the commit after it changes only this
+README.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
