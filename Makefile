@@ -248,7 +248,7 @@ cases:
 # read the RTL, so read_slang elaborates the RTL at each N first, as for the
 # four-state run.
 SWEEP_DIR ?= build/tb_realign
-SWEEP_RUNS ?= realign realign_count realign_rank realign_rows realign_rows_restart threshold_commit
+SWEEP_RUNS ?= realign realign_count realign_rank realign_rows realign_rows_restart realign_close realign_close_random1 realign_close_random2 realign_close_random3 threshold_commit
 SWEEP_N ?= 4 8 16
 SWEEP_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 

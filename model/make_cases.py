@@ -1492,15 +1492,15 @@ def run_realign():
     return run
 
 
-def move_strobe(run, offset):
+def move_strobe(run, offset, codes=CODES):
     """The strobe source moves offset cycles later. The old-phase boundary
     after the lone strobe gets no strobe, but its links still send, and the
     realigning strobe comes 28 cycles after the lone one."""
     run.stray(offset)
-    traffic(run, run.crossing(strobe=False))
+    traffic(run, run.crossing(strobe=False), codes)
     run.move(offset)
     c = run.crossing()
-    traffic(run, c)
+    traffic(run, c, codes)
     return c
 
 
@@ -1629,6 +1629,50 @@ def run_realign_rows(name, seed, offsets):
     return run
 
 
+# Et codes of the close realignment runs: every bit of the Et field toggles,
+# and the tables are written by t = 932
+CLOSE_CODES = [0, 1, 2, 4, 8, 16, 32, 64, 128, 255]
+
+
+def realign_close(name, seed, skews, offsets=None):
+    """Realignments 28 + offset cycles apart, each after its lone strobe;
+    the first lone strobe is sampled at t = offsets[0] of the crossing at
+    1100. Without offsets, 8 to 20 realignments 30 to 33 cycles apart."""
+    run = Run(name, seed, skews)
+    rng = run.rng
+    run.setup(standard_entries(rng, CLOSE_CODES, CLOSE_CODES, 15, 7, 63, range(31), (0, 1)))
+
+    def busy():
+        c = run.crossing()
+        traffic(run, c, CLOSE_CODES)
+        return c
+
+    # counters off the result words, as in realign_count
+    c = busy()
+    run.write(c, 0, 24, 0, 3)
+    for _ in range(5):
+        busy()
+
+    if offsets is None:
+        offsets = [rng.randint(1, 27)] + [rng.randint(2, 5) for _ in range(rng.randint(7, 19))]
+    for offset in offsets:
+        move_strobe(run, offset, CLOSE_CODES)
+    for _ in range(4):
+        busy()
+    return run
+
+
+def run_realign_close():
+    # Word 2 leaves 8 cycles later at N = 4, so the result queue is fullest
+    # there under realignments 30 and 31 cycles apart; N = 16 takes the
+    # input of N = 8.
+    if Run.towers_per_cycle == 4:
+        offsets = (3, 2, 3, 3, 2, 2, 3)
+    else:
+        offsets = (4, 3, 4, 4, 2, 2, 5, 3, 3, 4)
+    return realign_close("realign_close", 25, [0, 2, 4, 3, 1, 1, 3, 4, 2, 0], offsets)
+
+
 def run_threshold_commit():
     run = Run("threshold_commit", 20, [4, 1, 3, 0, 2, 2, 0, 3, 1, 4])
     rng = run.rng
@@ -1725,6 +1769,13 @@ RUNS = [
     # Offset 3 (R = S + 12) puts that crossing's north slot on the core
     # cycle before R, and offset 5 (R = S + 8) its south slot; both leave at R.
     lambda: run_realign_rows("realign_rows_restart", 24, (3, 5)),
+    # Each realignment comes before the triples of the one ahead of it have
+    # left, so the crossings inside the block at all of them send their error
+    # triples as one run, up to the last realigning one.
+    run_realign_close,
+    lambda: realign_close("realign_close_random1", 37, [4, 2, 0, 1, 3, 3, 1, 0, 2, 4]),
+    lambda: realign_close("realign_close_random2", 39, [1, 4, 0, 3, 2, 2, 3, 0, 4, 1]),
+    lambda: realign_close("realign_close_random3", 40, [3, 1, 4, 2, 0, 0, 2, 4, 1, 3]),
     run_threshold_commit,
 ]
 

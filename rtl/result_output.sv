@@ -23,6 +23,10 @@ module result_output #(
   // word 0 is staged one cycle before the first quarter edge of the crossing's launch
   localparam int STAGE_TIME = (TOWERS_PER_CYCLE == 4) ? 71 : 63;
 
+  // Realignments 30 to 33 cycles apart each add a triple and take launch
+  // slots, so up to seven words can wait after a staging. The queue holds eight.
+  localparam int QUEUE_DEPTH = 8;
+
   typedef struct packed {
     logic        valid;
     logic        first;
@@ -30,11 +34,11 @@ module result_output #(
     logic [63:0] data;
   } word_t;
 
-  word_t [5:0]      queue;
-  word_t [5:0]      queue_next;
-  word_t [5:0]      shifted;
-  word_t [5:0]      staged;
-  logic [2:0]       queue_count;
+  word_t [QUEUE_DEPTH-1:0] queue;
+  word_t [QUEUE_DEPTH-1:0] queue_next;
+  word_t [QUEUE_DEPTH-1:0] shifted;
+  word_t [5:0]             staged;
+  logic [3:0]       queue_count;
   logic             stage_now;
   logic             launch_open;
   logic             advance;
@@ -82,13 +86,13 @@ module result_output #(
 
   // words queue up behind the ones still waiting
   always_comb begin
-    shifted = advance ? {word_t'(0), queue[5:1]} : queue;
-    queue_count = 3'd0;
-    for (int index = 0; index < 6; index++) begin
-      queue_count = queue_count + 3'(shifted[index].valid);
+    shifted = advance ? {word_t'(0), queue[QUEUE_DEPTH-1:1]} : queue;
+    queue_count = 4'd0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      queue_count = queue_count + 4'(shifted[index].valid);
     end
     queue_next = shifted;
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
       for (int word = 0; word < 6; word++) begin
         if (stage_now && (word < 3 || stage_extra) && index == int'(queue_count) + word) begin
           queue_next[index] = staged[word];
@@ -96,7 +100,7 @@ module result_output #(
       end
     end
     // words still waiting at a realignment belong to a crossing inside the block
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
       queue_next[index].data[48] = queue_next[index].data[48] || (realign && queue_next[index].last);
     end
   end

@@ -30,7 +30,8 @@ top = "rct_slice_tb"
 files = ["tb/rct_slice_tb.sv"]
 timescale = "1ps/1ps"
 plusargs = ["+test=sources", "+test=restart", "+test=markers", "+test=readback", "+test=realign", "+test=realign_count",
-            "+test=realign_rank", "+test=realign_rows", "+test=realign_rows_restart", "+test=threshold_commit"]
+            "+test=realign_rank", "+test=realign_rows", "+test=realign_rows_restart", "+test=threshold_commit",
+            "+test=realign_close", "+test=realign_close_random1", "+test=realign_close_random2", "+test=realign_close_random3"]
 
 # the committed abstract, timing models and pin order table must equal the
 # ones that make views builds from the same database

@@ -6,7 +6,7 @@ module rct_slice_tb;
   localparam int MAX_LINK    = 8192;
   localparam int MAX_BORDER  = 2048;
   localparam int MAX_RECORDS = 640;
-  localparam int MAX_MOVES   = 16;
+  localparam int MAX_MOVES   = 32;
   localparam int SPAN        = MAX_CYCLES + 256;
   localparam int DRIVE_PS    = 100;
   localparam int SAMPLE_PS   = 20;
@@ -110,8 +110,14 @@ module rct_slice_tb;
 
   // Around a realignment every crossing inside the block sends one triple
   // with the error bit, in crossing order, before the words of the crossing
-  // at S + 28. A receiver on the new-phase quarter edges collects them.
+  // at S + 28. A receiver on the quarter edges of the phase in force
+  // collects them. Realignments whose triple windows overlap share one
+  // window, which closes at the last one's S + 28, and a crossing inside the
+  // block at several of them sends one triple.
+  int          nwindows      = 0;
   int          inside_of     [MAX_RECORDS + 1];
+  int          first_move    [MAX_MOVES];
+  int          last_move     [MAX_MOVES];
   int          inside_first  [MAX_MOVES];
   int          inside_count  [MAX_MOVES];
   int          sent_count    [MAX_MOVES];
@@ -119,7 +125,7 @@ module rct_slice_tb;
   int          sample_end    [MAX_MOVES];
   int          triple_count  = 0;
   logic [63:0] triple [3];
-  logic [64:0] last_sample   = '0;
+  logic [65:0] last_sample   = '0;
 
   function automatic int boundary_of(int i);
     return int'(record[i][375:356]);
@@ -153,19 +159,43 @@ module rct_slice_tb;
     return ((value % base) + base) % base;
   endfunction
 
-  // the realignment whose triple window holds cycle c, or -1
+  // the triple window that holds cycle c, or -1
   function automatic int window_at(int c);
-    for (int m = 0; m < nmoves; m++)
-      if (c >= sample_start[m] && c < sample_end[m])
-        return m;
+    for (int w = 0; w < nwindows; w++)
+      if (c >= sample_start[w] && c < sample_end[w])
+        return w;
     return -1;
   endfunction
 
+  // the realignment whose phase the result port keeps at cycle c: the last
+  // one of window w stopped by then, or the first before any stop
+  function automatic int phase_move(int w, int c);
+    int m;
+    m = first_move[w];
+    for (int n = first_move[w] + 1; n <= last_move[w]; n++)
+      if (c >= stop_edge[n])
+        m = n;
+    return m;
+  endfunction
+
+  // the last realignment whose half-clock stop is at or before c, while its
+  // border row window lasts
   function automatic int row_window_at(int c);
+    int found;
+    found = -1;
     for (int m = 0; m < nmoves; m++)
-      if (c >= half_stop_edge[m] && c < realign_edge[m] + 28 + 40)
-        return m;
-    return -1;
+      if (c >= half_stop_edge[m])
+        found = m;
+    if (found >= 0 && c >= realign_edge[found] + 28 + 40)
+      return -1;
+    return found;
+  endfunction
+
+  function automatic bit realigning(int i);
+    for (int m = 0; m < nmoves; m++)
+      if (boundary_of(i) == realign_edge[m])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic place_row(bit north, int m, int i, int slot);
@@ -181,15 +211,25 @@ module rct_slice_tb;
       south_due[launch] = i;
   endtask
 
-  function automatic string inside_list(int m);
+  function automatic string inside_list(int w);
     string text;
     text = "";
-    for (int j = 0; j < inside_count[m]; j++) begin
+    if (inside_count[w] > 4)
+      return $sformatf("%0d to %0d", boundary_of(inside_first[w]),
+                       boundary_of(inside_first[w] + inside_count[w] - 1));
+    for (int j = 0; j < inside_count[w]; j++) begin
       if (j > 0)
         text = {text, ", "};
-      text = {text, $sformatf("%0d", boundary_of(inside_first[m] + j))};
+      text = {text, $sformatf("%0d", boundary_of(inside_first[w] + j))};
     end
     return text;
+  endfunction
+
+  function automatic string window_name(int w);
+    if (first_move[w] == last_move[w])
+      return $sformatf("the realignment at %0d", realign_edge[first_move[w]]);
+    return $sformatf("the %0d realignments at %0d to %0d", last_move[w] - first_move[w] + 1,
+                     realign_edge[first_move[w]], realign_edge[last_move[w]]);
   endfunction
 
   task automatic fail(string message);
@@ -220,78 +260,103 @@ module rct_slice_tb;
 
     // A crossing is inside the block at S when its boundary is S or earlier
     // and its word 2 leaves after S.
-    for (int i = 1; i <= nrecords; i++)
-      inside_of[i] = -1;
+    nwindows = 0;
     for (int m = 0; m < nmoves; m++) begin
       bit at_edge;
+      int first;
+      int count;
+      int start;
+      int w;
       at_edge = 1'b0;
-      inside_first[m] = 0;
-      inside_count[m] = 0;
-      sent_count[m] = 0;
+      first = 0;
+      count = 0;
       for (int i = 1; i <= nrecords; i++) begin
         if (mode_of(i) == WORDS_NONE || boundary_of(i) > realign_edge[m] ||
             boundary_of(i) + launch_offset + 8 <= realign_edge[m])
           continue;
-        if (inside_of[i] >= 0)
-          fail($sformatf("crossing at %0d inside the block at two realignments", boundary_of(i)));
-        if (inside_count[m] == 0)
-          inside_first[m] = i;
-        else if (i != inside_first[m] + inside_count[m])
+        if (count == 0)
+          first = i;
+        else if (i != first + count)
           fail($sformatf("crossings inside the block at %0d are not consecutive records", realign_edge[m]));
-        inside_of[i] = m;
-        inside_count[m]++;
+        count++;
         at_edge |= boundary_of(i) == realign_edge[m];
       end
       if (!at_edge)
         fail($sformatf("no crossing at the realigning edge %0d in the run files", realign_edge[m]));
-      sample_start[m] = inside_count[m] > 0 ? boundary_of(inside_first[m]) + launch_offset : realign_edge[m];
-      sample_end[m] = realign_edge[m] + 28 + launch_offset;
+      start = count > 0 ? boundary_of(first) + launch_offset : realign_edge[m];
+
+      if (nwindows > 0 && start < sample_end[nwindows - 1]) begin
+        w = nwindows - 1;
+        if (count > 0 && first + count > inside_first[w] + inside_count[w])
+          inside_count[w] = first + count - inside_first[w];
+      end else begin
+        w = nwindows;
+        nwindows++;
+        first_move[w] = m;
+        inside_first[w] = first;
+        inside_count[w] = count;
+        sent_count[w] = 0;
+        sample_start[w] = start;
+      end
+      last_move[w] = m;
+      sample_end[w] = realign_edge[m] + 28 + launch_offset;
     end
+
+    for (int i = 1; i <= nrecords; i++)
+      inside_of[i] = -1;
+    for (int w = 0; w < nwindows; w++)
+      for (int j = 0; j < inside_count[w]; j++)
+        inside_of[inside_first[w] + j] = w;
   endtask
 
   // contents are not defined, so the n-th triple stands for the n-th crossing
-  task automatic judge_triple(int c, int m);
+  task automatic judge_triple(int c, int w);
     int i;
-    if (triple[2][63:49] != '0)
+    if (triple[2][63:49] !== '0)
       fail($sformatf("cycle %0d: word 2 bits 63:49 not zero (%h)", c, triple[2]));
-    if (sent_count[m] == inside_count[m]) begin
-      fail($sformatf("cycle %0d: a triple beyond the %0d crossings inside the block at the realignment at %0d (%s)",
-                     c, inside_count[m], realign_edge[m], inside_list(m)));
+    if (sent_count[w] == inside_count[w]) begin
+      fail($sformatf("cycle %0d: a triple beyond the %0d crossings inside the block at %s (%s)",
+                     c, inside_count[w], window_name(w), inside_list(w)));
       return;
     end
-    i = inside_first[m] + sent_count[m];
-    sent_count[m]++;
-    if (!triple[2][48])
-      fail($sformatf("cycle %0d: crossing at %0d, inside the block at the realignment at %0d, sent without the error bit",
-                     c, boundary_of(i), realign_edge[m]));
+    i = inside_first[w] + sent_count[w];
+    sent_count[w]++;
+    if (triple[2][48] !== 1'b1)
+      fail($sformatf("cycle %0d: crossing at %0d, inside the block at %s, sent without the error bit",
+                     c, boundary_of(i), window_name(w)));
   endtask
 
   task automatic close_window(int c);
-    for (int m = 0; m < nmoves; m++) begin
-      if (c != sample_end[m])
+    for (int w = 0; w < nwindows; w++) begin
+      if (c != sample_end[w])
         continue;
       if (triple_count != 0)
         fail($sformatf("cycle %0d: %0d words of a triple before the crossing at %0d", c, triple_count,
-                       realign_edge[m] + 28));
-      if (sent_count[m] != inside_count[m])
-        fail($sformatf("cycle %0d: %0d triples for the %0d crossings inside the block at the realignment at %0d (%s) before the crossing at %0d",
-                       c, sent_count[m], inside_count[m], realign_edge[m], inside_list(m), realign_edge[m] + 28));
+                       realign_edge[last_move[w]] + 28));
+      if (sent_count[w] != inside_count[w])
+        fail($sformatf("cycle %0d: %0d triples for the %0d crossings inside the block at %s (%s) before the crossing at %0d",
+                       c, sent_count[w], inside_count[w], window_name(w), inside_list(w),
+                       realign_edge[last_move[w]] + 28));
       triple_count = 0;
       last_sample = '0;
     end
   endtask
 
   task automatic sample_new_phase(int c);
-    logic [64:0] now;
-    int m;
-    m = window_at(c);
-    if (m < 0)
+    logic [65:0] now;
+    int w;
+    w = window_at(c);
+    if (w < 0)
       return;
-    if (modulo(c - realign_edge[m], 4) != 3)
+    if (modulo(c - realign_edge[phase_move(w, c)], 4) != 3)
       return;
-    now = {result_first, result_data};
+    // the valid bit is kept, so that a valid word of zeros after an idle
+    // sample does not pass for a repeat
+    now = {result_valid, result_first, result_data};
+    if ($isunknown(result_valid) || $isunknown(result_first))
+      fail($sformatf("cycle %0d: result_valid or result_first unknown on the new phase", c));
     if (result_valid) begin
-      if (now == last_sample)
+      if (now === last_sample)
         fail($sformatf("cycle %0d: result word %h seen twice on the new phase", c, result_data));
       if (result_first) begin
         if (triple_count != 0)
@@ -304,7 +369,7 @@ module rct_slice_tb;
         triple[triple_count] = result_data;
         triple_count++;
         if (triple_count == 3) begin
-          judge_triple(c, m);
+          judge_triple(c, w);
           triple_count = 0;
         end
       end
@@ -317,15 +382,17 @@ module rct_slice_tb;
   task automatic check_results(int c);
     int i;
     int k;
+    int w;
     int m;
     i = result_record[c];
     k = result_word[c];
-    m = window_at(c);
+    w = window_at(c);
 
     if (i != 0 && boundary_of(i) <= last_reset)
       i = 0;
 
-    if (m >= 0 && c >= stop_edge[m]) begin
+    if (w >= 0 && c >= stop_edge[first_move[w]]) begin
+      m = phase_move(w, c);
       if (c < restart_edge[m]) begin
         if (result_valid || result_first || result_data != '0)
           fail($sformatf("cycle %0d: result port not zero while the divided clocks are stopped", c));
@@ -532,8 +599,6 @@ module rct_slice_tb;
       restart_edge[m] = int'(entry[59:40]);
       half_stop_edge[m] = (modulo(realign_edge[m] + 2 - stop_edge[m], 2) == 0) ?
                           realign_edge[m] + 2 : realign_edge[m] + 3;
-      sample_start[m] = SPAN;
-      sample_end[m] = SPAN;
     end
 
     for (int i = 1; i <= nrecords; i++) begin
@@ -549,10 +614,12 @@ module rct_slice_tb;
       end
     end
 
-    // each row leaves on the half edge at its slot or one core cycle later
+    // Each row leaves on the half edge at its slot or one core cycle later.
+    // A crossing at a realigning edge sends no rows, even while it is inside
+    // the block at a later realignment.
     for (int m = 0; m < nmoves; m++) begin
       for (int i = 1; i <= nrecords; i++)
-        if (mode_of(i) != WORDS_NONE && boundary_of(i) < realign_edge[m]) begin
+        if (mode_of(i) != WORDS_NONE && boundary_of(i) < realign_edge[m] && !realigning(i)) begin
           place_row(1'b0, m, i, boundary_of(i) + 40);
           place_row(1'b1, m, i, boundary_of(i) + 42);
         end
@@ -583,10 +650,10 @@ module rct_slice_tb;
 
     if (launch_offset < 0)
       fail("no result word seen");
-    for (int m = 0; m < nmoves; m++)
-      if (sample_end[m] >= ncycles)
-        fail($sformatf("run ends before the crossing at %0d, after the realignment at %0d",
-                       realign_edge[m] + 28, realign_edge[m]));
+    for (int w = 0; w < nwindows; w++)
+      if (sample_end[w] >= ncycles)
+        fail($sformatf("run ends before the crossing at %0d, after %s",
+                       realign_edge[last_move[w]] + 28, window_name(w)));
     if (latency >= 0)
       $display("FIGURE latency_cycles %0d", latency);
     if (workload) begin

@@ -81,9 +81,19 @@ wiring). What stands:
 - A later change (`82ac311`) gives every pipeline stage its own phase,
   so a realignment restarts only the strobe phase and each crossing inside
   the block finishes on its own timing. The configuration decoder times its commits on
-  the bank crossing's own time, and the result queue holds six words, so
-  the crossing in stage 0 at the realignment can carry the error triple of
-  the crossing at S.
+  the bank crossing's own time, and the crossing in stage 0 at the
+  realignment carries the error triple of the crossing at S.
+- The result queue holds eight words (`QUEUE_DEPTH` in
+  `rtl/result_output.sv`). Realignments 30 to 33 cycles apart each add an
+  error triple and take launch slots, so words of one interval can still
+  wait when the next crossing stages six. `model/queue_bound.py` walks
+  every state that the clock control reaches under any sequence of
+  one-cycle strobes, with the queue's word count, and finds at most seven
+  words after a staging at N = 4 and 8 (N = 16 stages as N = 8) and no
+  exact crossing staged behind a waiting word. It is a model of
+  `clock_control` and `result_output` written by hand, not a proof on the
+  RTL; `realign_close` and the three `realign_close_random` runs drive
+  such sequences through the RTL.
 
 ## Targets and results
 
@@ -96,7 +106,7 @@ tool is named; its flow is that of `052c500`. The function figures marked
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
-| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 10 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
+| Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 14 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
 | Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_16`, `signoff run` |
 | Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +6.7 ps at SS (crossbar bank register to table 7's selected word); `route_14` +3.1 ps | `route_16`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
@@ -293,11 +303,12 @@ stayed; the pin order table gives every position. The release's own views are th
   after t = 62, so no port shows it. At N = 4
   the sweep runs to t = 59; `threshold_commit` fails there on the
   mutated RTL and passes on the RTL, in `make realign-sweep`.
-- The result queue holds six words. Each realignment adds one error
-  triple and can stop the quarter clock for up to three edges, so
-  realignments repeated about every 29 cycles would fill the queue faster
-  than it drains and lose words. No run drives realignments that close
-  together.
+- The error triples of a run of realignments carry no defined contents,
+  so the bench cannot see their order among themselves, nor a lost triple
+  together with a repeated one that is not next to it. Their order is
+  checked only against the exact crossings around the window. The
+  `realign_close` runs keep the status counters off the result words, so
+  counters under close realignments are not checked.
 - The timing models are written against clk_core alone, because the tool
   writes no arcs against the block's own generated clocks; the chip must
   set the multicycle paths that the integration notes give.
@@ -326,7 +337,7 @@ stayed; the pin order table gives every position. The release's own views are th
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `rct_slice` |
 | `sim/` | simulation model of the SRAM macro with plain overwrite |
-| `tb/` | self-checking testbench, 22 runs selected by `+test=NAME` (12 in the bench check, 10 more in coverage and mutants), and `restart_n4` and `realign_rank_n4` for N = 4 |
+| `tb/` | self-checking testbench, 26 runs selected by `+test=NAME` (12 in the bench check, 14 more in coverage and mutants), and `restart_n4`, `realign_rank_n4` and `realign_close_n4` for N = 4 |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated run cases, the four-state and scan shift simulations, the crossbar decode window proof, and the bad inputs of the project's checks |
 | `constraints/` | SDC for the functional and the shift mode |
@@ -364,7 +375,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `bash scripts/clock_report.sh [DATABASE]` | insertion delay and skew by clock and between clocks, at SS and FF, each corner in its own session |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make fourstate` | the four-state simulation alone |
-| `make realign-sweep` | `realign`, `realign_count`, `realign_rank`, `realign_rows`, `realign_rows_restart` and `threshold_commit` at N = 4, 8 and 16 (Icarus on the RTL elaborated by `read_slang` at each N, about 2 minutes) |
+| `make realign-sweep` | `realign`, `realign_count`, `realign_rank`, `realign_rows`, `realign_rows_restart`, `threshold_commit`, `realign_close` and `realign_close_random1` to `3` at N = 4, 8 and 16 (Icarus on the RTL elaborated by `read_slang` at each N, about 3.5 minutes) |
 | `bash tests/decode_window/run.sh [--crossbar FILE]` | Yosys proof that the crossbar's one-hot select registers are read only in the cycle after they load (seconds); `make check-decode-window-bad check-decode-window-structure-bad` runs it on its two bad inputs, which must fail |
 
 Each flow stage is rerun only when the content of its inputs changes.
