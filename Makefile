@@ -20,7 +20,7 @@ LIB := flow/lib/common.tcl $(DESIGN_CONFIG)
 DB = $(BUILD)/$(1)/$(DESIGN).odb
 
 .PHONY: ci cases fourstate all synth floorplan scan_replace global_place scan_stitch detail_place place \
-	cts scan_restitch cts_repair global_route detail_route eco_route eco eco_setup final views update-views route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
+	cts scan_restitch cts_repair global_route detail_route eco_route eco_repair eco eco_setup final views update-views route-reports check-slvt-bad check-clock-report-bad reports facts check-floorplan \
 	check-floorplan-bad ci-flow early signoff clean realign-sweep
 
 all: reports
@@ -83,8 +83,9 @@ global_route: cts_repair
 	  && REPAIR_CORNER=slow REPAIR_FROM=global_route_shift_fast REPAIR_TO=global_route $(OPENROAD) flow/lib/global_route.tcl"
 
 # the SS ECO runs in the detailed router's session, and every net is then
-# routed again in a new session. FF hold and then SS setup are repaired by
-# threshold voltage swaps alone, which keep the routes
+# routed again in a new session. The cell ECO after it routes only the nets
+# that it changes, and FF hold and then SS setup are repaired by threshold
+# voltage swaps alone, which keep the routes
 detail_route: global_route
 	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/detail_route --inputs $(call DB,global_route) $(FLOW_SDC) $(LIB) \
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl flow/lib/eco.tcl flow/lib/route_nets.tcl \
@@ -97,9 +98,18 @@ eco_route: detail_route
 	  $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl flow/lib/route_nets.tcl flow/lib/eco_route.tcl \
 	  --outputs $(call DB,eco_route) -- $(ROUTE_OPENROAD) flow/lib/eco_route.tcl
 
-eco: eco_route
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_route ECO_TO=eco $(RUN) $(BUILD)/eco \
+# hold at FF and slew at SS and FF are repaired with cells on the routed
+# database, in a plan pass at FF and an edit pass at SS that routes the
+# changed nets
+eco_repair: eco_route
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_route ECO_TO=eco_repair $(RUN) $(BUILD)/eco_repair \
 	  --inputs $(call DB,eco_route) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl \
+	  $(BLOCK_DIR)/eco.tcl flow/lib/eco_repair.tcl flow/lib/extract.tcl --outputs $(call DB,eco_repair) \
+	  -- bash -c "ECO_PASS=plan $(ROUTE_OPENROAD) flow/lib/eco_repair.tcl && ECO_PASS=edit $(ROUTE_OPENROAD) flow/lib/eco_repair.tcl"
+
+eco: eco_repair
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_repair ECO_TO=eco $(RUN) $(BUILD)/eco \
+	  --inputs $(call DB,eco_repair) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl \
 	  flow/lib/eco_hold.tcl flow/lib/extract.tcl --outputs $(call DB,eco) $(BUILD)/eco/$(DESIGN)_repaired.spef \
 	  -- $(ROUTE_OPENROAD) flow/lib/eco_hold.tcl
 

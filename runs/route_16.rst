@@ -185,3 +185,61 @@ output of this run was not read with the clock report before routing,
 so where the core bank's lateness arose (tree stage, repair buffers or
 routing) is not known.
 
+
+Trial of a cell ECO on this run's database
+------------------------------------------
+
+After the run, the cell ECO stage (``flow/lib/eco_repair.tcl``, ``make
+eco_repair``) was tried on a copy of this run's ``eco_route`` database,
+at 3 threads for the plan pass and 6 for the edit pass, outside any
+``make`` target. The plan pass (FF alone, on the extracted routes) found
+5 endpoints under its 5 ps target and tried delay cells on each::
+
+   hold u_ring_crossbar.bank[0]/D: -16.37 ps -> 14.89 ps behind HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+   hold u_region_sum.tower_et[55]/D: -15.45 ps -> 16.03 ps behind HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+   hold u_ring_crossbar.bank[1171]/D: -10.66 ps -> 10.43 ps behind HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+   hold u_lut_bank.gen_table[0].u_table.write_data[13]/SI: 2.76 ps -> 19.40 ps behind HB1xp67_ASAP7_75t_R
+   hold staging[233]/D: 4.42 ps -> 16.19 ps behind HB1xp67_ASAP7_75t_R
+
+The edit pass (SS alone) placed the 8 delay cells (setup at SS at those
+endpoints 578 ps or more), sized ``wire21364`` from BUFx2 to BUFx3,
+gave half of the loads of ``net21395`` (20 loads) and ``net15438``
+(16 loads) to a copy of their buffers, and left a flop's output net
+(``_007463_``, SDFHx4) as it was, within the 5% margin but under the
+limit. Legalization moved 11 cells by 1.6 um at most, and 21 nets lost
+their wires. The router kept every other wire and went 426, 51, 30, 5,
+5 and 0 violations in 6 passes (the first pass 11.5 minutes, the stage
+about 35 minutes at 6 threads, 30.8 GB at its peak), with no antenna
+violation.
+
+The FF swap stage then found no endpoint under 3 ps (hold at FF +6.0 ps,
+no slew violation), and the SS swap stage took setup from -5.6 ps to
++6.7 ps with 5 swaps, on the same crossbar select paths as in the run.
+``signoff run --only slack,electrical`` on that database (after
+``flow/lib/finish.tcl``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_16
+     - with the cell ECO
+   * - hold at FF, both modes
+     - -16.4 ps on 3 endpoints
+     - +6.0 ps
+   * - setup at SS
+     - +6.7 ps
+     - +6.7 ps
+   * - slew at SS, both modes
+     - 6 pins over, 381.5 ps at ``place8101/A``
+     - 1 pin over, 330.1 ps at ``place8101/A``
+   * - slew at TT and FF
+     - 1 and 6 pins over
+     - none over
+
+The one step from BUFx2 to BUFx3 on ``net21363`` was not enough at the
+sign-off run's extraction. The edit pass now times a sized driver's net
+again on its routed parasitics and sizes it further while a pin stays
+within the margin; on this database that took ``wire21364`` on to
+BUFx6f in three more steps. That version has not been routed on this
+database.

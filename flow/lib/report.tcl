@@ -239,7 +239,7 @@ foreach pair $reported {
 line ""
 set times {}
 foreach done {synth floorplan scan_replace global_place scan_stitch detail_place place cts scan_restitch cts_repair global_route
-              detail_route eco_route eco eco_setup final} {
+              detail_route eco_route eco_repair eco eco_setup final} {
   if {[file exists $build_dir/$done/runtime.txt]} {
     set channel [open $build_dir/$done/runtime.txt]
     lappend times [string trim [read $channel]]

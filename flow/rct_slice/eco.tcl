@@ -1,0 +1,10 @@
+# cell ECO on the routed database, after the routing of every net
+# Hold at FF is repaired to a few ps above the sign-off limit, for the
+# difference between this extraction and the sign-off run's. Each delay
+# cell's delay at FF, in ps, driving a flop's D pin from a 20 ps edge.
+set eco_hold_target 5.0
+set eco_hold_cell_delay {HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_ASAP7_75t_R 36 HB4xp67_ASAP7_75t_R 45}
+
+# slew is repaired on every net with a pin within 5% of the limit (320 ps)
+set eco_slew_limit 320
+set eco_slew_margin 5

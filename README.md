@@ -223,13 +223,18 @@ stayed; the pin order table gives every position. The release's own views are th
   the SS ECO and one swap mended (+7.6 ps at sign-off); in `route_13`
   +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps, in
   `route_16` +60.1, -25.3 and +6.7 ps.
-- No stage after the routing of every net can insert or resize a cell:
-  the FF hold and SS setup stages only swap threshold voltages, which
-  keep every route. In `route_16` that routing left hold at FF at
-  -16.4 ps (+15.5 ps at global routing) on paths whose cells were already
-  at the slowest threshold voltage, and slew over the limit on two nets
-  behind repair repeaters (381.5 ps at SS, 323.2 ps at FF), and nothing
-  after it could mend them. Setup at SS stands at +6.7 ps.
+- After the routing of every net, `make eco_repair` adds delay cells for
+  hold at FF and sizes up or copies the drivers of nets within 5% of the
+  slew limit at SS or FF, and routes only the nets that changed in the
+  same session. Its plan pass times FF alone and tries the delay cells on
+  the extracted routes; its edit pass times SS alone, so the setup cost
+  of the delay cells is printed but not repaired there (the SS swap stage
+  follows). On `route_16`'s database (trial in `runs/route_16.rst`) it
+  put 8 delay cells on 5 endpoints, sized one repeater and copied two
+  buffers, and the router reached 0 violations in 6 passes, with 426 after
+  the first; hold at FF went from -16.4 to +6.0 ps and no pin was over
+  the slew limit at SS or FF on the flow's extraction. A `make signoff`
+  through this stage has not been run.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
@@ -362,11 +367,12 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: function checks (`signoff --only lock,design,bench,coverage,mutants`), the four-state simulation, the crossbar decode window proof and its two bad inputs, the realignment runs at N = 4, 8 and 16, the flow through detailed placement with the floorplan and scan check, and `signoff --early` on the placed database |
 | `make signoff` | the block from a clean checkout to GDS and its views, the whole `signoff run`, and the project's own scripts: scan shift simulation (and its broken and swapped chains), four-state simulation, the crossbar decode window proof (and its late select window and its select that drives a port), the realignment runs at N = 4, 8 and 16, clock tree report (and its late register), final report with the SLVT limit (and a 1% limit that must fail) |
 | `make place` | synthesis, floorplan, scan replacement, global placement, scan stitching, detailed placement and placement repair, into `build/rct_slice/` |
-| `make final` | clock tree, scan restitching by clock leaf with chain ends near their clock's mean, repair after the tree, global routing with hold repaired in both modes, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the FF hold swaps, the SS setup swaps, fill, a check that every supply pin is on a net, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
+| `make final` | clock tree, scan restitching by clock leaf with chain ends near their clock's mean, repair after the tree, global routing with hold repaired in both modes, detailed routing with the SS ECO in the router's session, a routing of every net after it in a new session, the cell ECO for FF hold and slew with the changed nets routed again, the FF hold swaps, the SS setup swaps, fill, a check that every supply pin is on a net, and the database, netlist, DEF and GDS in `build/rct_slice/final/` |
 | `make views` | the views for the chip in `build/views/` from the database of `make final`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF, SDC, pin order table and skew report |
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
 | `make detail_route` | detailed routing, then in the router's session the SS ECO on the extraction of its routes: repeaters on clock nets over the slew limit, wide signal nets over it and every scan enable net of more than 32 loads split into groups of at most 32 loads, slew (20% under the limit), setup and hold repair; the changed nets lose their wires |
 | `make eco_route` | every net routed again from its global route in a new session after the SS ECO; fails on any router or antenna violation or unrouted net |
+| `make eco_repair` | delay cells for hold at FF and stronger or copied drivers for slew at SS and FF on the routed database, planned at FF and applied at SS, with the changed nets routed again in the same session; fails on any router or antenna violation or unrouted net |
 | `make eco` | FF hold repair on the routed database by swaps to a slower threshold voltage along each failing endpoint's worst hold path, which keep every route (swapped cells are kept from the SS swaps after it) |
 | `make eco_setup` | SS setup repair on the routed database by swaps to a faster threshold voltage along each endpoint's worst path, which keep every route; clears the FF stage's dont_touch marks |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
