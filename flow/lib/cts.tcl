@@ -438,12 +438,47 @@ puts "$splits wide leaves split into $clusters clusters"
 # tree over loads on every side of its driver reaches some of them only by way
 # of the others. Such a buffer is replaced by copies in its place, one for each
 # group of nearby loads, so that every register keeps its number of stages and
-# each run carries only its own group. The copies are kept to the only load of
-# a net, since on a branch net their pins would slow the other branches.
-# Each copy sits halfway from the gate to its group: route_15 put them beside
-# the gate, and with 42 of the 80 frame gates in one 10 um bin the legalizer
-# piled 46 um2 of BUFx12f there (95% of the bin), where detailed routing
-# stalled near 1,200 violations after 11 passes.
+# each run carries only its own group. Where the buffer is the only load of its
+# net, as behind every frame gate, each copy sits a quarter of the way from it
+# to its group. Beside the gate (route_15), with 42 of the 80 frame gates in
+# one 10 um bin, the legalizer piled 46 um2 of BUFx12f there (95% of the bin),
+# where detailed routing stalled near 1,200 violations after 11 passes.
+# Halfway (route_16), the gate's own net carried half of every run, and
+# gen_link[1].gen_frame[7]'s ICGx4 drove 30.5 fF with a 103 ps edge routed.
+# Other copies stay beside the buffer they replace, so that the net above takes
+# one more pin for each and no more wire.
+#
+# Two kinds of wide feed are copied as well. One hangs on a branch net: route_16
+# left eleven core bank feeds of 60 to 109 um on their branch nets, and eight of
+# them were routed to 150 to 188 um. The other is the first net below a
+# data-path gate: the one below core bank 8's gate, 70 um across, was routed
+# over 174 um around the congested crossbar, and its 55 ps of wire and 185 ps
+# edge made that bank's registers the latest of clk_core (479.1 ps at SS
+# against a mean of 385.5).
+set beside {}
+set names [lmap net $feeds { $net getName }]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $divided_gates]} {
+    continue
+  }
+  set gated [[output_iterm $inst] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads [loads_of $gated]
+  if {[llength $loads] != 1 || ![is_buffer [[[lindex $loads 0] getInst] getMaster]]} {
+    continue
+  }
+  set first [[output_iterm [[lindex $loads 0] getInst]] getNet]
+  if {$first eq "NULL" || [$first getName] in $names || [llength [loads_of $first]] < 2} {
+    continue
+  }
+  if {![llength [lmap load [loads_of $first] { expr {[is_clock_sink $load] ? $load : [continue]} }]]} {
+    lappend feeds $first
+    lappend beside [$first getName]
+  }
+}
+
 set limit [dbu $clock_feed_span]
 set copies 0
 # by name, since a list of database objects sorts by their addresses, which
@@ -456,17 +491,13 @@ foreach name [lsort -unique [lmap net $feeds { $net getName }]] {
   }
   set inst [[driver_iterm $feed] getInst]
   set above [[input_iterm $inst] getNet]
-  if {[llength [loads_of $above]] != 1} {
-    puts [format "clock feed %s: %d loads over %.1f um, left on %s" [$feed getName] [llength $loads] \
-      [um [span [bounds $loads]]] [$above getName]]
-    continue
-  }
+  set share [expr {[llength [loads_of $above]] == 1 && $name ni $beside ? $clock_feed_share : 0.0}]
   lassign [group_loads $loads $limit $clock_feed_loads] groups boxes
   lassign [centre $inst] x y
   foreach group $groups box $boxes {
     lassign $box x0 y0 x1 y1
-    set copy [new_buffer [$inst getMaster] feed_$copies $above [expr {($x + ($x0 + $x1) / 2) / 2}] \
-      [expr {($y + ($y0 + $y1) / 2) / 2}]]
+    set copy [new_buffer [$inst getMaster] feed_$copies $above [expr {$x + (($x0 + $x1) / 2 - $x) * $share}] \
+      [expr {$y + (($y0 + $y1) / 2 - $y) * $share}]]
     foreach load $group {
       $load disconnect
       $load connect $copy
@@ -476,6 +507,9 @@ foreach name [lsort -unique [lmap net $feeds { $net getName }]] {
   puts [format "clock feed %s: %d loads over %.1f um on %d copies of its buffer" [$feed getName] [llength $loads] \
     [um [span [bounds $loads]]] [llength $groups]]
   prune $feed
+  if {$name in $beside} {
+    [[driver_iterm $above] getInst] swapMaster [[ord::get_db] findMaster $clock_copy_gate]
+  }
 }
 puts "$copies feed buffers"
 

@@ -21,11 +21,15 @@ set clock_divided_stages 8
 set clock_leaf_buffer BUFx8_ASAP7_75t_$primary_vt
 set clock_leaf_span 40
 
-# a split leaf's feed buffer that is the only load of its net is replaced by
-# copies in its place, each driving at most this many loads within this span
-# (width plus height, in um)
+# a wide feed buffer is replaced by copies in its place, each driving at most
+# this many loads within this span (width plus height, in um)
 set clock_feed_span 60
 set clock_feed_loads 4
+# copies of a buffer that is the only load of its net sit this fraction of the
+# way from it to their group
+set clock_feed_share 0.25
+# a gate whose only load is replaced by copies drives them at this size
+set clock_copy_gate ICGx4_ASAP7_75t_$primary_vt
 
 # table clock pins, each behind a buffer at its feed and one beside the table;
 # the stage is the delay at SS of the two with the run between them, in ps
