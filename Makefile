@@ -100,12 +100,14 @@ eco_route: detail_route
 
 # hold at FF and slew at SS and FF are repaired with cells on the routed
 # database, in a plan pass at FF and an edit pass at SS that routes the
-# changed nets
+# changed nets; a second round repairs what the first round's routing moved
+ECO_REPAIR = $(ROUTE_OPENROAD) flow/lib/eco_repair.tcl
 eco_repair: eco_route
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_route ECO_TO=eco_repair $(RUN) $(BUILD)/eco_repair \
+	FLOW_THREADS=$(ROUTE_THREADS) $(RUN) $(BUILD)/eco_repair \
 	  --inputs $(call DB,eco_route) $(FLOW_SDC) $(LIB) $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl \
 	  $(BLOCK_DIR)/eco.tcl flow/lib/eco_repair.tcl flow/lib/extract.tcl --outputs $(call DB,eco_repair) \
-	  -- bash -c "ECO_PASS=plan $(ROUTE_OPENROAD) flow/lib/eco_repair.tcl && ECO_PASS=edit $(ROUTE_OPENROAD) flow/lib/eco_repair.tcl"
+	  -- bash -c "export ECO_FROM=eco_route ECO_TO=eco_repair_1 && ECO_PASS=plan $(ECO_REPAIR) && ECO_PASS=edit $(ECO_REPAIR) \
+	  && export ECO_FROM=eco_repair_1 ECO_TO=eco_repair && ECO_PASS=plan $(ECO_REPAIR) && ECO_PASS=edit $(ECO_REPAIR)"
 
 eco: eco_repair
 	FLOW_THREADS=$(ROUTE_THREADS) ECO_FROM=eco_repair ECO_TO=eco $(RUN) $(BUILD)/eco \

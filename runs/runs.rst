@@ -300,3 +300,15 @@ in its ``make signoff``; later runs are compared with it. ``route_7``,
      - 82,721
      - 11,690
      - ``route_16.rst``
+   * - route_17
+     - trial: the current RTL with the cell ECO and ``route_16``'s tree
+       stage, ``make final`` in a clone, then a second ECO round outside
+       ``make``; ``signoff --only slack,electrical`` met both
+     - +7.1
+     - 0
+     - +7.6 at FF, +20.8 at SS
+     - 0
+     - 0 router violations; deck and layout check not run
+     - 83,127
+     - not read
+     - ``route_17.rst``

@@ -89,7 +89,7 @@ proc pin_location {pin} {
 
 proc add_delay_cell {pin cell index} {
   insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location [pin_location $pin] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    -buffer_name ${::stage}_hold_$index -net_name ${::stage}_hold_net_$index
 }
 
 # plan pass: delay cells at FF
@@ -144,6 +144,12 @@ foreach entry $plan {
   }
 }
 puts "[llength $nets] nets within $eco_slew_margin% of the slew limit at SS or FF"
+set holds [lmap entry $plan { expr {[lindex $entry 0] eq "hold" ? $entry : [continue]} }]
+if {![llength $nets] && ![llength $holds]} {
+  puts "nothing to repair, the routes are kept as they are"
+  save_stage $stage
+  exit
+}
 
 proc cell_states {} {
   set states [dict create]
@@ -172,11 +178,8 @@ global_route -start_incremental
 # delay cells, each checked against setup at SS
 set index 0
 set ends {}
-foreach entry $plan {
+foreach entry $holds {
   lassign $entry kind name cell
-  if {$kind ne "hold"} {
-    continue
-  }
   add_delay_cell [get_pins $name] $cell $index
   incr index
   if {$name ni $ends} {
@@ -222,12 +225,56 @@ proc size_up {name} {
   return 1
 }
 
-# Slew: a buffer that drives many loads is copied, each copy driving half of
-# them from their centre, and any other driver is sized up. Timing repair
-# would choose the same, but it sees one corner in a session.
+# the loads of a net away from its driver, the farther half first
+proc far_half {net} {
+  lassign [centre [[driver_iterm $net] getInst]] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend loads [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+  }
+  set sorted [lsort -real -decreasing -index 1 $loads]
+  return [lmap load [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] { lindex $load 0 }]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the given loads move to a new buffer at their centre, fed from the net
+proc split_off {net loads master} {
+  set index $::split_count
+  set buffer [odb::dbInst_create $::block $master ${::stage}_slew_buffer_$index]
+  set output [odb::dbNet_create $::block ${::stage}_slew_net_$index]
+  $output setSigType [$net getSigType]
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [centre [$iterm getInst]] x y
+    incr sx $x
+    incr sy $y
+  }
+  [input_iterm $buffer] connect $net
+  [output_iterm $buffer] connect $output
+  $buffer setLocation [expr {$sx / [llength $loads] - [$master getWidth] / 2}] [expr {$sy / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  incr ::split_count
+  puts "slew net [$net getName]: [llength $loads] loads behind [$buffer getName], a [$master getName]"
+}
+
+# Slew: a buffer that drives many loads hands its farther half to a copy of
+# itself on its own input net, another driver is sized up, and one that has
+# no larger size hands its farther half to a new buffer on its net. Timing
+# repair would choose the same, but it sees one corner in a session.
 set split_fanout 8
+set split_count 0
 set sized {}
-set copies 0
+set split_master [[ord::get_db] findMaster $eco_slew_buffer]
 foreach name $nets {
   set net [$block findNet $name]
   set driver [driver_iterm $net]
@@ -239,50 +286,31 @@ foreach name $nets {
   set master [$inst getMaster]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[is_buffer $master] && [llength $loads] >= $split_fanout} {
-    set sorted [lsort -command {apply {{a b} {
-      set ba [[$a getInst] getBBox]
-      set bb [[$b getInst] getBBox]
-      expr {[$ba xMin] - [$bb xMin]}
-    }}} $loads]
-    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set copy [odb::dbInst_create $block $master eco_slew_buffer_$copies]
-    set output [odb::dbNet_create $block eco_slew_net_$copies]
-    $output setSigType [$net getSigType]
-    set sx 0
-    set sy 0
-    foreach iterm $half {
-      $iterm disconnect
-      $iterm connect $output
-      set box [[$iterm getInst] getBBox]
-      incr sx [$box xMin]
-      incr sy [$box yMin]
-    }
-    [input_iterm $copy] connect [[input_iterm $inst] getNet]
-    [output_iterm $copy] connect $output
-    $copy setLocation [expr {$sx / [llength $half]}] [expr {$sy / [llength $half]}]
-    $copy setPlacementStatus PLACED
-    puts "slew net $name: [llength $half] of [llength $loads] loads on a copy of [$master getName]"
-    incr copies
-    continue
-  }
-  if {[size_up $name]} {
+    split_off [[input_iterm $inst] getNet] [far_half $net] $master
+  } elseif {[size_up $name]} {
     lappend sized $name
+  } elseif {[llength $loads] >= 2} {
+    split_off $net [far_half $net] $split_master
   }
 }
 
 # A sized driver keeps its net's routed parasitics, so the net is timed
 # again and sized further while it stays within the margin: in route_16 one
-# step (BUFx2 to BUFx3) left 330.1 ps at SS in the sign-off run.
+# step (BUFx2 to BUFx3) left 330.1 ps at SS in the sign-off run. A driver
+# with no larger size then hands its farther half to a new buffer.
 for {set round 0} {$round < 4} {incr round} {
   set again [lmap name [slew_nets] { expr {$name in $sized ? $name : [continue]} }]
   if {![llength $again]} {
     break
   }
   foreach name $again {
-    size_up $name
+    if {![size_up $name]} {
+      set sized [lsearch -all -inline -not -exact $sized $name]
+      split_off [$block findNet $name] [far_half [$block findNet $name]] $split_master
+    }
   }
 }
-puts "[llength $sized] drivers sized up, $copies buffers copied"
+puts "[llength $sized] drivers sized up, $split_count buffers added"
 
 # only new and resized cells move in legalization
 set kept {}

@@ -8,3 +8,6 @@ set eco_hold_cell_delay {HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_A
 # slew is repaired on every net with a pin within 5% of the limit (320 ps)
 set eco_slew_limit 320
 set eco_slew_margin 5
+
+# a driver with no larger size hands the farther half of its loads to this
+set eco_slew_buffer BUFx6f_ASAP7_75t_$primary_vt

@@ -18,45 +18,39 @@ sort beside the two rank tables at the east edge.
 
 **Status: not signed off.** The block is signed off when one `make
 signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
-scripts pass. The latest routed block is that of run `route_16`
-(`runs/route_16.rst`): `make signoff` with `--record` from an empty
-build folder in a clean clone of `052c500`, of the current RTL
-(`82ac311`, every pipeline stage on its own phase through a realignment),
-SDC (`a8620b1`, the table macros' setup and hold checks derated by 10%)
-and tree stage (`df2a84e`, each frame gate's feed copy halfway to its
-loads). Both detailed routings converged to 0 violations. Its sign-off
-step ended in SIGNOFF FAIL with 27 checks passed and two failed, each
-listed in `signoff/pending`:
+scripts pass. No `make signoff` has been run on the current RTL
+(`eecaa16`, the result queue of eight words), the cell ECO stage
+(`make eco_repair`) or the tree stage of `72161ed`.
 
-- `slack`: hold at FF misses on 3 of 22,276 endpoints (-16.4 ps,
-  `staging[0]` to `u_ring_crossbar.bank[0]`; the others -15.5 and
-  -10.7 ps) and at TT on 2 (-5.7 ps), in both modes. Setup at SS is met
-  (+6.7 ps).
-- `electrical`: 6 pins over the 320 ps slew limit at SS (381.5 ps at
-  worst, on one net behind a BUFx2 repeater), 1 at TT and 6 at FF
-  (323.2 ps), in both modes.
+The latest complete sign-off is that of run `route_16`
+(`runs/route_16.rst`, `make signoff --record` at `052c500`, the
+previous RTL): SIGNOFF FAIL with 27 checks passed, and failed on hold
+at FF (-16.4 ps on 3 endpoints, -5.7 ps at TT) and slew (381.5 ps at
+SS on 6 pins), both from the routing of every net after the SS ECO,
+after which no stage could add a cell. Its clock report missed 10 of
+26 figures. The views in `views/` and the picture above are
+`route_16`'s.
 
-Both came with the routing of every net after the SS ECO; no stage after
-it inserts cells, since the swap stages keep every route. The
-command's step script ended `signoff: 11 passed, 2 failed`: the flow,
-the views and 9 of the project's 10 own script steps passed (scan shift
-through all 16 chains and its broken and swapped chains, the four-state
-simulation, the decode window proof and its two bad inputs, the
-realignment runs at N = 4, 8 and 16, and the bad inputs of the clock
-report and the SLVT limit), and the sign-off step and the clock report
-failed. The clock report failed, with 10 of its 26 figures missed (insertion at SS
-of clk_core 479.1 ps and clk_half 453.5 ps, skew inside clk_core,
-clk_half and their pairs, and clk_core to clk_half at exchanging pairs,
-99.8 ps at SS and 82.1 ps at FF), against 6 for `route_14` on the
-previous RTL; they are listed in `signoff/pending` under a key without a
-colon, as the project's own item. The views in `views/` are `route_16`'s. They were copied
-into the checkout from `build/views/` between the views step and the
-sign-off step of that one command, with its driver paused, so that the
-sign-off step compared the views of its own block (`rebuilt`, 5 of 5).
+The latest routed block is the trial `route_17` (`runs/route_17.rst`):
+the current RTL with the cell ECO and `route_16`'s tree stage, built by
+`make final` in a clone, with the stage's second round run after it
+outside `make`. `signoff run --only slack,electrical` on it met setup
+(+7.1 ps at SS), hold (+7.6 ps at FF) and the slew, capacitance and
+fanout limits at every corner in both modes, and `route_16`'s pending
+rows for them were taken out. The other sign-off checks, the views and
+the project's scripts other than the clock report were not run on it.
+Its clock report misses 8 of 26 figures (clk_core at 480.1 ps and
+skew 135.1 ps at SS, the latest register on a core bank; clk_half at
+454.0 ps and skew 108.3 ps), listed in `signoff/pending` under a key
+without a colon as the project's own item; the skew between clk_core
+and clk_half at exchanging pairs is met (78.4 ps at SS, 75.8 ps at FF).
+The tree stage of `72161ed`, which copies the wide bank feeds whose
+global routes made those registers late, was judged at global routing
+only.
+
 Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
-(`.ci/run` on a clean clone of `a40b9d5` with an empty HOME) passed, 7
-of 7 steps, in about 17 minutes; the commit after it changes only this
-README.
+(`.ci/run` on a clean clone of `72161ed` with an empty HOME) passed, 7
+of 7 steps.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -98,22 +92,23 @@ wiring). What stands:
 ## Targets and results
 
 Each figure names its run and the commit of its RTL. `route_16` is the
-latest routed block, of the current RTL (`82ac311`) and SDC, with the
-ECO, read by the whole `signoff run` of its `make signoff` unless another
-tool is named; its flow is that of `052c500`. The function figures marked
-"current RTL" are of the same RTL.
+latest block read by the whole `signoff run` of a `make signoff`, of the
+previous RTL (`82ac311`) with the flow of `052c500`. `route_17` is a
+trial of the current RTL (`eecaa16`) with the cell ECO, read by `signoff
+run --only slack,electrical` and by the clock report only. The function
+figures marked "current RTL" are of `eecaa16`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 14 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
 | Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_16`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +6.7 ps at SS (crossbar bank register to table 7's selected word); `route_14` +3.1 ps | `route_16`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +7.1 ps at SS (`route_16`: +6.7 ps, crossbar bank register to table 7's selected word) | `route_17`, `signoff run --only slack` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | **missed** at FF and TT in both modes: -16.4 ps at FF on 3 of 22,276 endpoints (staging to core bank registers and one region sum input), -5.7 ps at TT on 2; met at SS (+10.3 ps); `route_14` +3.3 ps at FF | `route_16`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS: latest 479.1, 453.5, 352.6 ps (core, half, quarter), mean 385.5, 378.9, 349.1; FF latest 299.2, 270.0, 204.2 | `route_16`, clock report |
-| Skew within a domain | 80 ps | **missed**: SS 130.0 (core), 107.3 (half), 9.7 (quarter); FF 96.1, 68.2, 6.0 | `route_16`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | **missed** between core and half: SS 99.8, FF 82.1; core and quarter SS 68.0, FF 45.2 (`route_14`: 76.9 and 68.7 between core and half) | `route_16`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | met in func and shift at SS, TT and FF, worst +7.6 ps at FF (`route_16`: -16.4 ps at FF on 3 endpoints, before the cell ECO) | `route_17`, `signoff run --only slack` |
+| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS: latest 480.1, 454.0, 368.7 ps (core, half, quarter), mean 378.0, 384.4, 351.4; FF latest 304.1, 267.4, 222.3 (`route_16`: 479.1, 453.5, 352.6 at SS) | `route_17`, clock report |
+| Skew within a domain | 80 ps | **missed**: SS 135.1 (core), 108.3 (half), 23.7 (quarter); FF 103.2, 62.1, 15.8 (`route_16`: SS 130.0, 107.3, 9.7) | `route_17`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | met: core and half SS 78.4, FF 75.8; core and quarter SS 56.6, FF 37.5 (`route_16`: 99.8 and 82.1 between core and half) | `route_17`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline (the die area is a locked goal); 55.0% for the current netlist in that outline, taps included (54.3% before the per-stage phases and the six-word result queue) | floorplan check in CI at `9206926` |
 | Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_16`, `signoff run` (goals) |
 | Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_16`, `signoff run` (goals) |
@@ -125,7 +120,7 @@ tool is named; its flow is that of `052c500`. The function figures marked
 | Detailed routing and antennas | clean | 0 router violations after 28 passes, and again after 33 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_16`, `signoff run` |
 | DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_16`, `signoff run` |
 | Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_16`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | **missed** in both modes: 6 pins over 320 ps at SS (worst 381.5 ps), 1 at TT, 6 at FF (323.2 ps); clock pins at most 37.7 ps at TT (10,679 register pins) | `route_16`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | met in both modes at SS, TT and FF after the second round of the cell ECO (one round left 5 pins at 407.2 ps at SS; `route_16`: 6 pins, 381.5 ps); clock pins at TT not read on `route_17` (`route_16`: at most 37.7 ps) | `route_17`, `signoff run --only electrical` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -145,8 +140,8 @@ tree and hold repair add.
 | Criterion | State | Run |
 |---|---|---|
 | 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_16` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8` and `route_11` to `route_14` the same) | bench on the current RTL; `route_16`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | not met: clk_core and clk_half 99.8 ps at SS, 82.1 ps at FF, from staging registers to core bank registers (`route_14`, previous RTL: 76.9 and 68.7); clk_core and clk_quarter 68.0 and 45.2 ps | `route_16`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met (the block is not signed off). The sign-off step of `make signoff` ended in SIGNOFF FAIL on `slack` (hold at FF -16.4 ps on 3 endpoints, at TT -5.7 ps on 2) and `electrical` (slew, 6 pins over at SS and 6 at FF), 27 checks passed; the clock report misses 10 of 26 figures | `route_16`, `make signoff` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met on the trial `route_17`: clk_core and clk_half 78.4 ps at SS, 75.8 ps at FF; clk_core and clk_quarter 56.6 and 37.5 ps (`route_16`: 99.8 and 82.1 between core and half) | `route_17`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met (the block is not signed off). No `make signoff` of the current RTL has been run; on the trial `route_17`, `slack` and `electrical` passed in both modes and the clock report misses 8 of 26 figures. `route_16`'s `make signoff` ended in SIGNOFF FAIL on `slack` and `electrical` | `route_17`, `route_16` |
 
 ## Views and release
 
@@ -177,7 +172,7 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
   FF, which misses 11 of its figures (`runs/route_13.rst`).
 
 Since the release, `views/` holds the abstract, timing models and pin
-table of `route_16`, of the current RTL, whose sign-off failed (see the
+table of `route_16`, of the previous RTL, whose sign-off failed (see the
 status). Against `route_14`'s pin table, 355 of the 596 pins, all on
 the north and south edges (the border, clock and scan pins among them),
 moved by up to 2.9 um along their edges, and the west and east pins
@@ -224,17 +219,17 @@ stayed; the pin order table gives every position. The release's own views are th
   +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps, in
   `route_16` +60.1, -25.3 and +6.7 ps.
 - After the routing of every net, `make eco_repair` adds delay cells for
-  hold at FF and sizes up or copies the drivers of nets within 5% of the
-  slew limit at SS or FF, and routes only the nets that changed in the
-  same session. Its plan pass times FF alone and tries the delay cells on
-  the extracted routes; its edit pass times SS alone, so the setup cost
-  of the delay cells is printed but not repaired there (the SS swap stage
-  follows). On `route_16`'s database (trial in `runs/route_16.rst`) it
-  put 8 delay cells on 5 endpoints, sized one repeater and copied two
-  buffers, and the router reached 0 violations in 6 passes, with 426 after
-  the first; hold at FF went from -16.4 to +6.0 ps and no pin was over
-  the slew limit at SS or FF on the flow's extraction. A `make signoff`
-  through this stage has not been run.
+  hold at FF and sizes up, copies or splits the drivers of nets within 5%
+  of the slew limit at SS or FF, and routes only the nets that changed in
+  the same session, in two rounds. Its plan pass times FF alone and tries
+  the delay cells on the extracted routes; its edit pass times SS alone,
+  so the setup cost of the delay cells is printed but not repaired there
+  (the SS swap stage follows). The router may reroute neighbours of the
+  changed nets: in `route_17` one round left a flop's output net, on
+  neither list before, at 407.2 ps at SS, and the second round is there
+  for such nets. A round with nothing to repair keeps every route. The
+  two-round stage was run on `route_17`'s database outside `make` (see
+  `runs/route_17.rst`), not yet inside a `make signoff`.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
@@ -372,7 +367,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
 | `make detail_route` | detailed routing, then in the router's session the SS ECO on the extraction of its routes: repeaters on clock nets over the slew limit, wide signal nets over it and every scan enable net of more than 32 loads split into groups of at most 32 loads, slew (20% under the limit), setup and hold repair; the changed nets lose their wires |
 | `make eco_route` | every net routed again from its global route in a new session after the SS ECO; fails on any router or antenna violation or unrouted net |
-| `make eco_repair` | delay cells for hold at FF and stronger or copied drivers for slew at SS and FF on the routed database, planned at FF and applied at SS, with the changed nets routed again in the same session; fails on any router or antenna violation or unrouted net |
+| `make eco_repair` | two rounds of delay cells for hold at FF and stronger, copied or split drivers for slew at SS and FF on the routed database, each planned at FF and applied at SS, with the changed nets routed again in the same session; fails on any router or antenna violation or unrouted net |
 | `make eco` | FF hold repair on the routed database by swaps to a slower threshold voltage along each failing endpoint's worst hold path, which keep every route (swapped cells are kept from the SS swaps after it) |
 | `make eco_setup` | SS setup repair on the routed database by swaps to a faster threshold voltage along each endpoint's worst path, which keep every route; clears the FF stage's dont_touch marks |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
