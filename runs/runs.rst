@@ -10,10 +10,10 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_16``, written by ``signoff run signoff/rct_slice.toml --record``
+``route_18``, written by ``signoff run signoff/rct_slice.toml --record``
 in its ``make signoff``; later runs are compared with it. ``route_7``,
-``route_8``, ``route_11``, ``route_12``, ``route_13``, ``route_14`` and
-``route_16`` are read the same way as ``route_3``.
+``route_8``, ``route_11``, ``route_12``, ``route_13``, ``route_14``,
+``route_16`` and ``route_18`` are read the same way as ``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,16 @@ in its ``make signoff``; later runs are compared with it. ``route_7``,
      - 83,127
      - not read
      - ``route_17.rst``
+   * - route_18
+     - ``make signoff --record`` from an empty build folder at
+       ``fd5fcdd`` (eight-word result queue, cell ECO, bank feed
+       copies), to the end; SIGNOFF FAIL on clock-pin slew at TT
+       (2 pins)
+     - +6.3
+     - 0
+     - +6.9 at FF, +15.1 at TT, +15.7 at SS
+     - 0
+     - 0 router violations; deck and layout check passed
+     - 83,054
+     - 11,732
+     - ``route_18.rst``

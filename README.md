@@ -11,47 +11,35 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_16` after detailed routing and
+The picture is the block of run `route_18` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
 
 **Status: not signed off.** The block is signed off when one `make
 signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
-scripts pass. No `make signoff` has been run on the current RTL
-(`eecaa16`, the result queue of eight words), the cell ECO stage
-(`make eco_repair`) or the tree stage of `72161ed`.
+scripts pass.
 
-The latest complete sign-off is that of run `route_16`
-(`runs/route_16.rst`, `make signoff --record` at `052c500`, the
-previous RTL): SIGNOFF FAIL with 27 checks passed, and failed on hold
-at FF (-16.4 ps on 3 endpoints, -5.7 ps at TT) and slew (381.5 ps at
-SS on 6 pins), both from the routing of every net after the SS ECO,
-after which no stage could add a cell. Its clock report missed 10 of
-26 figures. The views in `views/` and the picture above are
-`route_16`'s.
-
-The latest routed block is the trial `route_17` (`runs/route_17.rst`):
-the current RTL with the cell ECO and `route_16`'s tree stage, built by
-`make final` in a clone, with the stage's second round run after it
-outside `make`. `signoff run --only slack,electrical` on it met setup
-(+7.1 ps at SS), hold (+7.6 ps at FF) and the slew, capacitance and
-fanout limits at every corner in both modes, and `route_16`'s pending
-rows for them were taken out. The other sign-off checks, the views and
-the project's scripts other than the clock report were not run on it.
-Its clock report misses 8 of 26 figures (clk_core at 480.1 ps and
-skew 135.1 ps at SS, the latest register on a core bank; clk_half at
-454.0 ps and skew 108.3 ps), listed in `signoff/pending` under a key
-without a colon as the project's own item; the skew between clk_core
-and clk_half at exchanging pairs is met (78.4 ps at SS, 75.8 ps at FF).
-The tree stage of `72161ed`, which copies the wide bank feeds whose
-global routes made those registers late, was judged at global routing
-only.
+The latest such run is `route_18` (`runs/route_18.rst`, `make signoff
+--record` from an empty build folder at `fd5fcdd`: the current RTL with
+the result queue of eight words, the cell ECO stage and the tree stage
+that copies the wide core bank feeds). Its sign-off step ended in
+SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, where two
+clock pins of core bank registers are at 72.4 ps of slew at TT against
+60 ps, in both modes, on a leaf net whose route reaches them late.
+Setup (+6.3 ps at SS), hold (+6.9 ps at FF), the data slew,
+capacitance and fanout limits, DRC, LVS, IR drop, the gate-level
+simulations of the routed netlist and every other check passed. Of the
+project's scripts, the clock report misses 5 of its 26 figures, all at
+SS (insertion and skew inside clk_core and clk_half, clk_core pairs);
+every FF figure and the skew between clk_core and clk_half at exchanging
+pairs are met (50.5 ps at SS, 36.4 ps at FF). The other scripts passed.
+Both misses are listed in `signoff/pending`. The views in `views/` and
+the picture above are `route_18`'s.
 
 Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
 (`.ci/run` on a clean clone of `d25dd08` with an empty HOME) passed, 7
-of 7 steps, in about 14 minutes; the commit after it changes only this
-README.
+of 7 steps, in about 14 minutes.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -92,36 +80,34 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_16` is the
+Each figure names its run and the commit of its RTL. `route_18` is the
 latest block read by the whole `signoff run` of a `make signoff`, of the
-previous RTL (`82ac311`) with the flow of `052c500`. `route_17` is a
-trial of the current RTL (`eecaa16`) with the cell ECO, read by `signoff
-run --only slack,electrical` and by the clock report only. The function
+current RTL (`eecaa16`) with the flow of `fd5fcdd`. The function
 figures marked "current RTL" are of `eecaa16`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 14 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_16`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +7.1 ps at SS (`route_16`: +6.7 ps, crossbar bank register to table 7's selected word) | `route_17`, `signoff run --only slack` |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_18`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +6.3 ps at SS (crossbar select register to table 9's selected word) | `route_18`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | met in func and shift at SS, TT and FF, worst +7.6 ps at FF (`route_16`: -16.4 ps at FF on 3 endpoints, before the cell ECO) | `route_17`, `signoff run --only slack` |
-| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS: latest 480.1, 454.0, 368.7 ps (core, half, quarter), mean 378.0, 384.4, 351.4; FF latest 304.1, 267.4, 222.3 (`route_16`: 479.1, 453.5, 352.6 at SS) | `route_17`, clock report |
-| Skew within a domain | 80 ps | **missed**: SS 135.1 (core), 108.3 (half), 23.7 (quarter); FF 103.2, 62.1, 15.8 (`route_16`: SS 130.0, 107.3, 9.7) | `route_17`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | met: core and half SS 78.4, FF 75.8; core and quarter SS 56.6, FF 37.5 (`route_16`: 99.8 and 82.1 between core and half) | `route_17`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | met in func and shift at SS, TT and FF, worst +6.9 ps at FF (+15.1 at TT, +15.7 at SS) | `route_18`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS: latest 438.7, 436.2, 363.8 ps (core, half, quarter), mean 371.1, 370.4, 349.7; met at FF: latest 265.2, 262.1, 222.7 (best earlier: `route_14`, previous RTL, 444.8 and 421.3 at SS) | `route_18`, clock report |
+| Skew within a domain | 80 ps | **missed** at SS: 95.9 (core), 97.4 (half), 20.4 (quarter); met at FF: 66.3, 60.9, 15.9 (`route_14`: SS 96.6 and 82.0) | `route_18`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | met: core and half SS 50.5, FF 36.4; core and quarter SS 50.4, FF 31.8 | `route_18`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline (the die area is a locked goal); 55.0% for the current netlist in that outline, taps included (54.3% before the per-stage phases and the six-word result queue) | floorplan check in CI at `9206926` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_16`, `signoff run` (goals) |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_16`, `signoff run` (goals) |
-| SLVT share | at most 35% of cells | 8.1% of standard cells after routing (6.0% of their area) | `route_16`, final report |
-| Placed instances | about 50,000 | 82,721 after routing (76,521 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_16`, final report |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_18`, `signoff run` (goals) |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_18`, `signoff run` (goals) |
+| SLVT share | at most 35% of cells | 8.3% of standard cells after routing (6.0% of their area) | `route_18`, final report |
+| Placed instances | about 50,000 | 83,054 after routing (76,854 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_18`, final report |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 control mutants caught (two survivors, see the weaknesses) | function checks on the current RTL |
-| Global routing overflow | none | 0, after 14 extra passes | `route_16` |
-| Detailed routing and antennas | clean | 0 router violations after 28 passes, and again after 33 passes of the routing of every net after the SS ECO; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_16`, `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_16`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_16`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | met in both modes at SS, TT and FF after the second round of the cell ECO (one round left 5 pins at 407.2 ps at SS; `route_16`: 6 pins, 381.5 ps); clock pins at TT not read on `route_17` (`route_16`: at most 37.7 ps) | `route_17`, `signoff run --only electrical` |
+| Global routing overflow | none | 0, after 10 extra passes | `route_18` |
+| Detailed routing and antennas | clean | 0 router violations after 17 passes, and again after 16 passes of the routing of every net after the SS ECO and after the cell ECO's routing of 3 nets; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_18`, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | the deck's rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_18`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_18`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | data slew met in both modes at SS, TT and FF; clock pins **missed** at TT: 72.4 and 71.7 ps on two core bank registers of one leaf net, every other clock pin at 40.1 ps or less | `route_18`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -140,9 +126,9 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_16` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8` and `route_11` to `route_14` the same) | bench on the current RTL; `route_16`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met on the trial `route_17`: clk_core and clk_half 78.4 ps at SS, 75.8 ps at FF; clk_core and clk_quarter 56.6 and 37.5 ps (`route_16`: 99.8 and 82.1 between core and half) | `route_17`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met (the block is not signed off). No `make signoff` of the current RTL has been run; on the trial `route_17`, `slack` and `electrical` passed in both modes and the clock report misses 8 of 26 figures. `route_16`'s `make signoff` ended in SIGNOFF FAIL on `slack` and `electrical` | `route_17`, `route_16` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_18` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8`, `route_11` to `route_14` and `route_16` the same) | bench on the current RTL; `route_18`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 50.5 ps at SS, 36.4 ps at FF; clk_core and clk_quarter 50.4 and 31.8 ps | `route_18`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met (the block is not signed off): `route_18`'s `make signoff` ended in SIGNOFF FAIL on `clocks` (clock-pin slew at TT on 2 pins) | `route_18` |
 
 ## Views and release
 
@@ -173,12 +159,9 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
   FF, which misses 11 of its figures (`runs/route_13.rst`).
 
 Since the release, `views/` holds the abstract, timing models and pin
-table of `route_16`, of the previous RTL, whose sign-off failed (see the
-status). Against `route_14`'s pin table, 355 of the 596 pins, all on
-the north and south edges (the border, clock and scan pins among them),
-moved by up to 2.9 um along their edges, and the west and east pins
-stayed; the pin order table gives every position. The release's own views are those of commit
-`88c8f2f`. No release has been made from `route_14` or `route_16`.
+table of `route_18`, whose sign-off failed (see the status); the pin
+order table gives every pin's position. The release's own views are
+those of commit `88c8f2f`. No release has been made from a later run.
 
 ## Known weaknesses
 
@@ -187,26 +170,26 @@ stayed; the pin order table gives every position. The release's own views are th
   without access point): `readback_table[0]/SE` in `route_9`,
   `u_ring_crossbar.bank[155]/SE` in `route_10`. The `eco_route` stage
   therefore keeps no wire.
-- The clock tree misses insertion at SS on clk_core and clk_half, the
-  skew inside both and the skew between them at exchanging pairs (run
-  `route_16` routed: latest registers 479.1 and 453.5 ps against 350 and
-  420, clk_core skew 130.0 ps at SS and 96.1 at FF, clk_half 107.3 ps at
-  SS, clk_core to clk_half 99.8 ps at SS and 82.1 at FF, against 80;
-  `route_14` on the previous RTL: 444.8, 421.3, 96.6, 80.8, 82.0, and
-  76.9 and 68.7 met). In `route_16` the latest registers are again in
-  the core bank; where its lateness arose in that run was not traced. The clk_core misses come from the core bank: in
-  `route_13`'s routed block the bank gates of links 7, 9 and 0 came 26 to
-  36 ps after the clk_core mean with every register under them, one split
-  cluster of link 1's bank hung 61 um from its feed, and the crossbar's
-  map registers sat near 360 ps. At the tree stage those gates are within
-  15 ps of the mean, so a feed rule judged there does not find them. The
-  tree builder pads the ungated register branch with delay buffers to
-  match the divided-clock gates, which sit under four levels of the gate
-  tree; trials `cts_3` and `cts_4` moved those gates onto a branch of
-  their own, split wide leaves and replaced the frame gates' feed
-  buffers by copies, which took the clock report from 13 misses
-  (`route_8`) to 8 (`route_11`; 12 in `route_12`, 11 in `route_13`, 6 in
-  `route_14`, 10 in `route_16`).
+- The clock tree misses insertion at SS on clk_core and clk_half and the
+  skew inside both (run `route_18`: latest registers 438.7 and 436.2 ps
+  against 350 and 420, skew 95.9 and 97.4 ps against 80; every FF figure
+  met). The latest clk_core sinks are the table clock pins: each hangs
+  behind two BUFx16f below a fourth-level buffer of the register tree,
+  88 ps below it at SS where a register's leaf buffer adds about 40 ps.
+  The latest clk_half sink sits behind a frame gate's feed copy, which
+  stands a quarter of the way to its group, so the copy's own net carries
+  the long run (45 um and 40.6 ps of wire to its leaf buffer in
+  `route_18`). The earliest clk_core register is at 342.8 ps, so this
+  tree cannot meet the 350 ps insertion. Earlier trees: 13 misses
+  (`route_8`), 8 (`route_11`), 12 (`route_12`), 11 (`route_13`), 6
+  (`route_14`), 10 (`route_16`), 5 (`route_18`); in `route_16` the
+  global routes of wide core bank tree nets detoured around the crossbar,
+  which the copies of the wide bank feeds mended.
+- No stage after the tree holds clock-pin slew. In `route_18` the route
+  of one leaf net below core bank 7's gate reached two of its eight
+  registers, 16 to 20 um west of the rest, 14 to 24 ps late and with
+  72.4 ps of slew at TT, against the 60 ps limit; every other clock pin
+  was at 40.1 ps or less.
 - Routing takes 50 to 66 ps of setup from the crossbar's select paths
   at SS: global routing gave +5.7 ps in `route_8`, +13.1 in `route_9`,
   +15.9 in `route_10` and +4.7 in `route_11`, which the routes took to
@@ -218,7 +201,8 @@ stayed; the pin order table gives every position. The release's own views are th
   60 ps margin (+60.2 ps there), and the routes took it to -6.2 ps, which
   the SS ECO and one swap mended (+7.6 ps at sign-off); in `route_13`
   +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps, in
-  `route_16` +60.1, -25.3 and +6.7 ps.
+  `route_16` +60.1, -25.3 and +6.7 ps, in `route_18` +60.4, -22.0 and
+  +6.3 ps.
 - After the routing of every net, `make eco_repair` adds delay cells for
   hold at FF and sizes up, copies or splits the drivers of nets within 5%
   of the slew limit at SS or FF, and routes only the nets that changed in
@@ -228,9 +212,9 @@ stayed; the pin order table gives every position. The release's own views are th
   (the SS swap stage follows). The router may reroute neighbours of the
   changed nets: in `route_17` one round left a flop's output net, on
   neither list before, at 407.2 ps at SS, and the second round is there
-  for such nets. A round with nothing to repair keeps every route. The
-  two-round stage was run on `route_17`'s database outside `make` (see
-  `runs/route_17.rst`), not yet inside a `make signoff`.
+  for such nets. A round with nothing to repair keeps every route. In
+  `route_18` the first round copied one buffer for slew and the second
+  found nothing to repair.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
