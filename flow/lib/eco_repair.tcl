@@ -1,5 +1,6 @@
-# Cell ECO on the routed database: delay cells for hold at FF and stronger
-# drivers for slew, with only the changed nets routed again. The routing of
+# Cell ECO on the routed database: delay cells for hold at FF, stronger
+# drivers for slew and a leaf buffer for clock pins over their slew limit,
+# with only the changed nets routed again. The routing of
 # every net after the SS ECO moves hold and slew (route_16: hold at FF from
 # +15.5 ps at global routing to -16.4 ps, six pins over the slew limit at
 # each of SS and FF), and the swap stages after this one keep every route.
@@ -145,7 +146,29 @@ foreach entry $plan {
 }
 puts "[llength $nets] nets within $eco_slew_margin% of the slew limit at SS or FF"
 set holds [lmap entry $plan { expr {[lindex $entry 0] eq "hold" ? $entry : [continue]} }]
-if {![llength $nets] && ![llength $holds]} {
+
+# clock pins within the margin of the clock-pin slew limit, by the net that
+# reaches them; the limit holds at TT, and this session's SS slews are the
+# higher ones
+proc clock_slew_pins {} {
+  set limit [expr {$::eco_clock_slew_limit * (1.0 - $::eco_slew_margin / 100.0)}]
+  set over [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    puts [format "clock pin %s: %.1f ps at SS on %s" [get_full_name $pin] $slew [$net getName]]
+    dict lappend over [$net getName] $iterm
+  }
+  return $over
+}
+set clock_over [clock_slew_pins]
+puts "[dict size $clock_over] clock nets with a pin within $eco_slew_margin% of the clock-pin slew limit at SS"
+if {![llength $nets] && ![llength $holds] && ![dict size $clock_over]} {
   puts "nothing to repair, the routes are kept as they are"
   save_stage $stage
   exit
@@ -245,10 +268,10 @@ proc centre {inst} {
 }
 
 # the given loads move to a new buffer at their centre, fed from the net
-proc split_off {net loads master} {
+proc split_off {net loads master {kind slew}} {
   set index $::split_count
-  set buffer [odb::dbInst_create $::block $master ${::stage}_slew_buffer_$index]
-  set output [odb::dbNet_create $::block ${::stage}_slew_net_$index]
+  set buffer [odb::dbInst_create $::block $master ${::stage}_${kind}_buffer_$index]
+  set output [odb::dbNet_create $::block ${::stage}_${kind}_net_$index]
   $output setSigType [$net getSigType]
   set sx 0
   set sy 0
@@ -311,6 +334,15 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "[llength $sized] drivers sized up, $split_count buffers added"
+
+# Clock pins over the limit: their clock net's route reaches them late and
+# slowly (route_18: two crossbar bank registers 16 to 20 um west of the rest
+# of their leaf, 72.4 ps at TT against 40 ps or less at every other clock
+# pin), so they move behind a leaf buffer of the tree at their centre, fed
+# from the same net. Their clock then comes one buffer later.
+dict for {name iterms} $clock_over {
+  split_off [$block findNet $name] $iterms [[ord::get_db] findMaster $eco_clock_buffer] clock
+}
 
 # only new and resized cells move in legalization
 set kept {}

@@ -11,3 +11,9 @@ set eco_slew_margin 5
 
 # a driver with no larger size hands the farther half of its loads to this
 set eco_slew_buffer BUFx6f_ASAP7_75t_$primary_vt
+
+# clock pins are held to 60 ps at TT by the sign-off run; the stage judges
+# them at SS with the same margin, and puts the ones over it behind a leaf
+# buffer of the tree
+set eco_clock_slew_limit 60
+set eco_clock_buffer $clock_leaf_buffer

@@ -185,11 +185,14 @@ those of commit `88c8f2f`. No release has been made from a later run.
   (`route_14`), 10 (`route_16`), 5 (`route_18`); in `route_16` the
   global routes of wide core bank tree nets detoured around the crossbar,
   which the copies of the wide bank feeds mended.
-- No stage after the tree holds clock-pin slew. In `route_18` the route
-  of one leaf net below core bank 7's gate reached two of its eight
-  registers, 16 to 20 um west of the rest, 14 to 24 ps late and with
-  72.4 ps of slew at TT, against the 60 ps limit; every other clock pin
-  was at 40.1 ps or less.
+- Clock-pin slew is held after routing only by the cell ECO stage, at
+  SS against the 60 ps limit that the sign-off run applies at TT. In
+  `route_18`, before the stage did so, the route of one leaf net below
+  core bank 7's gate reached two of its eight registers, 16 to 20 um
+  west of the rest, 14 to 24 ps late and with 72.4 ps of slew at TT;
+  every other clock pin was at 40.1 ps or less. The stage puts such
+  pins behind a new leaf buffer at their centre, so their clock comes
+  one buffer later than the rest of their leaf's.
 - Routing takes 50 to 66 ps of setup from the crossbar's select paths
   at SS: global routing gave +5.7 ps in `route_8`, +13.1 in `route_9`,
   +15.9 in `route_10` and +4.7 in `route_11`, which the routes took to
@@ -352,7 +355,7 @@ Python 3 and make, with the ASAP7 platform of OpenROAD-flow-scripts in
 | `make update-views` | copies the abstract, the timing models and the pin order table from `build/views/` into `views/`, where they are committed |
 | `make detail_route` | detailed routing, then in the router's session the SS ECO on the extraction of its routes: repeaters on clock nets over the slew limit, wide signal nets over it and every scan enable net of more than 32 loads split into groups of at most 32 loads, slew (20% under the limit), setup and hold repair; the changed nets lose their wires |
 | `make eco_route` | every net routed again from its global route in a new session after the SS ECO; fails on any router or antenna violation or unrouted net |
-| `make eco_repair` | two rounds of delay cells for hold at FF and stronger, copied or split drivers for slew at SS and FF on the routed database, each planned at FF and applied at SS, with the changed nets routed again in the same session; fails on any router or antenna violation or unrouted net |
+| `make eco_repair` | two rounds of delay cells for hold at FF, stronger, copied or split drivers for slew at SS and FF, and a leaf buffer for clock pins within 5% of the 60 ps clock-pin slew limit at SS, on the routed database, each planned at FF and applied at SS, with the changed nets routed again in the same session; fails on any router or antenna violation or unrouted net |
 | `make eco` | FF hold repair on the routed database by swaps to a slower threshold voltage along each failing endpoint's worst hold path, which keep every route (swapped cells are kept from the SS swaps after it) |
 | `make eco_setup` | SS setup repair on the routed database by swaps to a faster threshold voltage along each endpoint's worst path, which keep every route; clears the FF stage's dont_touch marks |
 | `make reports`, `make route-reports` | cell counts, utilization, SLVT share, timing by path class and the layout picture, after placement and after routing |
