@@ -34,8 +34,12 @@ project's scripts, the clock report misses 5 of its 26 figures, all at
 SS (insertion and skew inside clk_core and clk_half, clk_core pairs);
 every FF figure and the skew between clk_core and clk_half at exchanging
 pairs are met (50.5 ps at SS, 36.4 ps at FF). The other scripts passed.
-Both misses are listed in `signoff/pending`. The views in `views/` and
-the picture above are `route_18`'s.
+The clock report's misses are listed in `signoff/pending`. The
+clock-pin slew miss has no row there: since `65a3475` the cell ECO stage
+puts clock pins over that limit behind a new leaf buffer, which on a
+copy of `route_18`'s database found exactly those two pins and left none
+in its second round. The views in `views/` and the picture above are
+`route_18`'s.
 
 Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
 (`.ci/run` on a clean clone of `d25dd08` with an empty HOME) passed, 7
