@@ -6,10 +6,12 @@ Each slice's ``north_out`` and ``north_in`` connect to the ``south_in`` and
 ``south_out`` of the slice above it. The outermost border ports of the
 stack connect to the neighboring ASICs. This document lists what the chip
 must provide around the block. Its layout figures come from run
-``route_18``, the latest routed block, of the current RTL and SDC. That
-block is not signed off: two of its clock pins miss the clock-pin slew
-limit at TT, and it misses the clock targets given below, so its views
-serve the chip's planning, not its sign-off.
+``route_18`` and ``route_19``, the latest routed blocks, of the current
+RTL and SDC; ``route_19`` is ``route_18`` with two clock pins moved
+behind a leaf buffer by the cell ECO, and every figure below is the
+same in both. ``route_19``'s sign-off run passed, but the block misses
+the clock targets given below and is not signed off, so its views serve
+the chip's planning, not its sign-off.
 
 Clocking
 --------
@@ -134,7 +136,7 @@ follows ``make final``. The abstract, the three timing models and the pin
 order table are also committed in ``views/``. ``make update-views`` copies
 them there from ``build/views/``, and the sign-off run compares the
 committed copies with the rebuilt ones. The copies now in ``views/`` come
-from run ``route_18``.
+from run ``route_19``.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,11 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_18``, written by ``signoff run signoff/rct_slice.toml --record``
+``route_19``, written by ``signoff run signoff/rct_slice.toml --record``
 in its ``make signoff``; later runs are compared with it. ``route_7``,
 ``route_8``, ``route_11``, ``route_12``, ``route_13``, ``route_14``,
-``route_16`` and ``route_18`` are read the same way as ``route_3``.
+``route_16``, ``route_18`` and ``route_19`` are read the same way as
+``route_3``.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +326,15 @@ in its ``make signoff``; later runs are compared with it. ``route_7``,
      - 83,054
      - 11,732
      - ``route_18.rst``
+   * - route_19
+     - ``make signoff --record`` at ``65a3475`` (clock-pin slew in the
+       cell ECO) on ``route_18``'s stages up to ``eco_route``, to the
+       end; SIGNOFF PASS, clock report 5 misses
+     - +6.3
+     - 0
+     - +6.9 at FF, +15.1 at TT, +15.7 at SS
+     - 0
+     - 0 router violations; deck and layout check passed
+     - 83,055
+     - 11,732
+     - ``route_19.rst``

@@ -11,7 +11,7 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_18` after detailed routing and
+The picture is the block of run `route_19` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
@@ -20,26 +20,31 @@ sort beside the two rank tables at the east edge.
 signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
 scripts pass.
 
-The latest such run is `route_18` (`runs/route_18.rst`, `make signoff
---record` from an empty build folder at `fd5fcdd`: the current RTL with
-the result queue of eight words, the cell ECO stage and the tree stage
-that copies the wide core bank feeds). Its sign-off step ended in
-SIGNOFF FAIL with 28 checks passed and one failed: `clocks`, where two
-clock pins of core bank registers are at 72.4 ps of slew at TT against
-60 ps, in both modes, on a leaf net whose route reaches them late.
-Setup (+6.3 ps at SS), hold (+6.9 ps at FF), the data slew,
-capacitance and fanout limits, DRC, LVS, IR drop, the gate-level
-simulations of the routed netlist and every other check passed. Of the
-project's scripts, the clock report misses 5 of its 26 figures, all at
-SS (insertion and skew inside clk_core and clk_half, clk_core pairs);
-every FF figure and the skew between clk_core and clk_half at exchanging
-pairs are met (50.5 ps at SS, 36.4 ps at FF). The other scripts passed.
-The clock report's misses are listed in `signoff/pending`. The
-clock-pin slew miss has no row there: since `65a3475` the cell ECO stage
-puts clock pins over that limit behind a new leaf buffer, which on a
-copy of `route_18`'s database found exactly those two pins and left none
-in its second round. The views in `views/` and the picture above are
-`route_18`'s.
+The latest run is `route_19` (`runs/route_19.rst`): `make signoff
+--record` in a clean clone of `65a3475` (the cell ECO stage holding
+clock-pin slew), whose build folder held `route_18`'s stages up to the
+routing of every net, equal by content, so that the cell ECO and every
+later stage ran again. Its sign-off step ended in **SIGNOFF PASS**, 29
+checks passed, in both modes: setup +6.3 ps at SS, hold +6.9 ps at FF,
+every slew, capacitance and fanout limit, clock-pin slew (40.1 ps at
+worst at TT), DRC, LVS, IR drop, and the gate-level simulations of the
+routed netlist among them. Of the project's scripts, the clock report
+misses 5 of its 26 figures, all at SS (insertion and skew inside clk_core
+and clk_half, clk_core pairs); every FF figure and the skew between
+clk_core and clk_half at exchanging pairs are met (50.5 ps at SS, 36.4 ps
+at FF). The other scripts passed. The clock report's misses are listed
+in `signoff/pending`, with their causes. The views in `views/` and the
+picture above are `route_19`'s.
+
+The latest run from an empty build folder is `route_18`
+(`runs/route_18.rst`, `make signoff --record` at `fd5fcdd`, the current
+RTL with the result queue of eight words, the cell ECO stage and the
+tree stage that copies the wide core bank feeds). Its sign-off step
+ended in SIGNOFF FAIL with 28 checks passed, on clock-pin slew at TT
+alone (two core bank registers at 72.4 ps against 60 ps, on a leaf net
+whose route reaches them late), which the cell ECO stage of `65a3475`
+now repairs. A `make signoff` from an empty build folder at
+`65a3475` or later has not been run.
 
 Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
 (`.ci/run` on a clean clone of `d25dd08` with an empty HOME) passed, 7
@@ -84,9 +89,10 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_18` is the
+Each figure names its run and the commit of its RTL. `route_19` is the
 latest block read by the whole `signoff run` of a `make signoff`, of the
-current RTL (`eecaa16`) with the flow of `fd5fcdd`. The function
+current RTL (`eecaa16`) with the flow of `65a3475`; its figures equal
+`route_18`'s (flow of `fd5fcdd`) except for the clock-pin slew. The function
 figures marked "current RTL" are of `eecaa16`.
 
 | Target | Limit | Measured | Run |
@@ -111,7 +117,7 @@ figures marked "current RTL" are of `eecaa16`.
 | Detailed routing and antennas | clean | 0 router violations after 17 passes, and again after 16 passes of the routing of every net after the SS ECO and after the cell ECO's routing of 3 nets; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_18`, `signoff run` |
 | DRC and LVS | no class of error beyond a stock block's | the deck's rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_18`, `signoff run` |
 | Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_18`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | data slew met in both modes at SS, TT and FF; clock pins **missed** at TT: 72.4 and 71.7 ps on two core bank registers of one leaf net, every other clock pin at 40.1 ps or less | `route_18`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | met in both modes at SS, TT and FF; clock pins at most 40.1 ps at TT (`route_18`: 72.4 ps on two core bank registers of one leaf net, before the cell ECO held clock-pin slew) | `route_19`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -132,7 +138,7 @@ tree and hold repair add.
 |---|---|---|
 | 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_18` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8`, `route_11` to `route_14` and `route_16` the same) | bench on the current RTL; `route_18`, `signoff run` |
 | 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 50.5 ps at SS, 36.4 ps at FF; clk_core and clk_quarter 50.4 and 31.8 ps | `route_18`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met (the block is not signed off): `route_18`'s `make signoff` ended in SIGNOFF FAIL on `clocks` (clock-pin slew at TT on 2 pins) | `route_18` |
+| 3. Sign-off in both modes | not met (the block is not signed off): `route_19`'s sign-off step ended in SIGNOFF PASS in both modes, and the clock report misses 5 of its figures; `route_19` reused `route_18`'s stages up to the routing of every net, and `route_18`, from an empty build folder, failed on clock-pin slew | `route_19`, `route_18` |
 
 ## Views and release
 
@@ -163,7 +169,8 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
   FF, which misses 11 of its figures (`runs/route_13.rst`).
 
 Since the release, `views/` holds the abstract, timing models and pin
-table of `route_18`, whose sign-off failed (see the status); the pin
+table of `route_19`, whose sign-off step passed and whose clock report
+misses targets (see the status); the pin
 order table gives every pin's position. The release's own views are
 those of commit `88c8f2f`. No release has been made from a later run.
 
@@ -196,7 +203,8 @@ those of commit `88c8f2f`. No release has been made from a later run.
   west of the rest, 14 to 24 ps late and with 72.4 ps of slew at TT;
   every other clock pin was at 40.1 ps or less. The stage puts such
   pins behind a new leaf buffer at their centre, so their clock comes
-  one buffer later than the rest of their leaf's.
+  one buffer later than the rest of their leaf's (`route_19`: 11.0 ps of
+  slew, 20.2 ps later at TT).
 - Routing takes 50 to 66 ps of setup from the crossbar's select paths
   at SS: global routing gave +5.7 ps in `route_8`, +13.1 in `route_9`,
   +15.9 in `route_10` and +4.7 in `route_11`, which the routes took to
