@@ -208,3 +208,11 @@ Where the late clocks come from, traced on this run's SS parasitics
   893.2 ps (40.6 ps of wire), and that buffer then takes 60.8 ps on the
   slow edge. With the copies at a quarter of the way, the copies' own
   nets carry the long run that the gates' nets carried in ``route_16``.
+
+The fix that followed
+---------------------
+
+The cell ECO stage now also reads every clock pin against the clock-pin
+slew limit and moves those over it behind a new leaf buffer
+(``65a3475``). Its run on this run's ``eco_route`` database is
+``route_19``, whose sign-off step passed.
