@@ -47,8 +47,9 @@ now repairs. A `make signoff` from an empty build folder at
 `65a3475` or later has not been run.
 
 Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
-(`.ci/run` on a clean clone of `d25dd08` with an empty HOME) passed, 7
-of 7 steps, in about 14 minutes.
+(`.ci/run` on a clean clone of `29ab183` with an empty HOME) passed, 7
+of 7 steps, in about 14 minutes; the commit after it changes only this
+README.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
