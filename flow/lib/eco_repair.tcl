@@ -1,5 +1,6 @@
 # Cell ECO on the routed database: delay cells for hold at FF, stronger
-# drivers for slew and a leaf buffer for clock pins over their slew limit,
+# drivers for slew, a leaf buffer for clock pins over their slew limit and a
+# repeater on clock branches whose route makes their edge slow,
 # with only the changed nets routed again. The routing of
 # every net after the SS ECO moves hold and slew (route_16: hold at FF from
 # +15.5 ps at global routing to -16.4 ps, six pins over the slew limit at
@@ -168,7 +169,49 @@ proc clock_slew_pins {} {
 }
 set clock_over [clock_slew_pins]
 puts "[dict size $clock_over] clock nets with a pin within $eco_slew_margin% of the clock-pin slew limit at SS"
-if {![llength $nets] && ![llength $holds] && ![dict size $clock_over]} {
+
+# clock branches: a load of a clock net inside the tree (a buffer, a gate or
+# the root multiplexer) whose edge at SS is over the branch limit and that
+# much slower than its driver's own edge, so that the route to it and not
+# the driver makes it slow
+proc pin_slew {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+
+proc clock_branch_pins {} {
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [[sta::sta_to_db_pin $pin] getName] 1
+  }
+  set branches {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_slew [pin_slew $driver]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [dict exists $registers [$iterm getName]]} {
+        continue
+      }
+      set slew [pin_slew $iterm]
+      if {$slew > $::eco_clock_branch_slew && $slew - $driver_slew > $::eco_clock_branch_rise} {
+        puts [format "clock branch %s: %.1f ps at SS on %s, %.1f ps at its driver" [$iterm getName] $slew \
+          [$net getName] $driver_slew]
+        lappend branches $iterm
+      }
+    }
+  }
+  return $branches
+}
+set clock_branches [clock_branch_pins]
+puts "[llength $clock_branches] clock branches over $eco_clock_branch_slew ps at SS and $eco_clock_branch_rise ps slower than their driver"
+if {![llength $nets] && ![llength $holds] && ![dict size $clock_over] && ![llength $clock_branches]} {
   puts "nothing to repair, the routes are kept as they are"
   save_stage $stage
   exit
@@ -287,7 +330,7 @@ proc split_off {net loads master {kind slew}} {
   $buffer setLocation [expr {$sx / [llength $loads] - [$master getWidth] / 2}] [expr {$sy / [llength $loads]}]
   $buffer setPlacementStatus PLACED
   incr ::split_count
-  puts "slew net [$net getName]: [llength $loads] loads behind [$buffer getName], a [$master getName]"
+  puts "[expr {$kind eq "clock" ? "clock" : "slew"}] net [$net getName]: [llength $loads] loads behind [$buffer getName], a [$master getName]"
 }
 
 # Slew: a buffer that drives many loads hands its farther half to a copy of
@@ -342,6 +385,33 @@ puts "[llength $sized] drivers sized up, $split_count buffers added"
 # from the same net. Their clock then comes one buffer later.
 dict for {name iterms} $clock_over {
   split_off [$block findNet $name] $iterms [[ord::get_db] findMaster $eco_clock_buffer] clock
+}
+
+# A slow clock branch gets a repeater halfway between its driver and its
+# load, on the straight line, fed from the same net. In route_18 the feed
+# copy clkbuf_feed_310 below link 9 frame 0's gate reached its cluster
+# buffer 45 um away over 128 um of routed wire, around the east side of
+# table 0, with a 127.1 ps edge at SS against 79.3 ps at the copy's other
+# load and 30.8 ps at its output; the three registers behind it were the
+# latest of clk_half (436.2 ps against a mean of 370.4 and a next latest of
+# 417.7).
+set repeater_count 0
+set repeater_master [[ord::get_db] findMaster $eco_clock_repeater]
+foreach iterm $clock_branches {
+  set net [$iterm getNet]
+  lassign [centre [[driver_iterm $net] getInst]] dx dy
+  lassign [centre [$iterm getInst]] lx ly
+  set repeater [odb::dbInst_create $block $repeater_master ${stage}_branch_buffer_$repeater_count]
+  set output [odb::dbNet_create $block ${stage}_branch_net_$repeater_count]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [input_iterm $repeater] connect $net
+  [output_iterm $repeater] connect $output
+  $repeater setLocation [expr {($dx + $lx) / 2 - [$repeater_master getWidth] / 2}] [expr {($dy + $ly) / 2}]
+  $repeater setPlacementStatus PLACED
+  puts "clock branch [$iterm getName]: behind [$repeater getName], a [$repeater_master getName], halfway from [[[driver_iterm $net] getInst] getName]"
+  incr repeater_count
 }
 
 # only new and resized cells move in legalization

@@ -17,3 +17,9 @@ set eco_slew_buffer BUFx6f_ASAP7_75t_$primary_vt
 # buffer of the tree
 set eco_clock_slew_limit 60
 set eco_clock_buffer $clock_leaf_buffer
+
+# a clock branch (a load inside the tree) over this slew at SS, and this much
+# slower than its driver's edge, gets a repeater halfway along it, in ps
+set eco_clock_branch_slew 100
+set eco_clock_branch_rise 60
+set eco_clock_repeater $clock_root_buffer
