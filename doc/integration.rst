@@ -6,12 +6,12 @@ Each slice's ``north_out`` and ``north_in`` connect to the ``south_in`` and
 ``south_out`` of the slice above it. The outermost border ports of the
 stack connect to the neighboring ASICs. This document lists what the chip
 must provide around the block. Its layout figures come from run
-``route_18`` and ``route_19``, the latest routed blocks, of the current
-RTL and SDC; ``route_19`` is ``route_18`` with two clock pins moved
-behind a leaf buffer by the cell ECO, and every figure below is the
-same in both. ``route_19``'s sign-off run passed, but the block misses
-the clock targets given below and is not signed off, so its views serve
-the chip's planning, not its sign-off.
+``route_20``, the latest routed block, of the current RTL and SDC, a
+``make signoff`` from an empty build folder whose stages up to the
+routing of every net equal those of ``route_18``. ``route_20``'s sign-off
+run passed, but the block misses the clk_core targets given below and is
+not signed off, so its views serve the chip's planning, not its
+sign-off.
 
 Clocking
 --------
@@ -51,9 +51,9 @@ aligned by the same strobe.
 The block's tree starts at the ``clk_core`` pin, passes the test-mode
 multiplexer and reaches the table clock pins, the divided-clock gates and
 every register. On the routed block of the current RTL with extracted
-parasitics (run ``route_18``), its mean insertion delay is 371.1, 370.4
+parasitics (run ``route_20``), its mean insertion delay is 371.1, 370.4
 and 349.7 ps at SS and 218.9, 216.7 and 212.3 ps at FF for clk_core,
-clk_half and clk_quarter, with clock pins from 338.9 to 438.7 ps at SS,
+clk_half and clk_quarter, with clock pins from 338.9 to 438.7 ps at SS (clk_half at most 417.7),
 against targets of 350 ps for clk_core and 420 ps for the divided
 clocks. The chip's tree
 must allow for these figures until the block's tree meets its targets.
@@ -115,14 +115,14 @@ length, to keep the drop inside the block within its share.
 
 The specification allows a static drop of 3% (21 mV at 0.7 V) on each
 supply net, with each table macro drawing 2 mW. The whole sign-off run of
-``route_18`` measured a worst static drop of 6.75 mV (0.96%) on VDD and
+``route_20`` measured a worst static drop of 6.75 mV (0.96%) on VDD and
 7.46 mV (1.07%) on VSS and a total power of 127.4 mW on the workload at
 TT. Both figures rest on the SRAM's typical-only view and are estimates.
 
 The clock pins' spread matters to the chip as well. Port budgets are
 taken against the mean arrival at each clock's port registers. In
-``route_18`` they lie within 23.0 ps of their mean for ``clk_core``
-(the specification allows 5% of the period, 47.1 ps), 31.6 ps for
+``route_20`` they lie within 23.0 ps of their mean for ``clk_core``
+(the specification allows 5% of the period, 47.1 ps), 31.5 ps for
 ``clk_half`` (94.1 ps) and 14.0 ps for ``clk_quarter`` at SS, and the
 chip's timing at those ports must allow for that spread.
 
@@ -136,7 +136,7 @@ follows ``make final``. The abstract, the three timing models and the pin
 order table are also committed in ``views/``. ``make update-views`` copies
 them there from ``build/views/``, and the sign-off run compares the
 committed copies with the rebuilt ones. The copies now in ``views/`` come
-from run ``route_19``.
+from run ``route_20``.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +243,8 @@ because the kit has a typical view of the macro only. They are not read into the
 The chip applies them as follows:
 
 * Timed alone with the netlist, the SPEF and the kit's Liberty, the SDC
-  gives the block's sign-off timing. On ``route_18``, the sign-off run
-  read +6.3 ps of setup slack at SS and +6.9 ps of hold slack at FF in
+  gives the block's sign-off timing. On ``route_20``, the sign-off run
+  read +5.7 ps of setup slack at SS and +6.9 ps of hold slack at FF in
   both modes, with no data pin over the slew limit. Every slack at a
   table pin rests on the typical-only table timing view and is an
   estimate; the worst hold path at FF ends on a table's write data pin.
@@ -270,8 +270,8 @@ from the database.
 
 ``clock_report.txt`` is the clock report of ``scripts/clock_report.sh`` on
 the routed block at SS and FF, each corner in its own session. It keeps
-the report's own verdict. On ``route_18`` the insertion and skew targets
-at SS are missed as the clocking section gives, and the skew between
+the report's own verdict. On ``route_20`` the insertion and skew targets
+of clk_core at SS are missed as the clocking section gives, and the skew between
 clk_core and clk_half at exchanging pairs is met (50.5 ps at SS, 36.4
 ps at FF); ``make views`` still writes
 the report, since those misses are open items.

@@ -10,10 +10,10 @@ global-route parasitics. ``route_3`` is read by the whole ``signoff run``
 on parasitics extracted from the routing.
 
 ``signoff.csv`` holds the main figures of the whole sign-off run of
-``route_19``, written by ``signoff run signoff/rct_slice.toml --record``
+``route_20``, written by ``signoff run signoff/rct_slice.toml --record``
 in its ``make signoff``; later runs are compared with it. ``route_7``,
 ``route_8``, ``route_11``, ``route_12``, ``route_13``, ``route_14``,
-``route_16``, ``route_18`` and ``route_19`` are read the same way as
+``route_16``, ``route_18``, ``route_19`` and ``route_20`` are read the same way as
 ``route_3``.
 
 .. list-table::
@@ -338,3 +338,17 @@ in its ``make signoff``; later runs are compared with it. ``route_7``,
      - 83,055
      - 11,732
      - ``route_19.rst``
+   * - route_20
+     - ``make signoff --record`` from an empty build folder at
+       ``4f53bb7``, moved to ``9fcc8d7`` (repeater on slow clock branches
+       in the cell ECO) before that stage, to the end; stages up to
+       ``eco_route`` equal to ``route_18``'s; SIGNOFF PASS, clock report
+       3 misses (clk_core at SS)
+     - +5.7
+     - 0
+     - +6.9 at FF, +15.1 at TT, +15.7 at SS
+     - 0
+     - 0 router violations; deck and layout check passed
+     - 83,056
+     - 11,732
+     - ``route_20.rst``

@@ -11,7 +11,7 @@ macros, in two modes (functional and scan shift).
 
 ![rct_slice after routing and fill](runs/rct_slice_final.png)
 
-The picture is the block of run `route_19` after detailed routing and
+The picture is the block of run `route_20` after detailed routing and
 fill: the link receivers and staging at the west edge, the crossbar,
 the wall of twenty tables, then the tower grid, isolation, selection and
 sort beside the two rank tables at the east edge.
@@ -20,36 +20,29 @@ sort beside the two rank tables at the east edge.
 signoff` from a clean checkout ends in SIGNOFF PASS and the project's own
 scripts pass.
 
-The latest run is `route_19` (`runs/route_19.rst`): `make signoff
---record` in a clean clone of `65a3475` (the cell ECO stage holding
-clock-pin slew), whose build folder held `route_18`'s stages up to the
-routing of every net, equal by content, so that the cell ECO and every
-later stage ran again. Its sign-off step ended in **SIGNOFF PASS**, 29
-checks passed, in both modes: setup +6.3 ps at SS, hold +6.9 ps at FF,
-every slew, capacitance and fanout limit, clock-pin slew (40.1 ps at
-worst at TT), DRC, LVS, IR drop, and the gate-level simulations of the
-routed netlist among them. Of the project's scripts, the clock report
-misses 5 of its 26 figures, all at SS (insertion and skew inside clk_core
-and clk_half, clk_core pairs); every FF figure and the skew between
-clk_core and clk_half at exchanging pairs are met (50.5 ps at SS, 36.4 ps
-at FF). The other scripts passed. The clock report's misses are listed
-in `signoff/pending`, with their causes. The views in `views/` and the
-picture above are `route_19`'s.
-
-The latest run from an empty build folder is `route_18`
-(`runs/route_18.rst`, `make signoff --record` at `fd5fcdd`, the current
-RTL with the result queue of eight words, the cell ECO stage and the
-tree stage that copies the wide core bank feeds). Its sign-off step
-ended in SIGNOFF FAIL with 28 checks passed, on clock-pin slew at TT
-alone (two core bank registers at 72.4 ps against 60 ps, on a leaf net
-whose route reaches them late), which the cell ECO stage of `65a3475`
-now repairs. A `make signoff` from an empty build folder at
-`65a3475` or later has not been run.
+The latest run is `route_20` (`runs/route_20.rst`): `make signoff
+--record` from an empty build folder in a clean clone of `4f53bb7`,
+moved during detailed routing to `9fcc8d7`, whose only change is the
+cell ECO stage's repeater on slow clock branches; that stage started
+after the move, so every stage ran with the content of `9fcc8d7`. Every
+database up to the routing of every net came out equal byte for byte to
+`route_18`'s. Its sign-off step ended in **SIGNOFF PASS**, 29 checks
+passed, in both modes: setup +5.7 ps at SS, hold +6.9 ps at FF, every
+slew, capacitance and fanout limit, clock-pin slew (41.4 ps at worst at
+TT), DRC, LVS, IR drop, and the gate-level simulations of the routed
+netlist among them. Of the project's scripts, the clock report misses 3
+of its 26 figures, all of clk_core at SS (insertion 438.7 ps against
+350, skew 95.9 and pairs 87.6 ps against 80); clk_half now meets its
+insertion and skew (417.7 and 78.8 ps at SS), and every FF figure and
+the skew between clk_core and clk_half at exchanging pairs are met
+(50.5 ps at SS, 36.4 ps at FF). The other 12 steps passed. The clock
+report's misses are listed in `signoff/pending`, with their cause. The
+views in `views/` and the picture above are `route_20`'s.
 
 Release 1.0 was made from run `route_13` at commit `88c8f2f`. `make ci`
-(`.ci/run` on a clean clone of `29ab183` with an empty HOME) passed, 7
-of 7 steps, in about 14 minutes; the commit after it changes only this
-README.
+(`.ci/run` on a clean clone of `9fcc8d7` with an empty HOME) passed, 7
+of 7 steps, in about 15 minutes; the commits after it change only the
+records, the views, the picture, the pending list and the docs.
 
 **RTL freeze and later changes.** The RTL was frozen at commit `fa8e3e8`
 (N = 8). At the specification's 54% starting utilization that netlist
@@ -90,35 +83,36 @@ wiring). What stands:
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. `route_19` is the
+Each figure names its run and the commit of its RTL. `route_20` is the
 latest block read by the whole `signoff run` of a `make signoff`, of the
-current RTL (`eecaa16`) with the flow of `65a3475`; its figures equal
-`route_18`'s (flow of `fd5fcdd`) except for the clock-pin slew. The function
-figures marked "current RTL" are of `eecaa16`.
+current RTL (`eecaa16`) with the flow of `9fcc8d7`, from an empty build
+folder; its stages up to the routing of every net equal `route_18`'s
+(flow of `fd5fcdd`), so a figure of those stages names `route_18`. The
+function figures marked "current RTL" are of `eecaa16`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 crossing per 28 core cycles | 28 | bench `workload`, current RTL |
 | Latency, last word at the west pins to last result word | constant, at most 68 core cycles | 48 in the 12 runs of the bench check, link skews 0 to 4, and in the 14 further runs; 56 at N = 4 in the realignment runs | bench on the current RTL |
-| Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_18`, `signoff run` |
-| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +6.3 ps at SS (crossbar select register to table 9's selected word) | `route_18`, `signoff run` |
+| Latency on the routed netlist | as on the RTL | gate-level simulation of the synthesized and the routed netlist: 24 of 24 items passed | `route_20`, `signoff run` |
+| Setup, SS, 5% OCV, 30 ps uncertainty | met | met in func and shift at SS, TT and FF, worst +5.7 ps at SS (crossbar select register to table 13's selected word) | `route_20`, `signoff run` |
 | Setup across the table wall at placement | a tenth of the period, 94.1 ps | every register-to-register path over it; 4 paths from the `crossing_strobe` port under it (worst +63.8 ps) | `route_6` placement, repeated by `route_7` |
-| Hold, 8 ps uncertainty | met at SS and FF | met in func and shift at SS, TT and FF, worst +6.9 ps at FF (+15.1 at TT, +15.7 at SS) | `route_18`, `signoff run` |
-| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS: latest 438.7, 436.2, 363.8 ps (core, half, quarter), mean 371.1, 370.4, 349.7; met at FF: latest 265.2, 262.1, 222.7 (best earlier: `route_14`, previous RTL, 444.8 and 421.3 at SS) | `route_18`, clock report |
-| Skew within a domain | 80 ps | **missed** at SS: 95.9 (core), 97.4 (half), 20.4 (quarter); met at FF: 66.3, 60.9, 15.9 (`route_14`: SS 96.6 and 82.0) | `route_18`, clock report |
-| Skew between domains | 80 ps at register pairs that exchange data | met: core and half SS 50.5, FF 36.4; core and quarter SS 50.4, FF 31.8 | `route_18`, clock report |
+| Hold, 8 ps uncertainty | met at SS and FF | met in func and shift at SS, TT and FF, worst +6.9 ps at FF (+15.1 at TT, +15.7 at SS) | `route_20`, `signoff run` |
+| Insertion delay | 350 ps core, 420 ps divided | **missed** at SS for clk_core: latest 438.7, 417.7, 363.8 ps (core, half, quarter), mean 371.1, 370.4, 349.7; met at FF: latest 265.2, 242.5, 222.7 (`route_18`: half 436.2 at SS; `route_14`, previous RTL: 444.8 and 421.3) | `route_20`, clock report |
+| Skew within a domain | 80 ps | **missed** at SS for clk_core: 95.9 (core), 78.8 (half), 20.4 (quarter); met at FF: 66.3, 41.2, 15.9 (`route_18`: half 97.4 at SS; `route_14`: SS 96.6 and 82.0) | `route_20`, clock report |
+| Skew between domains | 80 ps at register pairs that exchange data | met: core and half SS 50.5, FF 36.4; core and quarter SS 50.4, FF 31.8 | `route_20`, clock report |
 | Starting utilization | 54% | 54% for the frozen netlist, which set the outline (the die area is a locked goal); 55.0% for the current netlist in that outline, taps included (54.3% before the per-stage phases and the six-word result queue) | floorplan check in CI at `9206926` |
-| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_18`, `signoff run` (goals) |
-| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_18`, `signoff run` (goals) |
-| SLVT share | at most 35% of cells | 8.3% of standard cells after routing (6.0% of their area) | `route_18`, final report |
-| Placed instances | about 50,000 | 83,054 after routing (76,854 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_18`, final report |
+| Outline | about 2:1, west to east; die 35,795 to 35,810 um2 | core 260.9 x 124.2 um, die 269.5 x 132.8 um (35,802 um2, 2.03) | `route_20`, `signoff run` (goals) |
+| Macro area | 7,724 to 7,726 um2 | 7,725 um2 | `route_20`, `signoff run` (goals) |
+| SLVT share | at most 35% of cells | 8.3% of standard cells after routing (6.0% of their area) | `route_20`, final report |
+| Placed instances | about 50,000 | 83,056 after routing (76,856 standard cells, 6,178 taps, 22 macros); 67,761 after placement in `route_8` | `route_20`, final report |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | function checks on the current RTL |
 | Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 control mutants caught (two survivors, see the weaknesses) | function checks on the current RTL |
 | Global routing overflow | none | 0, after 10 extra passes | `route_18` |
-| Detailed routing and antennas | clean | 0 router violations after 17 passes, and again after 16 passes of the routing of every net after the SS ECO and after the cell ECO's routing of 3 nets; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_18`, `signoff run` |
-| DRC and LVS | no class of error beyond a stock block's | the deck's rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_18`, `signoff run` |
-| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_18`, `signoff run` |
-| Slew | 320 ps data, 60 ps clock at TT | met in both modes at SS, TT and FF; clock pins at most 40.1 ps at TT (`route_18`: 72.4 ps on two core bank registers of one leaf net, before the cell ECO held clock-pin slew) | `route_19`, `signoff run` |
+| Detailed routing and antennas | clean | 0 router violations after 17 passes, and again after 16 passes of the routing of every net after the SS ECO and after the cell ECO's routing of 7 nets in `route_20`; the router's rule check in sign-off passed, 0 opens and 0 shorts | `route_18`, `route_20`, `signoff run` |
+| DRC and LVS | no class of error beyond a stock block's | the deck's rules passed on the 76 windows it ran, and the layout check traced every wire and cell of the database in the GDS | `route_20`, `signoff run` |
+| Static IR drop | 3% per rail at 2 mW per SRAM | VDD 6.75 mV (0.96%), VSS 7.46 mV (1.07%), estimate: typical-only SRAM view | `route_20`, `signoff run` |
+| Slew | 320 ps data, 60 ps clock at TT | met in both modes at SS, TT and FF; clock pins at most 41.4 ps at TT (`route_18`: 72.4 ps on two core bank registers of one leaf net, before the cell ECO held clock-pin slew) | `route_20`, `signoff run` |
 
 The clock figures come from `scripts/clock_report.sh` on the routed
 database with parasitics extracted by OpenRCX, each corner in its own
@@ -137,9 +131,9 @@ tree and hold repair add.
 
 | Criterion | State | Run |
 |---|---|---|
-| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_18` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8`, `route_11` to `route_14` and `route_16` the same) | bench on the current RTL; `route_18`, `signoff run` |
-| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 50.5 ps at SS, 36.4 ps at FF; clk_core and clk_quarter 50.4 and 31.8 ps | `route_18`, `scripts/clock_report.sh` |
-| 3. Sign-off in both modes | not met (the block is not signed off): `route_19`'s sign-off step ended in SIGNOFF PASS in both modes, and the clock report misses 5 of its figures; `route_19` reused `route_18`'s stages up to the routing of every net, and `route_18`, from an empty build folder, failed on clock-pin slew | `route_19`, `route_18` |
+| 1. Same latency, within 68 core cycles, for link skews 0 to 4, on RTL and on the routed netlist | met on the current RTL (48 cycles in every run) and by the gate-level simulation of the routed netlist of `route_20` (24 of 24 items, `skew0`, `skew4` and `skewmix` among them; `route_7`, `route_8`, `route_11` to `route_14`, `route_16` and `route_18` the same) | bench on the current RTL; `route_20`, `signoff run` |
+| 2. Cross-domain skew within 80 ps at SS and FF, by a script on the routed database | met: clk_core and clk_half 50.5 ps at SS, 36.4 ps at FF; clk_core and clk_quarter 50.4 and 31.8 ps | `route_20`, `scripts/clock_report.sh` |
+| 3. Sign-off in both modes | not met (the block is not signed off): `route_20`, a `make signoff` from an empty build folder, ended its sign-off step in SIGNOFF PASS in both modes, and the clock report misses 3 of its figures (clk_core at SS) | `route_20` |
 
 ## Views and release
 
@@ -170,7 +164,7 @@ applicable, in 1,103 s. The views delivered, all from `route_13`:
   FF, which misses 11 of its figures (`runs/route_13.rst`).
 
 Since the release, `views/` holds the abstract, timing models and pin
-table of `route_19`, whose sign-off step passed and whose clock report
+table of `route_20`, whose sign-off step passed and whose clock report
 misses targets (see the status); the pin
 order table gives every pin's position. The release's own views are
 those of commit `88c8f2f`. No release has been made from a later run.
@@ -182,21 +176,31 @@ those of commit `88c8f2f`. No release has been made from a later run.
   without access point): `readback_table[0]/SE` in `route_9`,
   `u_ring_crossbar.bank[155]/SE` in `route_10`. The `eco_route` stage
   therefore keeps no wire.
-- The clock tree misses insertion at SS on clk_core and clk_half and the
-  skew inside both (run `route_18`: latest registers 438.7 and 436.2 ps
-  against 350 and 420, skew 95.9 and 97.4 ps against 80; every FF figure
-  met). The latest clk_core sinks are the table clock pins: each hangs
-  behind two BUFx16f below a fourth-level buffer of the register tree,
-  88 ps below it at SS where a register's leaf buffer adds about 40 ps.
-  The latest clk_half sink sits behind a frame gate's feed copy, which
-  stands a quarter of the way to its group, so the copy's own net carries
-  the long run (45 um and 40.6 ps of wire to its leaf buffer in
-  `route_18`). The earliest clk_core register is at 342.8 ps, so this
-  tree cannot meet the 350 ps insertion. Earlier trees: 13 misses
-  (`route_8`), 8 (`route_11`), 12 (`route_12`), 11 (`route_13`), 6
-  (`route_14`), 10 (`route_16`), 5 (`route_18`); in `route_16` the
-  global routes of wide core bank tree nets detoured around the crossbar,
-  which the copies of the wide bank feeds mended.
+- The clock tree misses insertion and skew at SS on clk_core (run
+  `route_20`: latest register 438.7 ps against 350, skew 95.9 ps and
+  pairs 87.6 ps against 80; every FF figure met). The latest clk_core
+  sinks are the table clock pins: each hangs behind two BUFx16f below a
+  fourth-level buffer of the register tree, 88 ps below it at SS where a
+  register's leaf buffer adds about 40 ps. The earliest clk_core register
+  is at 342.8 ps, so this tree cannot meet the 350 ps insertion. clk_half
+  meets its targets in `route_20` (417.7 ps, skew 78.8 ps at SS) only
+  through the cell ECO's repeater on one slow branch (next item).
+  Earlier trees: 13 misses (`route_8`), 8 (`route_11`), 12
+  (`route_12`), 11 (`route_13`), 6 (`route_14`), 10 (`route_16`), 5
+  (`route_18`), 3 (`route_20`); in `route_16` the global routes of wide
+  core bank tree nets detoured around the crossbar, which the copies of
+  the wide bank feeds mended.
+- Slow clock branches are mended after routing only by the cell ECO
+  stage: a load inside the tree whose edge at SS is over 100 ps and 60 ps
+  slower than its driver's gets a BUFx12f halfway along the straight
+  line to it. In `route_18` the route of link 9 frame 0's feed copy ran
+  128 um for about 75 um of Steiner length, around the east side of
+  table 0, and its three registers were the latest of clk_half (436.2
+  ps); in `route_20` the repeater took them to 414.9 ps. The rule sees
+  only the edge at the branch's end: a detour that leaves the edge under
+  100 ps but its clock late is not found, and the repeater adds a stage
+  where the detour does not return. Its limits were set from one routed
+  block, on which they select that one branch.
 - Clock-pin slew is held after routing only by the cell ECO stage, at
   SS against the 60 ps limit that the sign-off run applies at TT. In
   `route_18`, before the stage did so, the route of one leaf net below
@@ -218,7 +222,7 @@ those of commit `88c8f2f`. No release has been made from a later run.
   the SS ECO and one swap mended (+7.6 ps at sign-off); in `route_13`
   +60.4, -5.0 and +9.6 ps, in `route_14` +61.9, -6.7 and +3.1 ps, in
   `route_16` +60.1, -25.3 and +6.7 ps, in `route_18` +60.4, -22.0 and
-  +6.3 ps.
+  +6.3 ps, in `route_20` +60.4, -22.0 and +5.7 ps.
 - After the routing of every net, `make eco_repair` adds delay cells for
   hold at FF and sizes up, copies or splits the drivers of nets within 5%
   of the slew limit at SS or FF, and routes only the nets that changed in
@@ -230,7 +234,15 @@ those of commit `88c8f2f`. No release has been made from a later run.
   neither list before, at 407.2 ps at SS, and the second round is there
   for such nets. A round with nothing to repair keeps every route. In
   `route_18` the first round copied one buffer for slew and the second
-  found nothing to repair.
+  found nothing to repair; in `route_20` the first round also moved two
+  clock pins and put a repeater on one clock branch (7 nets routed), and
+  the second found nothing.
+- The detailed router at 14 threads printed other violation counts in
+  its first passes of `route_20` than in `route_18` (60,835 against
+  51,271 in the first), from equal global routes, and then the same
+  counts and a byte-equal database. The databases of the two runs were
+  compared by SHA-256 after every stage up to `eco_route`; a run at
+  another thread count was not compared.
 - The ECO ran to its end for the first time in `route_11`: the SS ECO in
   the router's session, then every net routed again in a new session
   from its global route (0 violations in 15 passes, 70 minutes at 14
